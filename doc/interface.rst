@@ -1,0 +1,250 @@
+==========================
+Ventotene-STR interfaces
+==========================
+
+This document gives everything that can be seen at the block's ports and at
+the lane ports, fully enough to verify the block from. Bit fields are
+written ``[high:low]``. Signed fields are two's complement.
+
+
+Top ports
+=========
+
+All ports are on the north edge, in the order of ``flow/str_top/pins.tcl``.
+
+================== ===== ==== ============================================= =====================================
+Port               Dir   Bits Timing                                        Use
+================== ===== ==== ============================================= =====================================
+``clk_w``          in    1                                                  115.2 MHz, wide source
+``clk_n``          in    1                                                  28.8 MHz, narrow source
+``clk_sys``        in    1                                                  50 MHz fabric clock
+``scan_clk``       in    1                                                  25 MHz shift clock
+``rst_sys_n``      in    1    asynchronous, 250 ns minimum                  block reset
+``rst_dsp_n``      in    1    asynchronous, 250 ns minimum                  sample side reset
+``smp_valid``      in    1    clk_dsp, 0.3 to 3.5 ns wide, 0.3 to 13.9 ns   beat strobe
+                              narrow
+``smp_data``       in    32   as ``smp_valid``                              beat
+``rpt_valid``      out   1    clk_sys, 0.2 to 9.0 ns                        report valid
+``rpt_data``       out   64   clk_sys, 0.2 to 9.0 ns                        report
+``rpt_ready``      in    1    clk_sys, 0.2 to 9.0 ns                        report accepted
+``sys_narrow``     in    1    clk_sys, 0.2 to 9.0 ns                        requested mode, 1 for narrow
+``sys_narrow_ack`` out   1    clk_sys, 0.2 to 9.0 ns                        mode in force
+``sys_smp_narrow`` in    1    clk_sys, 0.2 to 9.0 ns                        clock the controller launches
+                                                                            ``smp_*`` on, 1 for ``clk_n``
+``scan_mode``      in    1    static                                        test mode
+``scan_en``        in    1    static in each mode                           shift enable
+``scan_in``        in    18   scan_clk                                      chain inputs
+``scan_out``       out   18   scan_clk                                      chain outputs
+================== ===== ==== ============================================= =====================================
+
+``clk_dsp`` is not a port. The controller launches ``smp_*`` on the clock
+that it states on ``sys_smp_narrow`` and reads ``sys_narrow_ack`` to learn
+which clock the block samples on.
+
+
+Sample bus
+==========
+
+A beat is transferred in every ``clk_dsp`` cycle with ``smp_valid`` high
+while the input is open. The input is open when the sample side is out of
+reset, no mode change has closed it, and ``sys_smp_narrow`` equals
+``sys_narrow_ack``. Beats at other times are ignored without trace.
+
+=============== ========== =========================================================
+Beat            Bits       Field
+=============== ========== =========================================================
+any             [31:30]    kind: 0 sample, 1 configuration, 2 and 3 ignored
+sample          [29]       reserved, 0
+sample          [28:24]    channel
+sample          [23:12]    reserved, 0
+sample          [11:6]     I, signed
+sample          [5:0]      Q, signed
+configuration   [29:28]    beat index within the packet, 0 to 3
+configuration   [27:0]     payload
+=============== ========== =========================================================
+
+Configuration packets
+---------------------
+
+Beat 0 of a packet carries the opcode in payload ``[27:24]`` and the slot
+number in ``[23:21]``.
+
+======= ======== ===== ======= ==========================================================
+Opcode  Name     Beats Beat    Payload fields
+======= ======== ===== ======= ==========================================================
+1       start    3     0       ``[20:16]`` channel, ``[15:14]`` SF code (SF = 7 + code)
+                       1       ``[27:16]`` window offset in samples (below 4 taken as 4),
+                               ``[15:0]`` initial fraction, units of 2^-16 sample
+                       2       ``[21:0]`` rate ratio, unsigned Q2.20, 1.0 to below 3.0
+2       stop     1     0       slot only
+3       gains    1     0       ``[7:4]`` kp, ``[3:0]`` ki, for every slot; slot ignored
+======= ======== ===== ======= ==========================================================
+
+A beat with index 0 begins a new packet and discards any unfinished one. A
+beat with index ``i > 0`` is taken only if it directly follows beat ``i-1``
+of the same packet among the configuration beats. Otherwise it and the
+unfinished packet are discarded. Sample beats may come between the beats
+of a packet. A beat 0 with an opcode other than 1, 2 or 3 is discarded. A
+rate ratio outside 0x100000 to 0x2FFFFF is clamped into that range. A packet
+acts in the cycle after its last beat is captured. A lane sees commands and
+samples in the order of their beats, so a sample beat that follows a start
+reaches the new packet, and one that follows a stop does not.
+
+A start for a slot whose busy bit is set, or any start while a mode change
+is requested, is refused and gives an event report. A stop for an idle slot
+does nothing. A stop removes the slot from steering at once, so a sample
+beat in the cycle after the stop's beat is no longer given to the slot.
+
+
+Reports
+=======
+
+Each report is 64 bits. ``rpt_data[31:0]`` is word 0 and ``rpt_data[63:32]``
+is word 1. A report is transferred in each ``clk_sys`` cycle where
+``rpt_valid`` and ``rpt_ready`` are both high. ``rpt_data`` is stable while
+``rpt_valid`` is high and ``rpt_ready`` low.
+
+Symbol report (kind 0)
+----------------------
+
+====== ======== ================================================================
+Word   Bits     Field
+====== ======== ================================================================
+0      [31:30]  kind, 0
+0      [29:27]  slot number
+0      [26:25]  SF code
+0      [24]     overrun: the ring may have lost a sample of this symbol
+0      [23:20]  reports of this lane dropped since its previous queued report,
+                saturating at 15
+0      [19:10]  symbol number in the packet, modulo 1,024
+0      [9:0]    peak bin
+1      [31:20]  timing discriminator ``e``, signed, -1024 to 1024
+1      [19:0]   ``E_peak >> (2 * FFT_WIDTH - 20)``
+====== ======== ================================================================
+
+Event report (kind 1)
+---------------------
+
+====== ======== ================================================================
+Word   Bits     Field
+====== ======== ================================================================
+0      [31:30]  kind, 1
+0      [29:27]  slot number
+0      [26:25]  reason: 1 slot busy, 2 mode change requested
+0      [24:0]   0
+1      [31:0]   0
+====== ======== ================================================================
+
+Order
+-----
+
+The reports of one slot leave in symbol order. Reports of one lane leave in
+the order the lane queued them. The order between lanes, and between a
+lane and the event reports, is free: it follows the merge's round robin and
+the lanes' timing. An event report leaves after every report queued before
+its start beat was decoded.
+
+
+Mode select
+===========
+
+``sys_narrow`` requests a mode and ``sys_narrow_ack`` shows the mode in
+force, both on ``clk_sys``. After ``rst_sys_n`` the block is in wide mode
+with ``sys_narrow_ack`` low.
+
+1. The controller changes ``sys_narrow``. From about three ``clk_dsp``
+   cycles later, every start is refused with an event report of reason 2.
+   Samples and stops still pass.
+2. Once every slot is idle, the block closes its sample input, switches
+   ``clk_dsp`` and changes ``sys_narrow_ack`` to equal ``sys_narrow``.
+3. The controller moves its ``smp_*`` launch to the new clock and then sets
+   ``sys_smp_narrow`` equal to ``sys_narrow_ack``. The input opens about
+   three ``clk_dsp`` cycles after that.
+
+If ``sys_narrow`` returns to ``sys_narrow_ack`` before step 2, nothing
+changes and starts are taken again. Both ``clk_w`` and ``clk_n`` must run
+throughout a change. Reports keep flowing on ``clk_sys``.
+
+
+Resets
+======
+
+=============== ========================================================================
+Reset           Effect seen at the ports
+=============== ========================================================================
+``rst_sys_n``   Everything is reset. ``rpt_valid`` and ``sys_narrow_ack`` fall at once.
+                The FIFO's reports are lost. After release the block is in wide mode
+                with every slot idle, and the input opens once ``sys_smp_narrow`` is
+                low.
+``rst_dsp_n``   Every slot, the steering, the decoder and the FIFO are reset. Reports
+                not yet read are lost. ``rpt_valid`` falls on a ``clk_sys`` edge two to
+                three cycles after assertion. ``sys_narrow_ack`` and the mode are kept.
+                A mode change in progress completes with the sample side held in reset.
+=============== ========================================================================
+
+Beats during a reset, and in the three ``clk_dsp`` cycles after its
+release, are ignored. ``rpt_valid`` stays low during a reset and for three
+``clk_sys`` cycles after its release.
+
+
+Where requests meet
+===================
+
+=================================================== ====================================================
+Case                                                Outcome
+=================================================== ====================================================
+sample beat for a channel that two slots take       both slots receive the sample in the same cycle
+start to a slot whose busy bit is set               refused, event report reason 1
+start while a mode change is requested              refused, event report reason 2
+start and stop for one slot in consecutive packets  the stop finds the slot busy and stops it
+configuration beat while the input is closed        ignored, an unfinished packet stays unfinished
+reports from four lanes ready in one cycle          one at a time, round robin; order free
+report queue full in a lane                         report dropped and counted in the next one
+FIFO full                                           merge waits, lanes' queues fill, then lanes drop
+``rpt_ready`` low for long                          as FIFO full, no report is repeated
+=================================================== ====================================================
+
+
+Lane ports
+==========
+
+Every lane port but ``rst_n`` and ``scan_en`` is registered on both sides of
+the boundary.
+
+=============== ===== ==== ===================================================================
+Port            Dir   Bits Use
+=============== ===== ==== ===================================================================
+``clk_dsp``     in    1    lane clock, ``scan_clk`` in shift
+``rst_n``       in    1    reset, released by the top's ``clk_dsp`` synchronizer
+``smp_valid``   in    2    sample strobe per slot
+``smp_iq``      in    12   sample, I in ``[11:6]``
+``cfg_valid``   in    1    configuration command
+``cfg_slot``    in    1    slot of the command
+``cfg_data``    in    54   command, below
+``rpt_valid``   out   1    report word valid
+``rpt_data``    out   32   report word, word 0 first
+``rpt_ready``   in    1    permission to present report words
+``stat_active`` out   2    slot busy
+``scan_en``     in    1    shift enable
+``scan_in``     in    4    chain inputs
+``scan_out``    out   4    chain outputs
+=============== ===== ==== ===================================================================
+
+``cfg_data`` fields:
+
+=========== =========================================================
+Bits        Field
+=========== =========================================================
+[53:52]     command: 1 start, 2 stop, 3 gains
+[51:50]     start: SF code
+[49:38]     start: window offset, at least 4
+[37:22]     start: initial fraction, units of 2^-16 sample
+[21:0]      start: rate ratio, Q2.20, already clamped
+[7:4]       gains: kp
+[3:0]       gains: ki
+=========== =========================================================
+
+The lane presents a report word (``rpt_valid`` high) only in a cycle after it
+has sampled ``rpt_ready`` high. The top takes every word presented. It keeps
+``rpt_ready`` low while fewer than four entries of its skid buffer are free,
+which covers the two registers on each side of the boundary.

@@ -1,0 +1,541 @@
+=========================================
+Ventotene-STR specification and plan
+=========================================
+
+Ventotene-STR tracks the symbol timing of up to eight LoRa packets at once
+for the LEO gateway baseband. The upstream preamble detector hands each
+packet over with its channel, spreading factor (SF 7 to 10) and coarse
+timing. The packet gets one of eight slots, two in each of four identical
+lanes, and from then on every symbol is resampled at the slot's current
+timing, dechirped, transformed and searched for its peak. The energies half
+a sample early and late of the peak steer a second-order loop that updates
+the slot's phase, rate ratio and integer window position before its next
+symbol. One 64-bit report per symbol goes out to the fabric on ``clk_sys``.
+
+The block is built in IHP SG13G2 as two hardened levels, ``str_lane``
+(placed four times as ``u_lane0`` to ``u_lane3``) and ``str_top``. The main
+clock is 115.2 MHz. What is visible at the ports and registers is given
+exactly in ``interface.rst``. This document gives the function and the
+arithmetic, which the reference model in ``model/`` follows bit for bit,
+and the physical plan.
+
+.. contents::
+   :local:
+   :depth: 1
+
+
+Overview
+========
+
+.. code-block:: text
+
+                       north edge: smp_*  rpt_*  sys_*  clocks  resets
+   +-----------------------------------------------------------------------+
+   | sample input, config decoder, report FIFO, report out, clock switch   |
+   +-----------------+-----------------------------+-----------------------+
+   |   u_lane0       |  spine: steering, busy      |   u_lane1 (mirrored)  |
+   |                 |  table, report merge        |                       |
+   +-----------------+                             +-----------------------+
+   |   u_lane2       |                             |   u_lane3 (mirrored)  |
+   +-----------------+-----------------------------+-----------------------+
+
+A slot's samples (6-bit I and Q) arrive at twice the chip rate, which is one
+sample every 115.2 ``clk_dsp`` cycles in both modes: 115.2 MHz over 1 MS/s
+in wide mode and 28.8 MHz over 250 kS/s in narrow mode. A lane therefore
+has the same cycle budget per symbol in both modes.
+
+Slot numbers run from 0 to 7. Slot ``g`` is slot ``g % 2`` of lane
+``g / 2``.
+
+
+Lane units
+==========
+
+Window writer and ring
+----------------------
+
+Each slot owns one 512x64 single-port macro used as a ring of 2,560
+samples. The writer packs five samples into a 60-bit word (sample ``j`` of
+the word in bits ``12j+11:12j``, I in the upper six bits) and writes the
+word once the fifth sample has arrived. Ring index ``n`` (0 to 2,559) is
+word ``n / 5``, position ``n % 5``. The writer keeps the index of the next
+sample, which starts at 0 when the slot starts.
+
+A resampler read has priority over a writer write in the same cycle. The
+completed word waits in a holding register, and the resampler never reads
+two cycles in a row, so the write goes out within two cycles.
+
+Slot timing state
+-----------------
+
+Each slot holds:
+
+========== ======= ===============================================================
+Field      Bits    Meaning
+========== ======= ===============================================================
+``start``  12      ring index of the integer sample at the window start
+``frac``   20      fractional window position, units of 2^-20 sample
+``rate``   22      input samples per output point, unsigned Q2.20
+``ahead``  14      signed: samples written at or beyond ``start``
+``sf``     2       spreading factor code, SF = 7 + code
+``number`` 10      symbol number in the packet, modulo 1,024
+========== ======= ===============================================================
+
+A start sets ``start`` to the offset given (ring indices count from the
+slot's first sample), ``frac`` to the given 16 bits followed by four
+zeros, ``rate`` as given, ``ahead`` to minus the offset and ``number`` to
+0. Offsets below 4 are taken as 4, so that the early pass of the first
+symbol never reads a ring word that the packet has not written. Every
+written sample adds one to ``ahead``.
+
+With ``N = 2^SF``, symbol ``number`` needs ring samples up to relative index
+
+.. code-block:: text
+
+   last = floor(frac + 2^19 + (N - 1) * rate) / 2^20 + 2
+
+which is the last tap of the late pass. The symbol is complete, and the slot
+asks for the engine, once ``ahead > last``.
+
+Slot scheduler
+--------------
+
+Both slots share one engine (resampler, dechirp, FFT, energies, loop).
+Requests are served in the order they were raised. If both are raised in
+the same cycle, slot 0 goes first. One service runs three passes and the
+loop update, then the slot's report is queued, then the next request is
+served.
+
+Resampler
+---------
+
+A pass streams ``N`` points. Pass ``d`` (early, on time, late) starts at
+fixed-point position ``t0 = frac + d`` with ``d`` = -2^19, 0 and +2^19.
+Point ``k`` lies at ``t_k = t0 + k * rate``, which the phase accumulator
+forms by adding ``rate`` once per cycle. Its integer part ``r_k =
+floor(t_k / 2^20)`` is a signed index relative to ``start``, and the
+interpolation fraction is ``mu = (t_k >> 12) & 255``. The accumulator's
+carry moves the read position by one to three samples, inside the same
+one-cycle loop.
+
+The taps of point ``k`` are ``a = x[r-1]``, ``b = x[r]``, ``c = x[r+1]``
+and ``e = x[r+2]``, where ``x[i]`` is ring sample ``(start + i) mod 2560``.
+The cubic Lagrange interpolator is evaluated in Farrow form, for I and Q
+separately, in integers that never overflow:
+
+.. code-block:: text
+
+   c3 = -a + 3b - 3c + e
+   c2 = 3a - 6b + 3c
+   c1 = -2a - 3b + 6c - e
+   c0 = 6b
+   v2 = ((c3 * mu) >>> 8) + c2
+   v1 = ((v2 * mu) >>> 8) + c1
+   y  = ((v1 * mu) >>> 8) + c0
+
+``>>>`` is an arithmetic shift, which rounds toward minus infinity. ``y`` is
+six times the interpolated sample and fits in 10 signed bits.
+
+The taps come from a short sample buffer of at least eight samples that one
+ring read refills with five, so a pass needs about ``N * rate / 5`` reads.
+
+Chirp generator and dechirp
+---------------------------
+
+Point ``k`` is multiplied by the conjugate of the base up-chirp. Its phase,
+in units of 1/2048 cycle, is
+
+.. code-block:: text
+
+   q_k = ((k * k) << (10 - SF)) - (k << 10)   mod 2048
+
+which the generator forms incrementally (``q_{k+1} = q_k + ((2k + 1) <<
+(10 - SF)) - 1024``). The table index is ``t = q_k >> 2`` (9 bits), and the
+table holds ``C(t) = floor(127 cos(2 pi t / 512) + 0.5)`` and ``S(t) =
+floor(127 sin(2 pi t / 512) + 0.5)``. Then
+
+.. code-block:: text
+
+   zr = yI * C + yQ * S
+   zi = yQ * C - yI * S
+   fr = zr >>> (17 - FFT_WIDTH)
+   fi = zi >>> (17 - FFT_WIDTH)
+
+and ``(fr, fi)`` is FFT input point ``k``.
+
+FFT
+---
+
+The FFT is a 2^SF-point radix-2 decimation in frequency with natural input
+order, one butterfly per cycle, between banks A and B (two 512x64
+single-port macros). A point is ``{re, im}``, each ``W = FFT_WIDTH`` bits,
+``re`` in the upper half. Storage position ``p`` is word ``p >> 1``: the
+even position in bits ``2W-1:0``, the odd one in bits ``4W-1:2W``. Bits
+above ``4W`` are written as zero.
+
+The load writes input point ``k`` at position ``k`` of bank A, one word
+every second cycle. Stage ``s`` (0 to SF-1) pairs positions that differ in
+bit ``c = SF - 1 - s``. For each pair ``(p, p + 2^c)`` with bit ``c`` of
+``p`` clear:
+
+.. code-block:: text
+
+   u  = a + b                         a = X[p], b = X[p + 2^c]
+   v  = a - b
+   j  = (p mod 2^c) << (SF - 1 - c)   twiddle exponent, 0 to N/2 - 1
+   m  = j << (10 - SF)                index into the 1,024-point table
+   Tc = floor(8191 cos(2 pi m / 1024) + 0.5)
+   Ts = floor(8191 sin(2 pi m / 1024) + 0.5)
+   X'[p]       = sat(u >>> 1)
+   X'[p + 2^c] = sat((vr * Tc + vi * Ts) >>> 14),  sat((vi * Tc - vr * Ts) >>> 14)
+
+``sat`` saturates each component to ``W`` signed bits. Stages read the bank
+that the stage before wrote (stage 0 reads A, stage 1 reads B, and so on).
+For ``c >= 1`` both points of a word share bit ``c``, so a stage reads the
+words ``w`` and ``w + 2^(c-1)`` in consecutive cycles, performs the two
+butterflies that they feed and writes both words back at the same
+addresses of the other bank. For ``c = 0`` the pair is the word itself.
+The last stage writes nothing: its outputs go to the energy units, two per
+cycle. After the last stage, position ``p`` holds bin ``bitrev_SF(p)``.
+
+Energies and peak search
+------------------------
+
+The energy of a bin is ``re^2 + im^2`` (``2W`` bits, unsigned). The on-time
+pass finds the bin of largest energy. A tie goes to the lower bin number.
+The early and late passes keep the energy of that same bin, ``E_early``
+and ``E_late``. The on-time peak energy is ``E_peak``.
+
+Loop filter
+-----------
+
+After the late pass the loop computes, with ``kp`` and ``ki`` from the
+gains register (after reset 3 and 10):
+
+.. code-block:: text
+
+   D = E_late - E_early
+   S = E_late + E_early
+   e = 0 if S == 0 else trunc(D * 1024 / S)      -1024 to 1024, rounded toward zero
+   rate' = clamp(rate + ((e << 10) >>> ki), 0x100000, 0x2FFFFF)
+   t     = frac + (rate << SF) + ((e << 10) >>> kp)
+   frac' = t mod 2^20
+   step  = t >> 20
+   start' = (start + step) mod 2560
+   ahead' = ahead - step           (plus the samples written meanwhile)
+   number' = number + 1
+
+The advance uses the rate that the symbol was resampled with. A late
+energy above the early one means the window is early, so ``e`` is positive
+and the window moves later. The division is a sequential one of about 12
+cycles.
+
+Report formatter
+----------------
+
+Each service queues one two-word report in the lane's report queue (four
+reports). The report is taken while the queue has room and is otherwise
+dropped. The formatter counts drops (saturating at 15) and puts the count
+into the next report that it queues, then clears it. A drop never stalls
+the engine. The report format is in ``interface.rst``.
+
+At the start of each service the formatter also notes whether the oldest
+sample the service will read, ``start - 2``, may already be overwritten,
+that is whether ``ahead > 2556``. The report carries this as the overrun
+flag.
+
+Slot life cycle
+---------------
+
+A slot is idle after reset. A start makes it active, and ``stat_active``
+rises in the cycle after the start reaches the lane's port register. A stop
+takes effect as follows:
+
+1. If every sample that the on-time pass of the current symbol reads with
+   index ``r`` has arrived, that is ``ahead > floor(frac + (N-1) * rate) /
+   2^20``, the writer appends zero samples until the symbol is complete (a
+   partial word is written out as well), and the symbol is served normally.
+   Its report is the packet's last.
+2. Otherwise the current symbol is discarded.
+
+The slot stays busy (``stat_active`` high) until the stop has taken effect
+and the service of its last symbol, queued or running, has ended with its
+report queued or dropped. Samples that reach a stopped slot are ignored.
+A start for a busy slot is refused by the top and reported (see
+``interface.rst``), so a new packet never inherits the old one's state.
+
+
+Top units
+=========
+
+Sample input and configuration decoder
+--------------------------------------
+
+``smp_valid`` and ``smp_data`` are captured in registers by the pins. A
+sample beat goes to steering. Configuration beats form packets (start,
+stop, gains), which the decoder checks and executes. The formats and the
+rules for malformed packets are in ``interface.rst``.
+
+Slot table, busy table and steering
+-----------------------------------
+
+The slot table holds each slot's channel and whether it takes samples. A
+sample beat for channel ``ch`` is given to every slot that takes samples on
+``ch``, so two packets of different SF on one channel are both served. Each
+lane has one sample bus (``smp_iq``) and one strobe per slot.
+
+The busy table holds one bit per slot. It is set when the top accepts a
+start and cleared only after the lane has shown the slot active and then
+idle again. A start is refused while the bit is set, and the mode change's
+idle test uses it. This covers the cycles in which a start is on its way to
+the lane and ``stat_active`` has not yet risen.
+
+Report merge
+------------
+
+Each lane port has a skid buffer of eight words in the top. The lane
+presents a word only after it has seen ``rpt_ready`` high, and the top
+lowers ``rpt_ready`` while fewer than four entries are free, which covers
+the round trip through the registers on both sides of the boundary. The
+merge grants a source that holds a whole report, round robin over the four
+lanes and the top's own event reports, and holds the grant for both words.
+
+Report FIFO and output
+----------------------
+
+The FIFO is a 256x32 two-port macro holding 128 reports as word pairs.
+It is written on ``clk_dsp`` and read on ``clk_sys``. Both pointers count
+word pairs in Gray code (eight bits, seven for the address and one for the
+wrap), so the read side never sees half a report. The write pointer is
+synchronized into ``clk_sys`` by three stages, the read pointer into
+``clk_dsp`` by two. The read side fetches both words of a pair into the
+output register, which drives ``rpt_data`` and ``rpt_valid``.
+
+Clock switch
+------------
+
+The switch has one enable register per source, in the source's own domain,
+behind a two-stage synchronizer. The ``clk_w`` enable may rise only after
+the ``clk_n`` enable has been seen low, and the reverse. Each enable drives
+a latch-based clock gate (``sg13g2_lgcp_1``), whose latch is open only while
+the source is low, so a gated output always has whole pulses. The two gated
+clocks are ORed, and a test mux then selects ``scan_clk`` when
+``scan_mode`` is high. The path is built from the same cells for both
+sources.
+
+Mode control
+------------
+
+Mode control runs on ``clk_sys`` and changes the clock in two phases.
+
+1. ``sys_narrow`` differs from the current selection. Mode control raises
+   its change request, which reaches the sample side through a
+   synchronizer. From then on the sample side refuses every start, while
+   samples and stops still pass.
+2. Once the refusal is in force and every busy bit and every
+   ``stat_active`` is low, the sample side closes its input and says it is
+   ready. Mode control then flips the selection, waits until the switch
+   shows the new source alone enabled, raises or lowers ``sys_narrow_ack``
+   to match, and drops the request.
+
+If ``sys_narrow`` returns to the current selection before phase 2, the
+request is withdrawn. A request made while packets run therefore waits for
+them to end and never hangs the block.
+
+The sample input stays closed after the change until ``sys_smp_narrow``,
+the controller's statement of which clock it launches ``smp_*`` on, equals
+the new selection. The same holds after ``rst_sys_n``, which selects
+``clk_w``. Beats launched on the old clock and captured on the new one are
+therefore never decoded.
+
+Both sources must run during a change, because each enable falls on its own
+clock. Reports in the FIFO keep draining on ``clk_sys`` throughout.
+
+The 4.34 ns minimum phase
+-------------------------
+
+The target is read as a property of the switching sequence: no phase of
+``clk_dsp`` that the switch makes is shorter than 4.34 ns. The switchover
+simulation checks it on the RTL and on the netlist without delays, where a
+runt from the sequence shows as a short phase. ``clk_w``'s own half period
+is 4.3403 ns, only 0.3 ps above the target, so duty-cycle distortion in the
+cells of the clock path is a timing matter. It is held by the pulse-width
+checks of sign-off timing and kept small by building both source paths from
+the same cells.
+
+
+Resets
+======
+
+``rst_sys_n`` resets the whole block. It selects ``clk_w`` and holds the
+sample side in reset until the switch shows ``clk_w`` alone enabled.
+
+``rst_dsp_n`` resets the sample side: lanes, steering, busy table,
+configuration decoder, report merge and the FIFO's write side. On the read
+side it is first synchronized into ``clk_sys`` (two stages), and the read
+pointer, the output register and ``rpt_valid`` are then cleared on a
+``clk_sys`` edge, so ``rpt_valid`` only ever changes on ``clk_sys``. The
+write pointer's synchronizer has three stages, one more, so the read side
+is in reset before the write pointer's jump can reach it. Reports not yet
+read are lost.
+
+If ``rst_dsp_n`` is asserted during a mode change, mode control treats the
+sample side as idle and closed, and holds it in reset until the change has
+finished.
+
+Both resets are asynchronous in assertion. Only the raw ports reach the
+synchronizers' first stages, and each domain is released by a reset
+synchronizer on its own clock. While any part is in reset its port accepts
+nothing: the sample bus is ignored and ``rpt_valid`` is low. In test mode
+(``scan_mode`` high) every synchronizer output follows its reset port, so
+shifting never resets the block.
+
+Minimum lengths
+---------------
+
+================ ========= ==================================================================
+Reset            Minimum   Derivation
+================ ========= ==================================================================
+``rst_sys_n``    250 ns    switch enables cleared on both sources and seen by the other
+                           source's two-stage synchronizer: 2 x 34.72 ns of ``clk_n``, plus
+                           the ``clk_sys`` synchronizer (3 x 20 ns), rounded up with margin
+``rst_dsp_n``    250 ns    ``clk_sys`` reset synchronizer (3 x 20 ns), read pointer cleared,
+                           and its jump through the two-stage ``clk_dsp`` synchronizer at
+                           narrow rate (3 x 34.72 ns) before the write side is released
+================ ========= ==================================================================
+
+After a reset ends, the sample side needs three ``clk_dsp`` cycles and the
+report side three ``clk_sys`` cycles before their ports accept transfers.
+A beat sent earlier is ignored.
+
+
+Cycle budget of the per-symbol loop
+===================================
+
+For SF10 with the lane's other slot idle:
+
+========================================================= =============
+Step                                                      Cycles
+========================================================= =============
+wait for the ring word holding the last look-ahead sample up to 576
+three passes: load 1,024 points with pipeline fill        3 x 1,060
+three passes: 10 stages of 512 butterflies, drain 12      3 x 5,240
+loop update (divide, update, report)                      about 40
+total                                                     about 19,540
+========================================================= =============
+
+The limit is 23,000 cycles from the symbol's last sample to the updated
+state reaching the resampler. With contention the second slot waits for one
+more service, about 39,000 cycles. The ring's spare quarter symbol is 512
+samples, or 58,982 cycles, so both slots keep their windows in the ring.
+
+The directed run measures ``FIGURE loop_cycles`` from the port beat that
+carries a symbol's last look-ahead sample to that symbol's first report word
+at ``rpt_data``. It counts the port registers, the merge, the FIFO and its
+crossing as well, which the schedule leaves room for.
+
+
+Clocks and modes
+================
+
+========= ===================== ============ ========== ================================
+Clock     Source                Period (ns)  Setup unc. Sinks
+========= ===================== ============ ========== ================================
+clk_w     port                  8.680556     0.260      clock switch
+clk_n     port                  34.722222    1.042      clock switch
+clk_dsp   switch output         as source    as source  lanes, sample side, FIFO write
+clk_sys   port                  20.0         0.600      FIFO read, report out, mode control
+scan_clk  port                  40.0         1.200      every scan flop in shift
+========= ===================== ============ ========== ================================
+
+Hold uncertainty is 50 ps for every clock. The port clocks are asynchronous
+to each other.
+
+======= ============== ============================================= ==========================
+Mode    clk_dsp        Held                                          Timed clocks
+======= ============== ============================================= ==========================
+wide    clk_w          clk_n stopped at its gate's output,           clk_w clk_n clk_dsp clk_sys
+                       scan_mode 0, scan_en 0
+narrow  clk_n          clk_w stopped at its gate's output,           clk_w clk_n clk_dsp clk_sys
+                       scan_mode 0, scan_en 0
+shift   scan_clk       scan_mode 1, scan_en 1                        scan_clk
+======= ============== ============================================= ==========================
+
+In each functional mode the unused source is stopped at its own gate's
+output and the enables are left free, so the active gate keeps its
+clock-gating checks.
+
+
+Floorplan
+=========
+
+The lane core is sized for 52% utilization (standard cells and macros over
+the core) on the routed lane. With about 340,000 um2 of cells from
+synthesis, 25% growth for scan, hold delays, tree and repair, and four
+macros of 784.48 x 191.34 um (600,400 um2), the core needs about 1.97 mm2,
+or 2,040 by 967 um. The lane with its margin is about 2,060 by 990 um. The
+first synthesis and placement correct these figures, and the run records
+give the numbers in force.
+
+The two ring macros sit in the inner half of the lane, one at the top facing
+down and one at the bottom facing up. The two FFT banks sit the same way in
+the outer half. The band between the rows holds the writer, resampler and
+dechirp on the inner side, and the butterfly, twiddles, energies and loop on
+the outer side. Lane pins are on the inner edge, the clock pin at its
+middle.
+
+The block is about 4,320 by 2,230 um. The lanes stand in two columns either
+side of a 150 um spine, the right column mirrored so that all lane pins face
+the spine. A strip about 180 um high along the north edge holds the sample
+input registers, the configuration decoder, the FIFO, the report output,
+the clock switch and the reset synchronizers. Channels between lanes, and
+between a lane and the die edge, hold no logic and are at most 50 um wide.
+
+The ``clk_dsp`` trunk runs from the switch down the spine to a tap halfway
+between the lane rows, and branches to the four lane clock pins, so the
+lanes see equal trunk delay. ``clk_w`` and ``clk_n`` enter on adjacent
+pins beside the switch with matched input buffers.
+
+===== ================ ============================================================
+Level Signal layers    Power
+===== ================ ============================================================
+lane  Metal1 to Metal5 Metal1 rails, Metal5 straps across the macros' Metal4 pins,
+                       TopMetal1 straps, supply pins on TopMetal1
+top   Metal1 to        TopMetal2 straps joining the lanes' TopMetal1 pins, own
+      TopMetal1        rails and straps in the strip and spine
+===== ================ ============================================================
+
+The 3% static IR drop limit is shared as 2.0% inside a lane and 1.0% in the
+top.
+
+
+Memories
+========
+
+=========== ================================ ================================ =============
+Instances   Macro                            Use                              Clock
+=========== ================================ ================================ =============
+2 per lane  RM_IHPSG13_1P_512x64_c2_bm_bist  slot ring, five samples a word   clk_dsp
+2 per lane  RM_IHPSG13_1P_512x64_c2_bm_bist  FFT banks A and B                clk_dsp
+1 in top    RM_IHPSG13_2P_256x32_c2_bm_bist  report FIFO, 128 word pairs      write clk_dsp,
+                                                                              read clk_sys
+=========== ================================ ================================ =============
+
+The single-port macro's read data arrives 6.4 to 6.6 ns after its clock at
+the slow corner, so every macro output is captured by a register beside its
+pins, and every input is driven from a register. Every write is a whole
+word, so the bit mask is tied high. BIST inputs are tied off and ``A_DLY``
+(``B_DLY``) is tied high. The macros' inputs need up to 1.2 ns of hold at
+the slow corner, which the lane meets with an early macro clock within its
+skew budget and one delay cell on each remaining input.
+
+
+Test
+====
+
+Every flip-flop except the clock switch's enables is on a scan chain. Each
+lane has four chains on its own scan ports. The top has one chain of
+``clk_dsp`` registers (``scan_in[16]``) and one of ``clk_sys`` registers
+(``scan_in[17]``). Lane ``i``'s chains use ``scan_in[4i+3:4i]``. No chain
+ends on a synchronizer's first stage. Clock gates take ``scan_en`` on their
+test enable. Scan shifts at 25 MHz.

@@ -1,0 +1,83 @@
+========================
+Ventotene-STR test plan
+========================
+
+The block is verified by one self-checking testbench of ``str_top``
+(``tb/str_tb.sv``), written from the specification and ``interface.rst``,
+against expected reports from the reference model in ``model/``. The lanes
+are tested where they stand: the lane's own sign-off configuration names
+``dut.u_lane0`` as its instance. Every run has a watchdog and ends with
+``BENCH PASS`` or ``BENCH FAIL``. All runs together stay under 40 seconds
+of Verilator time.
+
+
+Stimulus and expected reports
+=============================
+
+``model/gen_cases.py`` writes every case into ``tests/cases/RUN/`` (generated
+files, committed with the generator). A run consists of one or more
+segments, each a packet schedule that starts from idle slots.
+
+``SEGMENT.beats.hex``
+    One beat a line, 12 hex digits: bits ``[47:32]`` are the number of idle
+    ``clk_dsp`` cycles before the beat (``smp_valid`` low) and bits
+    ``[31:0]`` are ``smp_data``. The last line is ``ffffffffffff``.
+
+``SEGMENT.reports.hex``
+    One expected report a line, 16 hex digits, exactly as ``rpt_data``
+    (word 1 in the upper half). The last line is ``ffffffffffffffff``.
+
+Reports leave in a free order between slots (``interface.rst``, Order), so
+the testbench sorts expected and received reports into one queue per slot
+and one for event reports, and compares each queue in order. The
+drop-count field is compared only in runs without back-pressure, where it
+must be 0, and the overrun flag must be 0 in every run. The model's
+samples are LoRa up-chirps with random symbol values, sampled at twice the
+chip rate with a timing offset and a rate error, plus noise, quantized to
+six bits.
+
+Beats are sent faster than the real sample rate (one sample per slot every
+20 to 40 cycles) so that the runs stay short. The lane's schedule depends
+only on the samples and not on their spacing, as long as the ring does not
+overrun.
+
+
+Runs
+====
+
+============== ================================================================== =========================
+Run            What it does                                                       Covers
+============== ================================================================== =========================
+workload       eight packets, SF7 to SF10, two slots sharing a channel with        throughput, power
+               different SF, rate ratios with Doppler, sustained; prints
+               ``FIGURE cycles`` and the symbol throughput
+loop_latency   one SF10 packet in each lane, other slots idle, ``rpt_ready``      R1, R2
+               high; prints ``FIGURE loop_cycles``
+stop_start     stop after a packet's last sample (the last symbol is completed     R3, stop rule
+               with zero samples), stop in mid-symbol (discarded), start to a
+               busy slot (event reason 1), stop and start of a slot while the
+               engine serves the other slot
+mode_change    wide to narrow and back with reports draining, a request while      R4, R6, review case 1
+               slots run, a start beat in the cycles of the request (event
+               reason 2), beats on the old clock before ``sys_smp_narrow``
+               follows (ignored); checks every ``clk_dsp`` phase is at least
+               4.34 ns
+reset_dsp      ``rst_dsp_n`` alone at its minimum length in mid-traffic with       R5, review case 3
+               reports in the FIFO, a report read in the first ``clk_sys``
+               cycle after release, a beat in the first ``clk_dsp`` cycle
+               after release; ``rpt_valid`` changes only on ``clk_sys`` edges
+reset_sys      ``rst_sys_n`` alone in narrow mode, then both resets together,      resets, review case 1
+               each at minimum length; the block returns to wide mode
+reset_change   ``rst_dsp_n`` during a mode change                                  review case 5
+backpressure   ``rpt_ready`` low for long: reports are dropped and counted,       full report path
+               none repeated, counts add up
+config         gains packet, malformed packets (bad beat index, unknown opcode,   decoder
+               interleaved sample beats), offset below 4, rate clamped
+busy_race      a start accepted in the cycle before a mode request takes effect   review case 2
+               delays the change until that packet ends
+============== ================================================================== =========================
+
+A run that needs timing-dependent outcomes (resets, refusals, drops) checks
+them from the interface rules: no report lost or repeated outside a reset,
+each refused start gives one event report, and the packets started after a
+reset give exactly the model's reports.
