@@ -102,9 +102,9 @@ Slot scheduler
 
 Both slots share one engine (resampler, dechirp, FFT, energies, loop).
 Requests are served in the order they were raised. If both are raised in
-the same cycle, slot 0 goes first. One service runs three passes and the
-loop update, then the slot's report is queued, then the next request is
-served.
+the same cycle, slot 0 goes first. One service runs the on-time pass, which finds
+the peak bin, then the early and the late pass, then the loop update. The
+slot's report is queued, and then the next request is served.
 
 Resampler
 ---------
