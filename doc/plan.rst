@@ -92,7 +92,7 @@ With ``N = 2^SF``, symbol ``number`` needs ring samples up to relative index
 
 .. code-block:: text
 
-   last = floor(frac + 2^19 + (N - 1) * rate) / 2^20 + 2
+   last = floor((frac + 2^19 + (N - 1) * rate) / 2^20) + 2
 
 which is the last tap of the late pass. The symbol is complete, and the slot
 asks for the engine, once ``ahead > last``.
@@ -251,11 +251,12 @@ A slot is idle after reset. A start makes it active, and ``stat_active``
 rises in the cycle after the start reaches the lane's port register. A stop
 takes effect as follows:
 
-1. If every sample that the on-time pass of the current symbol reads with
-   index ``r`` has arrived, that is ``ahead > floor(frac + (N-1) * rate) /
-   2^20``, the writer appends zero samples until the symbol is complete (a
-   partial word is written out as well), and the symbol is served normally.
-   Its report is the packet's last.
+1. If the centre tap ``r`` of the on-time pass's last point has arrived,
+   that is ``ahead > floor((frac + (N - 1) * rate) / 2^20)``, the writer
+   appends zero samples until the symbol is complete (a partial word is
+   written out as well), and the symbol is served normally. Its report is
+   the packet's last. If the symbol is already complete or in service, it
+   is simply finished.
 2. Otherwise the current symbol is discarded.
 
 The slot stays busy (``stat_active`` high) until the stop has taken effect
