@@ -255,8 +255,11 @@ takes effect as follows:
    that is ``ahead > floor((frac + (N - 1) * rate) / 2^20)``, the writer
    appends zero samples until the symbol is complete (a partial word is
    written out as well), and the symbol is served normally. Its report is
-   the packet's last. If the symbol is already complete or in service, it
-   is simply finished.
+   the packet's last.
+
+A stop that arrives while a symbol of the slot waits for the engine or is
+being served takes effect after that service's loop update, and the rule is
+then applied to the next symbol with the updated state.
 2. Otherwise the current symbol is discarded.
 
 The slot stays busy (``stat_active`` high) until the stop has taken effect
