@@ -256,11 +256,11 @@ takes effect as follows:
    appends zero samples until the symbol is complete (a partial word is
    written out as well), and the symbol is served normally. Its report is
    the packet's last.
+2. Otherwise the current symbol is discarded.
 
 A stop that arrives while a symbol of the slot waits for the engine or is
 being served takes effect after that service's loop update, and the rule is
 then applied to the next symbol with the updated state.
-2. Otherwise the current symbol is discarded.
 
 The slot stays busy (``stat_active`` high) until the stop has taken effect
 and the service of its last symbol, queued or running, has ended with its
