@@ -1,0 +1,49 @@
+// Queue of refused starts waiting for the report merge
+module str_event_queue (
+    input  logic       clk,
+    input  logic       rst_n,
+    input  logic       push,
+    input  logic [2:0] push_slot,
+    input  logic [1:0] push_reason,
+    input  logic       pop,
+    output logic       not_empty,
+    output logic [2:0] head_slot,
+    output logic [1:0] head_reason
+);
+
+    logic [7:0][4:0] entry;
+    logic [3:0]      write_index;
+    logic [3:0]      read_index;
+    logic            full;
+    logic            write;
+
+    // An event that finds the queue full is dropped. Eight refusals take at least 24 beats,
+    // in which the merge serves this queue more than twice unless the FIFO is full.
+    assign full      = write_index == {~read_index[3], read_index[2:0]};
+    assign not_empty = write_index != read_index;
+    assign write     = push && !full;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_index <= '0;
+            read_index  <= '0;
+        end else begin
+            if (write) begin
+                write_index <= write_index + 4'd1;
+            end
+            if (pop) begin
+                read_index <= read_index + 4'd1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (write) begin
+            entry[write_index[2:0]] <= {push_slot, push_reason};
+        end
+    end
+
+    assign head_slot   = entry[read_index[2:0]][4:2];
+    assign head_reason = entry[read_index[2:0]][1:0];
+
+endmodule
