@@ -9,7 +9,8 @@ module str_fft_energy
 );
 
     localparam int WIDTH = FFT_WIDTH;
-    localparam int PARTIAL = WIDTH + 8;
+    localparam int LOW = WIDTH + 8;
+    localparam int HIGH = 2 * WIDTH - 7;
     localparam int ENERGY = 2 * WIDTH;
 
     // Partial squares, split at bit 7
@@ -17,10 +18,10 @@ module str_fft_energy
     logic signed [WIDTH-8:0]   re_high;
     logic signed [7:0]         im_low;
     logic signed [WIDTH-8:0]   im_high;
-    logic signed [PARTIAL-1:0] re_by_low;
-    logic signed [PARTIAL-1:0] re_by_high;
-    logic signed [PARTIAL-1:0] im_by_low;
-    logic signed [PARTIAL-1:0] im_by_high;
+    logic signed [LOW-1:0]     re_by_low;
+    logic signed [HIGH-1:0]    re_by_high;
+    logic signed [LOW-1:0]     im_by_low;
+    logic signed [HIGH-1:0]    im_by_high;
 
     assign re_low = {1'b0, re[6:0]};
     assign re_high = re[WIDTH-1:7];
