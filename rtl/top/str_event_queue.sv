@@ -16,6 +16,7 @@ module str_event_queue (
     logic [3:0]      read_index;
     logic            full;
     logic            write;
+    logic [4:0]      head;
 
     // An event that finds the queue full is dropped. Eight refusals take at least 24 beats,
     // in which the merge serves this queue more than twice unless the FIFO is full.
@@ -43,7 +44,8 @@ module str_event_queue (
         end
     end
 
-    assign head_slot   = entry[read_index[2:0]][4:2];
-    assign head_reason = entry[read_index[2:0]][1:0];
+    assign head        = entry[read_index[2:0]];
+    assign head_slot   = head[4:2];
+    assign head_reason = head[1:0];
 
 endmodule
