@@ -1096,59 +1096,79 @@ module str_tb;
         play_segment("reset_change", "after");
     endtask
 
-    // A start whose last beat meets the request: either refused with reason 2, or accepted and then holding the change
-    // off until its stop. The launch offset moves one clk_dsp cycle per trial across the request.
+    // A start whose last beat meets the request has three outcomes: accepted, so the change waits for its stop;
+    // refused with reason 2; or ignored because the input has already closed. A start accepted and then run over
+    // by the change would leave the slot busy in the new mode, which a second start to it shows.
     localparam int RACE_TRIALS = 16;
     localparam int RACE_HOLD_CYCLES = 300;
+    localparam logic [2:0] RACE_SLOT = 3'd1;
 
     task automatic run_busy_race();
         int accepted;
         int refused;
+        int ignored;
         int refusals_before;
+        int busy_before;
         logic changed_early;
         ready_mode = READY_HIGH;
         accepted = 0;
         refused = 0;
+        ignored = 0;
         for (int trial = 0; trial < RACE_TRIALS; trial++) begin
-            refusals_before = refused_seen[1][2];
-            optional_events[1][2] = 1;
+            refusals_before = refused_seen[RACE_SLOT][2];
+            busy_before = refused_seen[RACE_SLOT][1];
+            optional_events[RACE_SLOT][2] = 1;
+            optional_events[RACE_SLOT][1] = 1;
+
+            // Request and start, one clk_dsp cycle further apart in every trial
             fork
                 begin
                     request_mode(1'b1);
                 end
                 begin
                     idle_cycles(trial);
-                    send_start(3'd1, 5'd27, 2'd0, 12'd8, 16'd0, 22'h20_0000);
+                    send_start(RACE_SLOT, 5'd27, 2'd0, 12'd8, 16'd0, 22'h20_0000);
                 end
             join
             changed_early = 1'b0;
-            for (int cycle = 0; cycle < RACE_HOLD_CYCLES; cycle++) begin
+            for (int cycle = 0; cycle < RACE_HOLD_CYCLES && !changed_early; cycle++) begin
                 launch_edge();
-                if (sys_narrow_ack) begin
-                    changed_early = 1'b1;
-                end
+                changed_early = sys_narrow_ack;
             end
-            send_beat(config_beat(2'd0, stop_payload(3'd1)));
-            launch_edge();
-            wait_ack(1'b1);
-            follow_mode(1'b1);
-            sys_cycles_wait(100);
-            if (refused_seen[1][2] == refusals_before) begin
-                accepted++;
-                if (changed_early) begin
-                    error($sformatf("trial %0d: the start was accepted, yet the mode changed before its stop", trial));
-                end
+
+            // Stop the packet, or probe the slot in the new mode
+            if (changed_early) begin
+                follow_mode(1'b1);
+                send_start(RACE_SLOT, 5'd27, 2'd0, 12'd8, 16'd0, 22'h20_0000);
+                idle_cycles(20);
+                send_beat(config_beat(2'd0, stop_payload(RACE_SLOT)));
+                launch_edge();
             end else begin
-                refused++;
+                send_beat(config_beat(2'd0, stop_payload(RACE_SLOT)));
+                launch_edge();
+                wait_ack(1'b1);
+                follow_mode(1'b1);
             end
-            optional_events[1][2] = 0;
+            sys_cycles_wait(100);
+
+            if (refused_seen[RACE_SLOT][1] != busy_before) begin
+                error($sformatf("trial %0d: a start was taken and the clock changed under it", trial));
+            end
+            if (refused_seen[RACE_SLOT][2] != refusals_before) begin
+                refused++;
+            end else if (changed_early) begin
+                ignored++;
+            end else begin
+                accepted++;
+            end
+            optional_events[RACE_SLOT][2] = 0;
+            optional_events[RACE_SLOT][1] = 0;
             change_mode(1'b0);
         end
-        $display("busy race: %0d starts accepted, %0d refused", accepted, refused);
+        $display("busy race: %0d starts accepted, %0d refused, %0d ignored", accepted, refused, ignored);
         if (accepted == 0 || refused == 0) begin
-            error("the race trials did not reach both outcomes");
+            error("the race trials did not reach both an accepted and a refused start");
         end
-        play_segment("busy_race", "busy_race");
     endtask
 
     // Main sequence
