@@ -1,0 +1,32 @@
+# Top, wide mode: clk_dsp runs from clk_w at 115.2 MHz
+set mode wide
+
+# Source clocks
+create_clock -name clk_w -period 8.680556 [get_ports clk_w]
+create_clock -name clk_n -period 34.722222 [get_ports clk_n]
+create_clock -name clk_sys -period 20.0 [get_ports clk_sys]
+set_clock_uncertainty -setup 0.260417 [get_clocks clk_w]
+set_clock_uncertainty -setup 1.041667 [get_clocks clk_n]
+set_clock_uncertainty -setup 0.6 [get_clocks clk_sys]
+
+# Test inputs held low. The flow leaves scan_en free so that shift paths get hold repair.
+set_case_analysis 0 [get_ports scan_mode]
+if {![info exists scan_enable_free]} {
+    set_case_analysis 0 [get_ports scan_en]
+} else {
+    set_max_delay 8.0 -ignore_clock_latency -from [get_ports scan_en]
+    set_false_path -hold -from [get_ports scan_en]
+}
+
+# clk_dsp
+# clk_n is stopped at its own gate's output rather than by case analysis on the enables,
+# so both gates keep their clock-gating checks. clk_dsp is generated combinationally,
+# which keeps its latency off the enable register's path.
+set_sense -type clock -stop_propagation -clocks [get_clocks clk_n] [get_pins u_clock_switch.u_gate_n.u_cell/GCLK]
+create_generated_clock -name clk_dsp -combinational -source [get_ports clk_w] -master_clock clk_w \
+    [get_pins u_clock_switch.u_mux_dsp.u_cell/X]
+set_clock_uncertainty -setup 0.260417 [get_clocks clk_dsp]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+set sample_max 3.5
+source [file join [file dirname [info script]] str_top_common.sdc]
