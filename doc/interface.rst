@@ -84,14 +84,18 @@ A beat with index 0 begins a new packet and discards any unfinished one. A
 beat with index ``i > 0`` is taken only if it directly follows beat ``i-1``
 of the same packet among the configuration beats. Otherwise it and the
 unfinished packet are discarded. Sample beats may come between the beats
-of a packet. A beat 0 with an opcode other than 1, 2 or 3 is discarded. A
+of a packet. A beat 0 with an opcode other than 1, 2 or 3 is discarded. Beats of kind 2
+and 3 are ignored and do not break a packet. The window offset must be
+below ``2560 - 2^(SF+1) - 8``, otherwise the packet's reports are
+undefined. A
 rate ratio outside 0x100000 to 0x2FFFFF is clamped into that range. A packet
 acts in the cycle after its last beat is captured. A lane sees commands and
 samples in the order of their beats, so a sample beat that follows a start
 reaches the new packet, and one that follows a stop does not.
 
 A start for a slot whose busy bit is set, or any start while a mode change
-is requested, is refused and gives an event report. A stop for an idle slot
+is requested, is refused and gives an event report. While a change is
+requested the reason is 2, even for a busy slot. A stop for an idle slot
 does nothing. A stop removes the slot from steering at once, so a sample
 beat in the cycle after the stop's beat is no longer given to the slot.
 

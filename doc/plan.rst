@@ -210,7 +210,7 @@ Loop filter
 -----------
 
 After the late pass the loop computes, with ``kp`` and ``ki`` from the
-gains register (after reset 3 and 10):
+gains register (after reset 1 and 13, a damped setting for SF7 to SF10):
 
 .. code-block:: text
 
@@ -225,7 +225,8 @@ gains register (after reset 3 and 10):
    ahead' = ahead - step           (plus the samples written meanwhile)
    number' = number + 1
 
-The advance uses the rate that the symbol was resampled with. A late
+The advance uses the rate that the symbol was resampled with. New gains
+apply to loop updates that begin after the gains packet has acted. A late
 energy above the early one means the window is early, so ``e`` is positive
 and the window moves later. The division is a sequential one of about 12
 cycles.
