@@ -1,0 +1,202 @@
+# Ventotene-STR build, flow and checks
+#
+# Flow stages run when the content of their inputs changes (flow/common/stage.sh),
+# never because of file dates.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := help
+.DELETE_ON_ERROR:
+
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
+PYTHON := /usr/bin/python3
+# Flow runs use eight threads on eight fixed cores, so they repeat exactly
+THREADS := 8
+FLOW_CPUS ?= 0-7
+BUILD := build
+STAGE := flow/common/stage.sh
+OPENROAD := taskset -c $(FLOW_CPUS) $(FLOW_HOME)/../tools/install/OpenROAD/bin/openroad -no_init -no_splash -threads $(THREADS) -exit
+
+# Source files named by a design description
+design_files = $(if $(wildcard $(1)),$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))
+
+.PHONY: help
+help:
+	@echo "make rtl-lint        lint every level's RTL in Verilator and elaborate it in Yosys (slang)"
+	@echo "make cases           write the testbench cases from the reference model"
+	@echo "make lane-synth      synthesize str_lane"
+	@echo "make lane-floorplan  floorplan, macros, rows, scan flops and power grid"
+	@echo "make lane-place      pins, global placement, scan stitching, repair and legal placement"
+	@echo "make lane-timing     placed timing of every mode at the slow corner"
+	@echo "make lane-check      hold the placed lane to the floorplan and scan targets"
+	@echo "make lane-early      signoff --early on the placed lane"
+	@echo "make lane-cts        clock tree and repair"
+	@echo "make lane-route      global and detailed routing"
+	@echo "make lane            the lane to GDS"
+	@echo "make ci              what CI runs"
+	@echo "make signoff         every level from a clean build to GDS, then signoff"
+
+
+# RTL ------------------------------------------------------------------------
+
+LANE_JSON ?= designs/str_lane.json
+TOP_JSON ?= designs/str_top.json
+
+# Kit cells and SRAMs stand in the lint as port-only modules taken from Liberty,
+# because the kit's own models are built on UDPs that Verilator can't read.
+LINT := $(BUILD)/lint
+KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+.PHONY: rtl-lint
+rtl-lint:
+	mkdir -p $(LINT)
+	yosys -q -p "read_liberty -lib $(KIT_LIBS); write_verilog -noattr -blackboxes $(LINT)/kit_cells.v"
+	printf '`verilator_config\nlint_off -file "$(CURDIR)/$(LINT)/kit_cells.v"\n' > $(LINT)/kit_cells.vlt
+	@for json in $(LANE_JSON) $(TOP_JSON); do \
+	    top=$$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $$json); \
+	    files=$$($(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $$json); \
+	    echo "== $$top: verilator -Wall"; \
+	    verilator --lint-only -Wall -Wno-fatal --timing --top-module $$top \
+	        $(LINT)/kit_cells.vlt $(LINT)/kit_cells.v $$files; \
+	    echo "== $$top: yosys read_slang"; \
+	    yosys -q -p "read_liberty -lib $(KIT_LIBS); read_slang --top $$top $$files; hierarchy -top $$top"; \
+	done
+
+.PHONY: cases
+cases:
+	$(PYTHON) model/gen_cases.py
+
+
+# Lane flow ------------------------------------------------------------------
+
+LANE := $(BUILD)/str_lane
+LANE_RESULTS := $(LANE)/results/ihp-sg13g2/str_lane/base
+LANE_LOGS := $(LANE)/logs/ihp-sg13g2/str_lane/base
+LANE_ORFS := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL taskset -c $(FLOW_CPUS) make --no-print-directory -C $(FLOW_HOME) \
+    DESIGN_CONFIG=$(CURDIR)/flow/str_lane/config.mk WORK_HOME=$(CURDIR)/$(LANE) \
+    DESIGN_JSON=$(CURDIR)/$(LANE_JSON)
+
+LANE_CONFIG := flow/str_lane/config.mk flow/common/ihp.mk flow/common/stage.sh
+LANE_SDC := flow/str_lane/flow.sdc constraints/str_lane_common.sdc
+LANE_MODES := constraints/str_lane_wide.sdc constraints/str_lane_narrow.sdc constraints/str_lane_shift.sdc
+
+LANE_SYNTH_IN = $(LANE_CONFIG) $(LANE_SDC) $(LANE_JSON) $(call design_files,$(LANE_JSON))
+LANE_FLOORPLAN_IN = $(LANE)/synth.stamp flow/common/tracks.tcl flow/common/fastroute.tcl \
+    flow/common/checks.tcl flow/common/post_pdn.tcl flow/str_lane/floorplan.tcl flow/str_lane/macros.tcl \
+    flow/str_lane/rows.tcl flow/str_lane/pdn.tcl flow/str_lane/pins.tcl
+LANE_PLACE_IN = $(LANE)/floorplan.stamp flow/common/scan.tcl flow/str_lane/scan.tcl flow/str_lane/place.tcl
+LANE_CTS_IN = $(LANE)/place.stamp flow/common/post_cts.tcl flow/str_lane/cts.tcl
+LANE_ROUTE_IN = $(LANE)/cts.stamp flow/common/global_route.tcl
+LANE_FINAL_IN = $(LANE)/route.stamp
+
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane
+lane-synth:
+	@$(STAGE) $(LANE)/synth.stamp $(LANE_SYNTH_IN) -- $(MAKE) --no-print-directory run-lane-synth
+
+lane-floorplan: lane-synth
+	@$(STAGE) $(LANE)/floorplan.stamp $(LANE_FLOORPLAN_IN) -- $(MAKE) --no-print-directory run-lane-floorplan
+
+lane-place: lane-floorplan
+	@$(STAGE) $(LANE)/place.stamp $(LANE_PLACE_IN) -- $(MAKE) --no-print-directory run-lane-place
+
+lane-cts: lane-place
+	@$(STAGE) $(LANE)/cts.stamp $(LANE_CTS_IN) -- $(MAKE) --no-print-directory run-lane-cts
+
+lane-route: lane-cts
+	@$(STAGE) $(LANE)/route.stamp $(LANE_ROUTE_IN) -- $(MAKE) --no-print-directory run-lane-route
+
+lane: lane-route
+	@$(STAGE) $(LANE)/final.stamp $(LANE_FINAL_IN) -- $(MAKE) --no-print-directory run-lane-final
+
+.PHONY: run-lane-synth run-lane-floorplan run-lane-place run-lane-cts run-lane-route run-lane-final
+run-lane-synth:
+	$(LANE_ORFS) clean_synth
+	$(LANE_ORFS) do-yosys-canonicalize
+	$(LANE_ORFS) do-yosys
+	$(LANE_ORFS) do-1_synth
+
+run-lane-floorplan:
+	$(LANE_ORFS) clean_floorplan
+	$(LANE_ORFS) do-floorplan
+
+run-lane-place:
+	$(LANE_ORFS) clean_place
+	$(LANE_ORFS) do-place
+
+run-lane-cts:
+	$(LANE_ORFS) clean_cts
+	$(LANE_ORFS) do-cts
+
+run-lane-route:
+	$(LANE_ORFS) clean_route
+	$(LANE_ORFS) do-route
+
+run-lane-final:
+	$(LANE_ORFS) clean_finish
+	$(LANE_ORFS) do-finish
+
+# Placed timing, every mode at the slow corner
+SLOW_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+
+.PHONY: lane-timing run-lane-timing
+lane-timing: lane-place
+	@$(STAGE) $(LANE)/timing.stamp $(LANE)/place.stamp $(LANE_MODES) flow/common/timing.tcl -- \
+	    $(MAKE) --no-print-directory run-lane-timing
+	@grep -A2 '^==' $(LANE)/timing/placed.rpt
+
+run-lane-timing:
+	mkdir -p $(LANE)/timing
+	rm -f $(LANE)/timing/placed.rpt
+	for sdc in $(LANE_MODES); do \
+	    DESIGN_DB=$(LANE_RESULTS)/3_place.odb MODE_SDC=$$sdc LIBS="$(SLOW_LIBS)" REPORT=$(LANE)/timing/placed.rpt \
+	        $(OPENROAD) flow/common/timing.tcl > $(LANE)/timing/$$(basename $$sdc .sdc).log; \
+	done
+
+# Floorplan and scan targets on the placed lane
+.PHONY: lane-check
+lane-check: lane-place
+	env DESIGN_DB=$(LANE_RESULTS)/3_place.odb FLOW_CONFIG=flow/str_lane/config.mk \
+	    $(OPENROAD) scripts/check_floorplan.tcl
+
+.PHONY: lane-early
+lane-early: lane-place
+	signoff run signoff/str_lane.toml --early $(LANE_RESULTS)/3_place.odb --out $(BUILD)/signoff/str_lane.early
+
+
+# Top flow -------------------------------------------------------------------
+
+# The top level's own targets, str_top-synth to str_top-early among them
+ifneq ($(wildcard flow/str_top/str_top.mk),)
+include flow/str_top/str_top.mk
+else
+.PHONY: str_top-early
+str_top-early:
+	@echo "flow/str_top/str_top.mk is missing, so the top cannot be judged" >&2
+	@false
+endif
+
+
+# Checks ---------------------------------------------------------------------
+
+.PHONY: signoff-function
+signoff-function:
+	signoff run signoff/str_lane.toml --only lock,design,bench --out $(BUILD)/signoff/str_lane.function
+	signoff run signoff/str_top.toml --only lock,design,bench --out $(BUILD)/signoff/str_top.function
+
+.PHONY: ci
+ci:
+	$(MAKE) --no-print-directory signoff-function
+	$(MAKE) --no-print-directory lane-place
+	$(MAKE) --no-print-directory lane-early
+	$(MAKE) --no-print-directory str_top-early
+	$(MAKE) --no-print-directory lane-check
+
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory lane
+	signoff run signoff/str_lane.toml

@@ -1,0 +1,5 @@
+# Routing layers and the capacity seen by placement
+# Placement reads these adjustments as well, so they stay moderate here.
+# Global routing sets its own per layer.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.3

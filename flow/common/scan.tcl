@@ -1,0 +1,188 @@
+# Scan chains stitched by location
+#
+# scan_replace has already swapped every flip-flop for its scan twin, with SCD
+# and SCE left open. Here the flops are cut into bands of equal count, one
+# chain each, and each band is walked as a serpentine of strips starting and
+# ending at the block's pin edge. The chain order is written to a report, which
+# the scan shift simulation reads.
+
+# The net that the logic behind an input port sees: past the port buffer if
+# there is one
+proc scan_inner_net {port} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+        error "port $port does not exist"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "${port}_net"]
+        $bterm connect $net
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [is_port_buffer [[lindex $loads 0] getInst]]} {
+        set output [[[lindex $loads 0] getInst] findITerm X]
+        if {[$output getNet] eq "NULL"} {
+            $output connect [odb::dbNet_create $block "${port}_buffered"]
+        }
+        return [$output getNet]
+    }
+    return $net
+}
+
+proc is_port_buffer {inst} {
+    return [string match {sg13g2_buf_*} [[$inst getMaster] getName]]
+}
+
+proc matches_any {name patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The input pin that drives an output port: the port buffer's input if there
+# is one, else the port itself
+proc scan_output_sink {port} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+        error "port $port does not exist"
+    }
+    set net [$bterm getNet]
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [is_port_buffer [$iterm getInst]]} {
+                return [[$iterm getInst] findITerm A]
+            }
+        }
+    }
+    return $bterm
+}
+
+proc scan_center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Every scan flop of the design, sorted by name
+proc scan_flops {} {
+    set flops {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst findITerm SCD] ne "NULL"} {
+            lappend flops $inst
+        }
+    }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $flops]
+}
+
+# Stitches FLOPS into one chain per entry of INDICES (scan_in[i] to scan_out[i]).
+# Chains take bands from the top down. INNER is the pin edge (east or west),
+# where every chain starts and ends. STRIPS is the even number of strips per
+# band. No chain ends on an instance that matches one of AVOID_ENDS.
+proc scan_stitch {flops indices inner strips avoid_ends report} {
+    set block [ord::get_db_block]
+    if {$strips % 2} {
+        error "scan_stitch: the strip count must be even, so that chains end at the pin edge"
+    }
+    foreach flop $flops {
+        set clock_net [[$flop findITerm CLK] getNet]
+        foreach iterm [$clock_net getITerms] {
+            if {[$iterm isOutputSignal] && [string match {*inv*} [[[$iterm getInst] getMaster] getName]]} {
+                error "scan_stitch: [$flop getName] is clocked on the falling edge and would need a lockup latch"
+            }
+        }
+    }
+
+    # Bands of equal count, from the top
+    set by_height [lsort -real -decreasing -index 1 [lmap flop $flops {list $flop {*}[scan_center $flop]}]]
+    set chain_count [llength $indices]
+    set total [llength $by_height]
+    set enable [scan_inner_net scan_en]
+    set out [open $report w]
+    puts $out "# chain scan_in scan_out length then the flops from scan_in to scan_out"
+
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        set first [expr {$chain * $total / $chain_count}]
+        set last [expr {($chain + 1) * $total / $chain_count - 1}]
+        set band [lrange $by_height $first $last]
+
+        # Serpentine over the strips, leaving the pin edge and coming back
+        set order {}
+        set band_size [llength $band]
+        for {set strip 0} {$strip < $strips} {incr strip} {
+            set strip_flops [lrange $band [expr {$strip * $band_size / $strips}] [expr {($strip + 1) * $band_size / $strips - 1}]]
+            set away [expr {$strip % 2 == 0}]
+            if {($inner eq "east") == $away} {
+                set direction -decreasing
+            } else {
+                set direction -increasing
+            }
+            lappend order {*}[lmap entry [lsort -integer $direction -index 1 $strip_flops] {lindex $entry 0}]
+        }
+
+        # Keep the chain's end off a synchronizer's first stage
+        set end [expr {[llength $order] - 1}]
+        while {$end >= 0 && [matches_any [[lindex $order $end] getName] $avoid_ends]} {
+            incr end -1
+        }
+        if {$end < 0} {
+            error "scan_stitch: every flop of chain $chain is a synchronizer's first stage"
+        }
+        set order [linsert [lreplace $order $end $end] end [lindex $order $end]]
+
+        # Connections
+        set index [lindex $indices $chain]
+        set previous [scan_inner_net "scan_in\[$index\]"]
+        foreach flop $order {
+            set scd [$flop findITerm SCD]
+            set sce [$flop findITerm SCE]
+            if {[$scd getNet] ne "NULL" || [$sce getNet] ne "NULL"} {
+                error "scan_stitch: [$flop getName] is already stitched"
+            }
+            $scd connect $previous
+            $sce connect $enable
+            set q [$flop findITerm Q]
+            set previous [$q getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block "[$flop getName]_scan"]
+                $q connect $previous
+            }
+        }
+        set sink [scan_output_sink "scan_out\[$index\]"]
+        set old [$sink getNet]
+        if {$old ne "NULL"} {
+            $sink disconnect
+            remove_dead_tie $old
+        }
+        $sink connect $previous
+
+        puts $out "chain $chain scan_in\[$index\] scan_out\[$index\] [llength $order]"
+        foreach flop $order {
+            puts $out "  [$flop getName]"
+        }
+        puts "Scan chain $chain: scan_in\[$index\] to scan_out\[$index\], [llength $order] flops"
+    }
+    close $out
+}
+
+# A tie cell left without loads, and its net, go
+proc remove_dead_tie {net} {
+    set loads 0
+    set ties {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        } elseif {[string match {sg13g2_tie*} [[[$iterm getInst] getMaster] getName]]} {
+            lappend ties [$iterm getInst]
+        }
+    }
+    if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+        foreach tie $ties {
+            odb::dbInst_destroy $tie
+        }
+        odb::dbNet_destroy $net
+    }
+}

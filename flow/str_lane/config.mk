@@ -1,0 +1,39 @@
+# str_lane on ORFS
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+export LANE_FLOW = $(PROJECT_ROOT)/flow/str_lane
+export DESIGN_NAME = str_lane
+export DESIGN_NICKNAME = str_lane
+SRAM_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist
+
+include $(PROJECT_ROOT)/flow/common/ihp.mk
+
+# Sources
+# The file list is the one in the design description, so the flow and the
+# testbench read the same RTL.
+DESIGN_JSON ?= $(PROJECT_ROOT)/designs/str_lane.json
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
+export SDC_FILE = $(LANE_FLOW)/flow.sdc
+export FLOW_SDC = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 8680
+
+# Floorplan
+# Core of 2,040.00 x 967.68 um (256 rows) inside a margin of 10.08 x 11.34 um,
+# both on the track grid. The derivation is in the run records.
+export DIE_AREA = 0 0 2060.16 990.36
+export CORE_AREA = 10.08 11.34 2050.08 979.02
+export POST_FLOORPLAN_TCL = $(LANE_FLOW)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(LANE_FLOW)/macros.tcl
+export TAPCELL_TCL = $(LANE_FLOW)/rows.tcl
+export PDN_TCL = $(LANE_FLOW)/pdn.tcl
+export IO_CONSTRAINTS = $(LANE_FLOW)/pins.tcl
+export MAX_ROUTING_LAYER = Metal5
+
+# Placement
+# Scan chains are stitched once the cells have their places.
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW)/scan.tcl
+export POST_DETAIL_PLACE_TCL = $(LANE_FLOW)/place.tcl
+
+# Clock tree and repair
+export CTS_BUF_DISTANCE = 100
+export POST_CTS_TCL = $(LANE_FLOW)/cts.tcl

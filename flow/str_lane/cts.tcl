@@ -1,0 +1,2 @@
+# Lane clock tree hook
+source $::env(FLOW_COMMON)/post_cts.tcl

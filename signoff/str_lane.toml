@@ -1,0 +1,42 @@
+include = "signoff/str_lane.limits.toml"
+design = "designs/str_lane.json"
+
+[vars]
+lane = "build/str_lane/results/ihp-sg13g2/str_lane/base"
+
+# The odb is the placed lane until the lane is routed (6_final.odb then)
+[files]
+synth = "$lane/1_2_yosys.v"
+odb = "$lane/3_place.odb"
+gds = "$lane/6_final.gds"
+
+[[mode]]
+name = "wide"
+sdc = ["constraints/str_lane_wide.sdc"]
+
+[[mode]]
+name = "narrow"
+sdc = ["constraints/str_lane_narrow.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/str_lane_shift.sdc"]
+
+# Lane boundary, registered on both sides: 40% of the period for each side,
+# driven and loaded by the top's port cells
+[[timing.port]]
+name = ["*"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Windows and FFT banks
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the RTL declares the scan ports with scan_out tied low; flops become scan flops at the floorplan and the four chains are stitched after global placement"
