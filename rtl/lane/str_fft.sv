@@ -425,10 +425,14 @@ module str_fft (
     assign write_word = write_pending ? {pending_product, held_product} : {sum_re, sum_im, held_sum};
 
     // Energies and peak search on the last stage
-    logic [1:0]         energy_valid;
-    logic [POINT-1:0]   energy_even;
-    logic [POINT-1:0]   energy_odd;
-    logic               peak_clear;
+    logic [1:0]              energy_valid;
+    logic signed [WIDTH-1:0] square_sum_re;
+    logic signed [WIDTH-1:0] square_sum_im;
+    logic signed [WIDTH-1:0] square_product_re;
+    logic signed [WIDTH-1:0] square_product_im;
+    logic [POINT-1:0]        energy_even;
+    logic [POINT-1:0]        energy_odd;
+    logic                    peak_clear;
 
     always_ff @(posedge engine_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -438,17 +442,23 @@ module str_fft (
         end
     end
 
+    // The squarers see zeros before the last stage, so they do not toggle with every butterfly.
+    assign square_sum_re = last_stage ? sum_re : '0;
+    assign square_sum_im = last_stage ? sum_im : '0;
+    assign square_product_re = last_stage ? product_re : '0;
+    assign square_product_im = last_stage ? product_im : '0;
+
     str_fft_energy u_energy_even (
         .clk    (engine_clk),
-        .re     (sum_re),
-        .im     (sum_im),
+        .re     (square_sum_re),
+        .im     (square_sum_im),
         .energy (energy_even)
     );
 
     str_fft_energy u_energy_odd (
         .clk    (engine_clk),
-        .re     (product_re),
-        .im     (product_im),
+        .re     (square_product_re),
+        .im     (square_product_im),
         .energy (energy_odd)
     );
 
