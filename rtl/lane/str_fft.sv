@@ -1,8 +1,8 @@
 // FFT engine of the lane. A pass loads 2^SF points into bank A, two to a
 // word, and then runs SF radix-2 stages that ping-pong between banks A and B
-// at one butterfly per cycle. Each stage reads the bank that the stage before
-// has just written, so the pipeline drains between stages. The last stage
-// writes nothing and feeds the two energy units and the peak search instead.
+// at one butterfly per cycle, draining the pipeline between stages because
+// each stage reads the bank that the one before has just written. The last
+// stage writes nothing and feeds the two energy units and the peak search.
 module str_fft (
     input  logic                                      clk,
     input  logic                                      rst_n,
@@ -112,7 +112,9 @@ module str_fft (
         end
     end
 
-    // Stage settings
+    // Stage settings. For pair bit c, low_mask marks the word bits below c-1
+    // and pair_select marks bit c-1. Both move down a bit per stage while
+    // the twiddle step doubles.
     logic [8:0] low_mask;
     logic [8:0] pair_select;
     logic [8:0] twiddle_step;
@@ -167,7 +169,7 @@ module str_fft (
         end
     end
 
-    // Read data arrives two cycles after the address leaves its register
+    // Read tags, reaching the capture registers together with their data
     logic issue_valid;
     logic issue_second;
     logic macro_valid;
@@ -338,8 +340,8 @@ module str_fft (
         end
     end
 
-    // Twiddles: butterfly k of a stage with pair bit c uses table index k * 2^(9-c) mod 512
-    logic [8:0]        twiddle_index;
+    // Twiddles, table index k * 2^(9-c) mod 512 for butterfly k of a stage
+    logic [8:0]         twiddle_index;
     logic signed [13:0] twiddle_cos;
     logic signed [13:0] twiddle_sin;
 
@@ -365,8 +367,8 @@ module str_fft (
     logic signed [WIDTH-1:0] sum_im;
     logic signed [WIDTH-1:0] product_re;
     logic signed [WIDTH-1:0] product_im;
-    logic [3:0]              stage_valid;
-    logic [3:0]              stage_odd;
+    logic [3:0]              butterfly_valid;
+    logic [3:0]              butterfly_odd;
     logic                    result_valid;
     logic                    result_odd;
 
@@ -386,16 +388,16 @@ module str_fft (
 
     always_ff @(posedge engine_clk or negedge rst_n) begin
         if (!rst_n) begin
-            stage_valid <= '0;
-            stage_odd <= '0;
+            butterfly_valid <= '0;
+            butterfly_odd <= '0;
         end else begin
-            stage_valid <= {stage_valid[2:0], operand_valid};
-            stage_odd <= {stage_odd[2:0], operand_odd};
+            butterfly_valid <= {butterfly_valid[2:0], operand_valid};
+            butterfly_odd <= {butterfly_odd[2:0], operand_odd};
         end
     end
 
-    assign result_valid = stage_valid[3];
-    assign result_odd = stage_odd[3];
+    assign result_valid = butterfly_valid[3];
+    assign result_odd = butterfly_odd[3];
 
     // Write words: sums go back to word w and products to word w + 2^(c-1)
     logic [POINT-1:0] held_sum;
