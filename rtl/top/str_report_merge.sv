@@ -37,6 +37,8 @@ module str_report_merge (
     logic [2:0]       last_grant;
     logic             grant;
     logic [2:0]       pick;
+    logic [31:0]      picked_head;
+    logic [31:0]      source_head;
 
     // Sources
     for (genvar l = 0; l < 4; l++) begin : g_lane
@@ -111,19 +113,23 @@ module str_report_merge (
         end
     end
 
-    // Words out
+    assign picked_head = lane_head[pick[1:0]];
+    assign source_head = lane_head[source[1:0]];
+
+    // Words out. A lane knows only its own slot bit, so the lane number goes into
+    // bits [29:28] of the first word here.
     always_ff @(posedge clk) begin
         if (grant) begin
             if (pick == EVENT) begin
                 word_data <= {2'd1, event_head_slot, event_head_reason, 25'd0};
             end else begin
-                word_data <= lane_head[pick[1:0]];
+                word_data <= {picked_head[31:30], pick[1:0], picked_head[27:0]};
             end
         end else if (second) begin
             if (source == EVENT) begin
                 word_data <= '0;
             end else begin
-                word_data <= lane_head[source[1:0]];
+                word_data <= source_head;
             end
         end
     end
