@@ -11,13 +11,13 @@ module str_skid_buffer (
     output logic [31:0] head
 );
 
-    logic           port_valid;
-    logic [31:0]    port_data;
+    logic             port_valid;
+    logic [31:0]      port_data;
     logic [7:0][31:0] entry;
-    logic [2:0]     write_index;
-    logic [2:0]     read_index;
-    logic [3:0]     count;
-    logic [3:0]     count_next;
+    logic [2:0]       write_index;
+    logic [2:0]       read_index;
+    logic [3:0]       count;
+    logic [3:0]       count_next;
 
     // Port registers
     always_ff @(posedge clk or negedge rst_n) begin
@@ -34,7 +34,8 @@ module str_skid_buffer (
 
     // Storage, one gated clock per entry
     for (genvar i = 0; i < 8; i++) begin : g_entry
-        logic entry_clk;
+        logic        entry_clk;
+        logic [31:0] word;
 
         clock_gate u_gate (
             .clk         (clk),
@@ -44,8 +45,10 @@ module str_skid_buffer (
         );
 
         always_ff @(posedge entry_clk) begin
-            entry[i] <= port_data;
+            word <= port_data;
         end
+
+        assign entry[i] = word;
     end
 
     // Pointers. Ready counts the word in the port register as taken, and four free entries

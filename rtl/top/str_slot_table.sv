@@ -132,7 +132,9 @@ module str_slot_table (
     end
 
     for (genvar l = 0; l < 4; l++) begin : g_command
-        logic command_clk;
+        logic        command_clk;
+        logic        slot_bit;
+        logic [53:0] data;
 
         clock_gate u_gate (
             .clk         (clk),
@@ -142,9 +144,12 @@ module str_slot_table (
         );
 
         always_ff @(posedge command_clk) begin
-            lane_cfg_slot[l] <= command_slot[0];
-            lane_cfg_data[l] <= command_data;
+            slot_bit <= command_slot[0];
+            data     <= command_data;
         end
+
+        assign lane_cfg_slot[l] = slot_bit;
+        assign lane_cfg_data[l] = data;
     end
 
     // Lane status port registers
