@@ -18,8 +18,8 @@ module str_event_queue (
     logic            write;
     logic [4:0]      head;
 
-    // An event that finds the queue full is dropped. Eight refusals take at least 24 beats,
-    // in which the merge serves this queue more than twice unless the FIFO is full.
+    // An event that finds the queue full is dropped. The merge serves this queue at least
+    // every fifth report, so that takes a long run of refused starts against a full FIFO.
     assign full      = write_index == {~read_index[3], read_index[2:0]};
     assign not_empty = write_index != read_index;
     assign write     = push && !full;

@@ -1,9 +1,8 @@
 // Mode control on clk_sys: the two-phase clock change and the sample input rule.
 // A change first asks the sample side to refuse starts, and switches the clock only once the
-// sample side has closed its input with every slot idle (or is in reset), then updates
-// sys_narrow_ack. The input reopens only when sys_smp_narrow agrees with the mode in force.
-// The sample side is held in reset after rst_sys_n until clk_w alone drives clk_dsp, and
-// through the rest of a change during which rst_dsp_n was seen.
+// sample side has closed its input with every slot idle, or is in reset, and then updates
+// sys_narrow_ack. The input reopens only when sys_smp_narrow agrees with the mode in force,
+// and the sample side is held in reset while the clock may still change under it.
 module str_mode_control (
     input  logic clk,
     input  logic rst_n,

@@ -1,9 +1,9 @@
 // Report FIFO from clk_dsp to clk_sys, and the report output.
 // The 256x32 two-port macro holds 128 reports as word pairs, and both pointers count pairs
 // in Gray code, so the read side never sees half a report. The read side fetches both words
-// of a pair into the 64-bit output register. It is cleared on clk_sys edges while rst_dsp_n,
-// synchronized into clk_sys, is low, and the write pointer's synchronizer is one stage
-// longer, so the read side is already in reset when the write pointer's jump arrives.
+// of a pair into the 64-bit output register, and is cleared on clk_sys edges while the
+// synchronized rst_dsp_n is low. The write pointer's synchronizer is one stage longer, so
+// the read side is already cleared when the write pointer's jump to zero arrives.
 module str_report_fifo (
     input  logic        write_clk,
     input  logic        write_rst_n,
