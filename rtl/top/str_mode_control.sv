@@ -28,24 +28,11 @@ module str_mode_control (
     } state_t;
 
     state_t state;
-    logic   narrow_requested;
-    logic   narrow_launch;
     logic   ready_seen;
     logic   enable_wide_seen;
     logic   enable_narrow_seen;
     logic   switch_done;
     logic   ack_next;
-
-    // Port registers
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            narrow_requested <= 1'b0;
-            narrow_launch    <= 1'b0;
-        end else begin
-            narrow_requested <= sys_narrow;
-            narrow_launch    <= sys_smp_narrow;
-        end
-    end
 
     // Status from the sample side and the switch
     sync_2ff u_ready (
@@ -91,14 +78,14 @@ module str_mode_control (
                 // A new request waits for the last one's ready to fall, so a stale
                 // ready never lets the clock change under a start.
                 IDLE: begin
-                    if (narrow_requested != select_narrow && !ready_seen) begin
+                    if (sys_narrow != select_narrow && !ready_seen) begin
                         change_request <= 1'b1;
                         state          <= REQUEST;
                     end
                 end
 
                 REQUEST: begin
-                    if (narrow_requested == select_narrow) begin
+                    if (sys_narrow == select_narrow) begin
                         change_request <= 1'b0;
                         state          <= IDLE;
                     end else if (ready_seen || !dsp_running) begin
@@ -142,7 +129,7 @@ module str_mode_control (
             input_open     <= 1'b0;
         end else begin
             sys_narrow_ack <= ack_next;
-            input_open     <= narrow_launch == ack_next;
+            input_open     <= sys_smp_narrow == ack_next;
         end
     end
 
