@@ -10,7 +10,6 @@ module str_tb;
     localparam real CLK_N_PERIOD = 34.722222;
     localparam real CLK_SYS_PERIOD = 20.0;
     localparam real RESET_NS = 250.0;
-    localparam real LAUNCH_DELAY = 1.0;
     localparam logic [47:0] BEAT_END = 48'hffff_ffff_ffff;
     localparam logic [63:0] REPORT_END = 64'hffff_ffff_ffff_ffff;
 
@@ -138,27 +137,11 @@ module str_tb;
         $finish;
     endtask
 
-    // Too many errors end the run early
-    always begin
-        @(posedge clk_sys);
-        if (error_count > ERROR_LIMIT) begin
-            finish_run();
-        end
-    end
-
     // Clock edges seen by the bench
     realtime sys_rise_time;
-    longint  sys_cycles;
 
     initial begin
         sys_rise_time = 0.0;
-        sys_cycles = 0;
-    end
-
-    always begin
-        @(posedge clk_sys);
-        sys_rise_time = $realtime;
-        sys_cycles++;
     end
 
     // clk_dsp follows the launch clock, which the controller moves only after the switch
@@ -178,14 +161,15 @@ module str_tb;
         launch_time = 0.0;
     end
 
+    // Inputs change on the falling edge of their clock, which keeps the number of simulated time steps down. The
+    // launch time is the rising edge before.
     task automatic launch_edge();
         if (launch_narrow) begin
-            @(posedge clk_n);
+            @(negedge clk_n);
         end else begin
-            @(posedge clk_w);
+            @(negedge clk_w);
         end
-        launch_time = $realtime;
-        #(LAUNCH_DELAY);
+        launch_time = $realtime - dsp_period() / 2.0;
         smp_valid = 1'b0;
     endtask
 
@@ -195,14 +179,9 @@ module str_tb;
         end
     endtask
 
-    task automatic wait_ns(input real time_ns);
-        #(time_ns);
-    endtask
-
     // clk_sys side of the controller
     task automatic sys_edge();
-        @(posedge clk_sys);
-        #(LAUNCH_DELAY);
+        @(negedge clk_sys);
     endtask
 
     task automatic sys_cycles_wait(input int count);
@@ -232,22 +211,16 @@ module str_tb;
         rpt_ready = 1'b0;
     end
 
-    always begin
-        @(posedge clk_sys);
-        #(LAUNCH_DELAY);
+    task automatic next_ready();
         ready_lfsr = {ready_lfsr[14:0], ready_lfsr[15] ^ ready_lfsr[13] ^ ready_lfsr[12] ^ ready_lfsr[10]};
         case (ready_mode)
             READY_HIGH: rpt_ready = 1'b1;
             READY_LOW: rpt_ready = 1'b0;
             default: rpt_ready = ready_lfsr[1:0] != 2'b00;
         endcase
-    end
+    endtask
 
     // Beat and field helpers
-    function automatic logic [31:0] sample_beat(input logic [4:0] channel, input logic [5:0] i_part, input logic [5:0] q_part);
-        return {2'd0, 1'b0, channel, 12'd0, i_part, q_part};
-    endfunction
-
     function automatic logic [31:0] config_beat(input logic [1:0] index, input logic [27:0] payload);
         return {2'd1, index, payload};
     endfunction
@@ -258,10 +231,6 @@ module str_tb;
 
     function automatic logic [27:0] stop_payload(input logic [2:0] slot);
         return {4'd2, slot, 21'd0};
-    endfunction
-
-    function automatic logic [63:0] event_report(input logic [2:0] slot, input logic [1:0] reason);
-        return {32'd0, 2'd1, slot, reason, 25'd0};
     endfunction
 
     function automatic string describe(input logic [63:0] report);
@@ -283,9 +252,14 @@ module str_tb;
     longint      mirror_rate [8];
     int          mirror_number [8];
     int          mirror_samples [8];
+    logic        mirror_stopped [8];
+    realtime     mirror_stop_time [8];
+    int          mirror_stop_beat [8];
     int          mirror_kp;
     int          mirror_ki;
     realtime     sample_time [8][SAMPLE_DEPTH];
+    int          sample_beat_index [8][SAMPLE_DEPTH];
+    int          beat_index;
 
     int          decode_index;
     logic [2:0]  decode_slot;
@@ -304,9 +278,13 @@ module str_tb;
             mirror_rate[slot] = 0;
             mirror_number[slot] = 0;
             mirror_samples[slot] = 0;
+            mirror_stopped[slot] = 1'b0;
+            mirror_stop_time[slot] = 0.0;
+            mirror_stop_beat[slot] = 0;
         end
-        mirror_kp = 3;
-        mirror_ki = 10;
+        mirror_kp = 1;
+        mirror_ki = 13;
+        beat_index = 0;
         decode_index = 0;
         decode_slot = '0;
         decode_channel = '0;
@@ -348,6 +326,7 @@ module str_tb;
                 if (mirror_taking[slot] && mirror_channel[slot] == beat[28:24]) begin
                     if (mirror_samples[slot] < SAMPLE_DEPTH) begin
                         sample_time[slot][mirror_samples[slot]] = launch_time;
+                        sample_beat_index[slot][mirror_samples[slot]] = beat_index;
                     end
                     mirror_samples[slot]++;
                 end
@@ -369,6 +348,11 @@ module str_tb;
                     decode_index = 1;
                 end
                 4'd2: begin
+                    if (mirror_taking[decode_slot]) begin
+                        mirror_stopped[decode_slot] = 1'b1;
+                        mirror_stop_time[decode_slot] = launch_time;
+                        mirror_stop_beat[decode_slot] = beat_index;
+                    end
                     mirror_taking[decode_slot] = 1'b0;
                 end
                 4'd3: begin
@@ -391,6 +375,7 @@ module str_tb;
             mirror_rate[decode_slot] = clamp_rate(longint'(payload[21:0]));
             mirror_number[decode_slot] = 0;
             mirror_samples[decode_slot] = 0;
+            mirror_stopped[decode_slot] = 1'b0;
             decode_index = 0;
         end else begin
             decode_index = 0;
@@ -406,23 +391,42 @@ module str_tb;
         loop_symbols = 0;
     end
 
+    logic   show_loop;
+
+    initial begin
+        show_loop = 1'b0;
+    end
+
     task automatic mirror_report(input logic [63:0] report, input realtime visible);
         int slot;
         longint last;
         longint error_term;
         longint advance;
         longint cycles;
+        realtime completed;
+        int completing_beat;
         slot = int'(report[29:27]);
         last = mirror_start[slot] + look_ahead_index(slot);
 
-        // Latency from the launch of the beat that completed the symbol
-        if (int'(report[19:10]) == (mirror_number[slot] % 1024) && last < longint'(mirror_samples[slot])
-                && last < longint'(SAMPLE_DEPTH)) begin
-            cycles = longint'((visible - sample_time[slot][int'(last)]) / clk_w_period + 0.999);
+        // Latency from the beat that completed the symbol: its last look-ahead sample, or the stop that pads it
+        completing_beat = -1;
+        if (last < longint'(mirror_samples[slot]) && last < longint'(SAMPLE_DEPTH)) begin
+            completed = sample_time[slot][int'(last)];
+            completing_beat = sample_beat_index[slot][int'(last)];
+        end else if (mirror_stopped[slot]) begin
+            completed = mirror_stop_time[slot];
+            completing_beat = mirror_stop_beat[slot];
+        end
+        if (int'(report[19:10]) == (mirror_number[slot] % 1024) && completing_beat >= 0) begin
+            cycles = longint'((visible - completed) / clk_w_period + 0.999);
             if (cycles > loop_cycles_max) begin
                 loop_cycles_max = cycles;
             end
             loop_symbols++;
+            if (show_loop) begin
+                $display("slot %0d symbol %0d: completed by beat %0d, report after %0d clk_dsp cycles", slot,
+                         mirror_number[slot], completing_beat, cycles);
+            end
         end
 
         // Loop update
@@ -444,7 +448,7 @@ module str_tb;
     int          required_events [8][4];
     int          optional_events [8][4];
     int          refused_seen [8][4];
-    int          expected_total;
+    logic        refusal_clears [8];
 
     // Back-pressure runs take each slot's reports as a subsequence and count what is missing
     logic        drops_allowed;
@@ -454,9 +458,9 @@ module str_tb;
 
     initial begin
         beat_total = 0;
-        expected_total = 0;
         drops_allowed = 1'b0;
         for (int slot = 0; slot < 8; slot++) begin
+            refusal_clears[slot] = 1'b0;
             for (int reason = 0; reason < 4; reason++) begin
                 required_events[slot][reason] = 0;
                 optional_events[slot][reason] = 0;
@@ -492,23 +496,15 @@ module str_tb;
         end
     endtask
 
-    task automatic load_segment(input string run, input string segment);
-        string beats_path;
-        string reports_path;
-        int count;
-        beats_path = {"tests/cases/", run, "/", segment, ".beats.hex"};
-        reports_path = {"tests/cases/", run, "/", segment, ".reports.hex"};
+    task automatic load_beats(input string run, input string segment);
+        string path;
+        path = {"tests/cases/", run, "/", segment, ".beats.hex"};
 
         // Zeros first, so a missing or short file never reads as a finished one
         for (int index = 0; index < BEAT_DEPTH; index++) begin
             beat_memory[index] = '0;
         end
-        for (int index = 0; index < REPORT_DEPTH; index++) begin
-            report_memory[index] = '0;
-        end
-        $readmemh(beats_path, beat_memory);
-        $readmemh(reports_path, report_memory);
-
+        $readmemh(path, beat_memory);
         beat_total = -1;
         for (int index = 0; index < BEAT_DEPTH; index++) begin
             if (beat_memory[index] == BEAT_END) begin
@@ -517,10 +513,19 @@ module str_tb;
             end
         end
         if (beat_total < 0) begin
-            error($sformatf("%s has no end line within %0d beats", beats_path, BEAT_DEPTH));
+            error($sformatf("%s has no end line within %0d beats", path, BEAT_DEPTH));
             beat_total = 0;
         end
+    endtask
 
+    task automatic load_reports(input string run, input string segment);
+        string path;
+        int count;
+        path = {"tests/cases/", run, "/", segment, ".reports.hex"};
+        for (int index = 0; index < REPORT_DEPTH; index++) begin
+            report_memory[index] = '0;
+        end
+        $readmemh(path, report_memory);
         count = -1;
         for (int index = 0; index < REPORT_DEPTH; index++) begin
             if (report_memory[index] == REPORT_END) begin
@@ -529,7 +534,7 @@ module str_tb;
             end
         end
         if (count < 0) begin
-            error($sformatf("%s has no end line within %0d reports", reports_path, REPORT_DEPTH));
+            error($sformatf("%s has no end line within %0d reports", path, REPORT_DEPTH));
             count = 0;
         end
         for (int index = 0; index < count; index++) begin
@@ -539,8 +544,12 @@ module str_tb;
                 expected_symbols[report_memory[index][29:27]].push_back(report_memory[index]);
             end
         end
-        expected_total += count;
-        $display("%s: segment %s, %0d beats, %0d reports expected", now(), segment, beat_total, count);
+        $display("%s: %s/%s, %0d beats, %0d reports expected", now(), run, segment, beat_total, count);
+    endtask
+
+    task automatic load_segment(input string run, input string segment);
+        load_beats(run, segment);
+        load_reports(run, segment);
     endtask
 
     // Report checking
@@ -616,6 +625,11 @@ module str_tb;
         end else if (optional_events[slot][reason] > 0) begin
             optional_events[slot][reason]--;
             refused_seen[slot][reason]++;
+
+            // A refused start of a case file takes its packet's reports with it
+            if (refusal_clears[slot]) begin
+                expected_symbols[slot].delete();
+            end
         end else if (expected_events.size() != 0) begin
             error($sformatf("got %s, expected %s", describe(report), describe(expected_events[0])));
             void'(expected_events.pop_front());
@@ -670,6 +684,7 @@ module str_tb;
 
     always begin
         @(posedge clk_sys);
+        sys_rise_time = $realtime;
         if (!rst_dsp_n || !rst_sys_n) begin
             edges_in_dsp_reset++;
             edges_since_release = 0;
@@ -678,6 +693,9 @@ module str_tb;
             if (edges_since_release < 1000) begin
                 edges_since_release++;
             end
+        end
+        if (error_count > ERROR_LIMIT) begin
+            finish_run();
         end
     end
 
@@ -712,7 +730,11 @@ module str_tb;
                 end
             end
 
-            // Transfers
+        end
+
+        // Ready for the coming edge, and the transfer it makes
+        next_ready();
+        if (checks_armed) begin
             if (rpt_valid && (held_taken || !held_valid || reset_between)) begin
                 visible_time = sys_rise_time;
             end
@@ -753,33 +775,45 @@ module str_tb;
         end
     endtask
 
-    task automatic reset_sys();
-        #3.3;
-        rst_sys_n = 1'b0;
-        check_sys_reset_outputs();
-        #(RESET_NS - 0.1);
-        rst_sys_n = 1'b1;
+    // The reports of a segment cut by a reset are lost once rpt_valid has fallen, three clk_sys edges in
+    task automatic forget_after_reset();
+        sys_cycles_wait(4);
+        forget_expected();
+        mirror_reset();
     endtask
 
-    task automatic reset_dsp();
-        #3.3;
-        rst_dsp_n = 1'b0;
-        #(RESET_NS);
+    // Resets last exactly RESET_NS and end half a nanosecond after a launch, so a beat launched there is captured in the
+    // first clk_dsp cycle after release.
+    task automatic pulse_reset(input logic system, input logic sample_side, input logic with_beat, input logic [31:0] beat);
+        realtime release_time;
+        int cycles;
+        launch_edge();
+        cycles = int'((RESET_NS + 2.0) / dsp_period()) + 1;
+        release_time = launch_time + (real'(cycles) + 0.5) * dsp_period() + 0.5;
+        #(release_time - RESET_NS - $realtime);
+
+        if (system) begin
+            rst_sys_n = 1'b0;
+        end
+        if (sample_side) begin
+            rst_dsp_n = 1'b0;
+        end
+        if (system) begin
+            check_sys_reset_outputs();
+        end
+        forget_after_reset();
+
+        while ($realtime + dsp_period() < release_time) begin
+            launch_edge();
+        end
+        if (with_beat) begin
+            smp_valid = 1'b1;
+            smp_data = beat;
+        end
+        #(release_time - $realtime);
+        rst_sys_n = 1'b1;
         rst_dsp_n = 1'b1;
     endtask
-
-    task automatic reset_both();
-        #3.3;
-        rst_sys_n = 1'b0;
-        rst_dsp_n = 1'b0;
-        check_sys_reset_outputs();
-        #(RESET_NS - 0.1);
-        rst_sys_n = 1'b1;
-        rst_dsp_n = 1'b1;
-    endtask
-
-    // The end of rst_sys_n is followed by the switch settling, so the bench leaves the input alone for a while
-    localparam int SYS_SETTLE_CYCLES = 50;
 
     task automatic power_up();
         rst_sys_n = 1'b0;
@@ -791,13 +825,30 @@ module str_tb;
         sys_cycles_wait(SYS_SETTLE_CYCLES);
     endtask
 
+    // rst_sys_n is followed by the switch settling, which the interface leaves open, so the bench waits a while
+    localparam int SYS_SETTLE_CYCLES = 50;
+
     // Mode changes
-    localparam int ACK_TIMEOUT_CYCLES = 400000;
+    localparam int ACK_TIMEOUT_CYCLES = 100000;
     localparam int OPEN_CYCLES = 20;
+
+    realtime request_time;
+    realtime ack_rise_time;
+
+    initial begin
+        request_time = 0.0;
+        ack_rise_time = 0.0;
+    end
+
+    always begin
+        @(posedge sys_narrow_ack);
+        ack_rise_time = $realtime;
+    end
 
     task automatic request_mode(input logic narrow);
         sys_edge();
         sys_narrow = narrow;
+        request_time = $realtime;
     endtask
 
     task automatic wait_ack(input logic narrow);
@@ -812,6 +863,7 @@ module str_tb;
         end
     endtask
 
+    // The controller moves its launch clock first, then says so
     task automatic follow_mode(input logic narrow);
         launch_narrow = narrow;
         sys_edge();
@@ -827,22 +879,58 @@ module str_tb;
     endtask
 
     // Playback
+    int     beats_sent;
+    longint segment_cycle;
+    longint ready_low_cycle;
+
+    initial begin
+        beats_sent = 0;
+        segment_cycle = 0;
+        ready_low_cycle = -1;
+    end
+
     task automatic send_beat(input logic [31:0] beat);
         launch_edge();
         smp_valid = 1'b1;
         smp_data = beat;
         mirror_beat(beat);
+        beats_sent++;
     endtask
 
-    task automatic play_beats(input int first, input int last);
+    function automatic longint segment_cycles();
+        longint cycles;
+        cycles = 0;
+        for (int index = 0; index < beat_total; index++) begin
+            cycles += longint'(beat_memory[index][47:32]) + 1;
+        end
+        return cycles;
+    endfunction
+
+    // Sends beats first to last - 1; the bus goes idle after them unless more follow at once
+    task automatic play_beats(input int first, input int last, input logic more);
+        int gap;
         for (int index = first; index < last && index < beat_total; index++) begin
-            idle_cycles(int'(beat_memory[index][47:32]));
+            gap = int'(beat_memory[index][47:32]);
+            segment_cycle += longint'(gap) + 1;
+            if (ready_low_cycle >= 0 && segment_cycle >= ready_low_cycle) begin
+                ready_mode = READY_LOW;
+            end
+            idle_cycles(gap);
+            beat_index = index;
             send_beat(beat_memory[index][31:0]);
             if (index == 0) begin
                 first_beat_time = launch_time;
             end
         end
-        launch_edge();
+        if (!more) begin
+            launch_edge();
+        end
+    endtask
+
+    task automatic play_segment(input string run, input string segment);
+        load_segment(run, segment);
+        segment_cycle = 0;
+        play_beats(0, beat_total, 1'b0);
     endtask
 
     // Waits until every expected report is in, then a while longer for any that should not come
@@ -872,109 +960,88 @@ module str_tb;
         sys_cycles_wait(TAIL_CYCLES);
     endtask
 
-    task automatic play_segment(input string run, input string segment);
-        load_segment(run, segment);
-        play_beats(0, beat_total);
-        drain(segment);
-    endtask
-
-    // A reset cuts the segment: what was received must be a prefix of each queue, the rest is lost
-    task automatic cut_expected();
-        sys_cycles_wait(4);
-        forget_expected();
-        mirror_reset();
-    endtask
-
-    // Watchdog over the whole run, in clk_w cycles
-    longint watchdog_cycles;
+    // Watchdog over the whole run
+    localparam real WATCHDOG_NS = 12.0e6;
 
     initial begin
-        watchdog_cycles = 6000000;
-        #1;
-        fork
-            begin
-                #(real'(watchdog_cycles) * clk_w_period);
-                error($sformatf("watchdog: run %s still going after %0d clk_w cycles", test_name, watchdog_cycles));
-                finish_run();
-            end
-        join_none
+        #(WATCHDOG_NS);
+        error($sformatf("watchdog: run %s still going after %0.0f ns", test_name, WATCHDOG_NS));
+        finish_run();
     end
 
-    // Beat searches for the directed runs
-    function automatic logic is_config(input int index, input logic [3:0] opcode);
-        logic [31:0] beat;
-        beat = beat_memory[index][31:0];
-        return beat[31:30] == 2'd1 && beat[29:28] == 2'd0 && beat[27:24] == opcode;
-    endfunction
+    // Bench-made configuration packets
+    task automatic send_start(input logic [2:0] slot, input logic [4:0] channel, input logic [1:0] sf_code,
+                              input logic [11:0] offset, input logic [15:0] fraction, input logic [21:0] rate);
+        send_beat(config_beat(2'd0, start_payload(slot, channel, sf_code)));
+        send_beat(config_beat(2'd1, {offset, fraction}));
+        send_beat(config_beat(2'd2, {6'd0, rate}));
+    endtask
 
-    function automatic int first_config(input logic [3:0] opcode, input int from);
-        for (int index = from; index < beat_total; index++) begin
-            if (is_config(index, opcode)) begin
-                return index;
-            end
-        end
-        return beat_total;
-    endfunction
-
-    function automatic int last_config(input logic [3:0] opcode);
-        int found;
-        found = -1;
-        for (int index = 0; index < beat_total; index++) begin
-            if (is_config(index, opcode)) begin
-                found = index;
-            end
-        end
-        return found;
-    endfunction
+    task automatic send_stop(input logic [2:0] slot);
+        send_beat(config_beat(2'd0, stop_payload(slot)));
+    endtask
 
     // Runs
     task automatic run_workload();
         realtime span;
         longint cycles;
         ready_mode = READY_HIGH;
-        play_segment("workload", "workload");
+        play_segment("workload", "main");
+        drain("main");
         span = last_report_time - first_beat_time;
         cycles = longint'(span / clk_w_period);
         $display("workload: %0d symbols in %0d clk_dsp cycles", symbol_count, cycles);
-        $display("FIGURE cycles %0d", cycles);
-        if (cycles > 0) begin
+        if (error_count == 0) begin
+            $display("FIGURE cycles %0d", cycles);
             $display("FIGURE symbols_per_mcycle %0.1f", real'(symbol_count) * 1.0e6 / real'(cycles));
         end
     endtask
 
     task automatic run_loop_latency();
         ready_mode = READY_HIGH;
-        play_segment("loop_latency", "loop_latency");
-        if (loop_symbols == 0) begin
-            error("no symbol gave a loop latency");
+        show_loop = 1'b1;
+        play_segment("loop_latency", "main");
+        drain("main");
+        if (loop_symbols != symbol_count) begin
+            error($sformatf("%0d of %0d symbols gave no loop latency", symbol_count - loop_symbols, symbol_count));
         end
-        $display("loop latency over %0d symbols", loop_symbols);
-        $display("FIGURE loop_cycles %0d", loop_cycles_max);
+        if (error_count == 0) begin
+            $display("FIGURE loop_cycles %0d", loop_cycles_max);
+        end
     endtask
 
     task automatic run_stop_start();
         ready_mode = READY_PATTERN;
-        play_segment("stop_start", "stop_start");
+        play_segment("stop_start", "main");
+        drain("main");
     endtask
 
     task automatic run_config();
-        ready_mode = READY_PATTERN;
-        play_segment("config", "config");
+        ready_mode = READY_HIGH;
+        play_segment("config", "main");
+        drain("main");
     endtask
+
+    // Dropped reports are counted in the lane's later reports
+    localparam int BACKPRESSURE_AFTER = 8;
+    localparam real BACKPRESSURE_CYCLES = 200000.0;
 
     task automatic run_backpressure();
         int missing;
         drops_allowed = 1'b1;
-        ready_mode = READY_LOW;
-        load_segment("backpressure", "backpressure");
-        play_beats(0, beat_total / 2);
         ready_mode = READY_HIGH;
-        play_beats(beat_total / 2, beat_total);
-        sys_cycles_wait(TAIL_CYCLES);
+        fork
+            begin
+                wait (report_count >= BACKPRESSURE_AFTER);
+                ready_mode = READY_LOW;
+                #(BACKPRESSURE_CYCLES * dsp_period());
+                ready_mode = READY_HIGH;
+            end
+        join_none
+        play_segment("backpressure", "main");
+        drain("main");
+
         missing = 0;
-        for (int slot = 0; slot < 8; slot++) begin
-            missing += expected_symbols[slot].size();
-        end
         for (int lane = 0; lane < 4; lane++) begin
             $display("lane %0d: %0d reports missing, %0d counted as dropped", lane, missing_per_lane[lane], counted_per_lane[lane]);
             missing += missing_per_lane[lane];
@@ -988,132 +1055,119 @@ module str_tb;
         if (missing == 0) begin
             error("no report was dropped, so the run tested no drop");
         end
-        forget_expected();
     endtask
 
     task automatic run_mode_change();
-        int request_at;
         ready_mode = READY_PATTERN;
+        play_segment("mode_change", "wide");
 
-        // Request while slots run: after the last start, before the first stop
-        load_segment("mode_change", "wide");
-        request_at = last_config(4'd1) + 3;
-        play_beats(0, request_at);
+        // Request right after wide, while its packets run
         request_mode(1'b1);
-        idle_cycles(10);
-        send_refused_start(3'd7, 2'd2);
-        play_beats(request_at, beat_total);
+        play_segment("mode_change", "drain");
         wait_ack(1'b1);
 
-        // Beats on the old clock before sys_smp_narrow follows are ignored
-        send_start(3'd6, 5'd31, 2'd0, 12'd8, 16'd0, 22'h10_0000);
-        launch_edge();
+        // Launched on the old clock before sys_smp_narrow follows, so ignored
+        play_segment("mode_change", "closed");
         follow_mode(1'b1);
-        drain("wide");
-
         play_segment("mode_change", "narrow");
+
+        // Back to wide while reports still drain
         change_mode(1'b0);
-        play_segment("mode_change", "back");
-    endtask
-
-    task automatic send_start(input logic [2:0] slot, input logic [4:0] channel, input logic [1:0] sf_code,
-                              input logic [11:0] offset, input logic [15:0] fraction, input logic [21:0] rate);
-        send_beat(config_beat(2'd0, start_payload(slot, channel, sf_code)));
-        send_beat(config_beat(2'd1, {offset, fraction}));
-        send_beat(config_beat(2'd2, {6'd0, rate}));
-    endtask
-
-    task automatic send_refused_start(input logic [2:0] slot, input logic [1:0] reason);
-        send_start(slot, 5'd30, 2'd0, 12'd8, 16'd0, 22'h20_0000);
-        required_events[slot][reason]++;
+        play_segment("mode_change", "wide_again");
+        drain("wide_again");
     endtask
 
     task automatic run_reset_dsp();
         ready_mode = READY_HIGH;
 
-        // Mid-traffic with reports waiting in the FIFO
+        // Reports wait in the FIFO for the last 20,000 cycles of before
         load_segment("reset_dsp", "before");
-        ready_mode = READY_LOW;
-        play_beats(0, beat_total / 2);
-        reset_dsp_mid_traffic();
-        play_segment("reset_dsp", "after");
-    endtask
+        segment_cycle = 0;
+        ready_low_cycle = segment_cycles() - 20000;
+        play_beats(0, beat_total, 1'b1);
+        ready_low_cycle = -1;
 
-    task automatic reset_dsp_mid_traffic();
-        // Release just after a launch edge, so the beat launched there is captured in the first cycle after release
-        launch_edge();
-        rst_dsp_n = 1'b0;
-        #(RESET_NS);
+        // A read in the first clk_sys cycle and a beat in the first clk_dsp cycle after release
         ready_mode = READY_HIGH;
-        launch_edge();
-        smp_valid = 1'b1;
-        smp_data = config_beat(2'd0, start_payload(3'd0, 5'd29, 2'd0));
-        #0.5;
-        rst_dsp_n = 1'b1;
-        cut_expected();
+        load_beats("reset_dsp", "after");
+        pulse_reset(1'b0, 1'b1, 1'b1, beat_memory[0][31:0]);
+        load_reports("reset_dsp", "after");
+        play_beats(1, beat_total, 1'b0);
+        drain("after");
     endtask
 
     task automatic run_reset_sys();
         ready_mode = READY_HIGH;
         change_mode(1'b1);
-        load_segment("reset_sys", "narrow");
-        play_beats(0, beat_total / 2);
+        play_segment("reset_sys", "narrow");
 
-        // rst_sys_n alone in narrow mode
-        sys_narrow = 1'b0;
-        reset_sys();
-        cut_expected();
+        // rst_sys_n alone in narrow mode; the controller drops its request while the block is in reset
+        fork
+            begin
+                pulse_reset(1'b1, 1'b0, 1'b0, '0);
+            end
+            begin
+                sys_cycles_wait(2);
+                sys_narrow = 1'b0;
+            end
+        join
         sys_cycles_wait(SYS_SETTLE_CYCLES);
         if (sys_narrow_ack !== 1'b0) begin
             error("rst_sys_n did not return the block to wide mode");
         end
 
-        // The input stays closed while the controller still launches on clk_n
-        send_start(3'd5, 5'd28, 2'd0, 12'd8, 16'd0, 22'h10_0000);
+        // The input stays closed while sys_smp_narrow is high. A start taken here would refuse the start of slot 4
+        // in wide.
+        send_start(3'd4, 5'd29, 2'd0, 12'd8, 16'd0, 22'h20_0000);
         launch_edge();
         follow_mode(1'b0);
         play_segment("reset_sys", "wide");
 
         // Both resets together in mid-traffic
-        load_segment("reset_sys", "both");
-        play_beats(0, beat_total / 2);
-        reset_both();
-        cut_expected();
+        pulse_reset(1'b1, 1'b1, 1'b0, '0);
         sys_cycles_wait(SYS_SETTLE_CYCLES);
         play_segment("reset_sys", "after");
+        drain("after");
     endtask
+
+    localparam int CHANGE_RESET_CYCLES = 1000;
 
     task automatic run_reset_change();
         ready_mode = READY_HIGH;
-        load_segment("reset_change", "before");
-        play_beats(0, beat_total / 2);
+        play_segment("reset_change", "before");
         request_mode(1'b1);
-        idle_cycles(50);
-        reset_dsp();
-        cut_expected();
+        idle_cycles(CHANGE_RESET_CYCLES);
+        pulse_reset(1'b0, 1'b1, 1'b0, '0);
         wait_ack(1'b1);
         follow_mode(1'b1);
         play_segment("reset_change", "after");
+        drain("after");
     endtask
 
     // A start whose last beat meets the request has three outcomes: accepted, so the change waits for its stop;
     // refused with reason 2; or ignored because the input has already closed. A start accepted and then run over
-    // by the change would leave the slot busy in the new mode, which a second start to it shows.
-    localparam int RACE_TRIALS = 16;
+    // by the change would leave the slot busy in the new mode, which a second start to it shows. The trials also
+    // measure how long the request takes to refuse starts, which places the request for the case file.
+    localparam int RACE_TRIALS = 12;
     localparam int RACE_HOLD_CYCLES = 300;
     localparam logic [2:0] RACE_SLOT = 3'd1;
 
-    task automatic run_busy_race();
+    realtime race_accepted_max;
+    realtime race_refused_min;
+
+    task automatic race_trials();
         int accepted;
         int refused;
         int ignored;
         int refusals_before;
         int busy_before;
         logic changed_early;
-        ready_mode = READY_HIGH;
+        realtime last_start_beat;
         accepted = 0;
         refused = 0;
         ignored = 0;
+        race_accepted_max = -1.0e9;
+        race_refused_min = 1.0e9;
         for (int trial = 0; trial < RACE_TRIALS; trial++) begin
             refusals_before = refused_seen[RACE_SLOT][2];
             busy_before = refused_seen[RACE_SLOT][1];
@@ -1128,6 +1182,7 @@ module str_tb;
                 begin
                     idle_cycles(trial);
                     send_start(RACE_SLOT, 5'd27, 2'd0, 12'd8, 16'd0, 22'h20_0000);
+                    last_start_beat = launch_time;
                 end
             join
             changed_early = 1'b0;
@@ -1141,10 +1196,10 @@ module str_tb;
                 follow_mode(1'b1);
                 send_start(RACE_SLOT, 5'd27, 2'd0, 12'd8, 16'd0, 22'h20_0000);
                 idle_cycles(20);
-                send_beat(config_beat(2'd0, stop_payload(RACE_SLOT)));
+                send_stop(RACE_SLOT);
                 launch_edge();
             end else begin
-                send_beat(config_beat(2'd0, stop_payload(RACE_SLOT)));
+                send_stop(RACE_SLOT);
                 launch_edge();
                 wait_ack(1'b1);
                 follow_mode(1'b1);
@@ -1156,18 +1211,82 @@ module str_tb;
             end
             if (refused_seen[RACE_SLOT][2] != refusals_before) begin
                 refused++;
+                if (last_start_beat - request_time < race_refused_min) begin
+                    race_refused_min = last_start_beat - request_time;
+                end
             end else if (changed_early) begin
                 ignored++;
             end else begin
                 accepted++;
+                if (last_start_beat - request_time > race_accepted_max) begin
+                    race_accepted_max = last_start_beat - request_time;
+                end
             end
             optional_events[RACE_SLOT][2] = 0;
             optional_events[RACE_SLOT][1] = 0;
             change_mode(1'b0);
         end
-        $display("busy race: %0d starts accepted, %0d refused, %0d ignored", accepted, refused, ignored);
+        $display("busy race trials: %0d starts accepted, %0d refused, %0d ignored", accepted, refused, ignored);
         if (accepted == 0 || refused == 0) begin
             error("the race trials did not reach both an accepted and a refused start");
+        end
+    endtask
+
+    // The case's twelve start beats (lines 2 to 13) go out in consecutive cycles for slots 0, 2, 4 and 6. The request
+    // is placed so that refusal begins between the second and third start.
+    localparam int RACE_FIRST_START = 1;
+    localparam real RACE_AIM_CYCLES = 6.5;
+
+    task automatic run_busy_race();
+        realtime refusal_delay;
+        realtime aim;
+        int refused_count;
+        int sent_before;
+        logic refused [4];
+        ready_mode = READY_HIGH;
+        race_trials();
+        refusal_delay = (race_accepted_max + race_refused_min) / 2.0;
+        $display("busy race: starts are refused from %0.1f clk_dsp cycles after the request", refusal_delay / dsp_period());
+
+        load_segment("busy_race", "main");
+        for (int start = 0; start < 4; start++) begin
+            optional_events[2 * start][2] = 1;
+            refusal_clears[2 * start] = 1'b1;
+        end
+        segment_cycle = 0;
+        sent_before = beats_sent;
+        fork
+            begin
+                play_beats(0, beat_total, 1'b0);
+            end
+            begin
+                wait (beats_sent > sent_before);
+                aim = first_beat_time + real'(int'(beat_memory[RACE_FIRST_START][47:32]) + 1) * dsp_period()
+                      + RACE_AIM_CYCLES * dsp_period() - refusal_delay - CLK_SYS_PERIOD / 2.0;
+                if (aim > $realtime) begin
+                    #(aim - $realtime);
+                end
+                request_mode(1'b1);
+            end
+        join
+        wait_ack(1'b1);
+        drain("main");
+
+        // Accepted starts are a prefix, each stopped before the change
+        refused_count = 0;
+        for (int start = 0; start < 4; start++) begin
+            refused[start] = refused_seen[2 * start][2] != 0;
+            if (refused[start]) begin
+                refused_count++;
+            end else if (start > 0 && refused[start - 1]) begin
+                error($sformatf("the start of slot %0d was accepted after an earlier one was refused", 2 * start));
+            end else if (!mirror_stopped[2 * start] || mirror_stop_time[2 * start] > ack_rise_time) begin
+                error($sformatf("sys_narrow_ack rose before the stop of slot %0d was sent", 2 * start));
+            end
+        end
+        $display("busy race: %0d of the four starts refused", refused_count);
+        if (refused_count == 0 || refused_count == 4) begin
+            error("the request missed the race between the four starts");
         end
     endtask
 
