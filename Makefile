@@ -163,6 +163,14 @@ lane-check: lane-place
 	env DESIGN_DB=$(LANE_RESULTS)/3_place.odb FLOW_CONFIG=flow/str_lane/config.mk \
 	    $(OPENROAD) scripts/check_floorplan.tcl
 
+# Placement picture for the run records
+.PHONY: lane-picture
+lane-picture: lane-place
+	mkdir -p $(LANE)/pictures
+	DESIGN_DB=$(LANE_RESULTS)/3_place.odb BOXES=$(LANE)/pictures/placed.boxes $(OPENROAD) flow/common/picture.tcl > /dev/null
+	klayout -zz -rd boxes=$(LANE)/pictures/placed.boxes -rd image=$(LANE)/pictures/placed.png -rd width=800 \
+	    -r flow/common/picture.py
+
 .PHONY: lane-early
 lane-early: lane-place
 	signoff run signoff/str_lane.toml --early $(LANE_RESULTS)/3_place.odb --out $(BUILD)/signoff/str_lane.early
