@@ -721,8 +721,8 @@ module str_tb;
                 error("sys_narrow_ack high during rst_sys_n");
             end
 
-            // A stalled report holds
-            if (held_valid && !held_ready && !reset_between) begin
+            // A stalled report holds, unless a reset takes it
+            if (held_valid && !held_ready && !reset_between && rst_sys_n && rst_dsp_n) begin
                 if (!rpt_valid) begin
                     error($sformatf("rpt_valid fell without a transfer, report %s", describe(held_data)));
                 end else if (rpt_data !== held_data) begin
@@ -803,6 +803,8 @@ module str_tb;
         end
         forget_after_reset();
 
+        // Reads are tried from the first clk_sys cycle after release
+        ready_mode = READY_HIGH;
         while ($realtime + dsp_period() < release_time) begin
             launch_edge();
         end
@@ -931,6 +933,15 @@ module str_tb;
         load_segment(run, segment);
         segment_cycle = 0;
         play_beats(0, beat_total, 1'b0);
+    endtask
+
+    // Reports wait in the FIFO over the segment's last cycles, so that the reset which follows finds them there
+    task automatic play_segment_held(input string run, input string segment, input longint held_cycles);
+        load_segment(run, segment);
+        segment_cycle = 0;
+        ready_low_cycle = segment_cycles() - held_cycles;
+        play_beats(0, beat_total, 1'b1);
+        ready_low_cycle = -1;
     endtask
 
     // Waits until every expected report is in, then a while longer for any that should not come
@@ -1077,18 +1088,14 @@ module str_tb;
         drain("wide_again");
     endtask
 
+    localparam longint HELD_CYCLES = 20000;
+
     task automatic run_reset_dsp();
         ready_mode = READY_HIGH;
 
-        // Reports wait in the FIFO for the last 20,000 cycles of before
-        load_segment("reset_dsp", "before");
-        segment_cycle = 0;
-        ready_low_cycle = segment_cycles() - 20000;
-        play_beats(0, beat_total, 1'b1);
-        ready_low_cycle = -1;
+        play_segment_held("reset_dsp", "before", HELD_CYCLES);
 
         // A read in the first clk_sys cycle and a beat in the first clk_dsp cycle after release
-        ready_mode = READY_HIGH;
         load_beats("reset_dsp", "after");
         pulse_reset(1'b0, 1'b1, 1'b1, beat_memory[0][31:0]);
         load_reports("reset_dsp", "after");
@@ -1099,7 +1106,7 @@ module str_tb;
     task automatic run_reset_sys();
         ready_mode = READY_HIGH;
         change_mode(1'b1);
-        play_segment("reset_sys", "narrow");
+        play_segment_held("reset_sys", "narrow", HELD_CYCLES);
 
         // rst_sys_n alone in narrow mode; the controller drops its request while the block is in reset
         fork
@@ -1107,6 +1114,7 @@ module str_tb;
                 pulse_reset(1'b1, 1'b0, 1'b0, '0);
             end
             begin
+                wait (!rst_sys_n);
                 sys_cycles_wait(2);
                 sys_narrow = 1'b0;
             end
@@ -1121,7 +1129,7 @@ module str_tb;
         send_start(3'd4, 5'd29, 2'd0, 12'd8, 16'd0, 22'h20_0000);
         launch_edge();
         follow_mode(1'b0);
-        play_segment("reset_sys", "wide");
+        play_segment_held("reset_sys", "wide", HELD_CYCLES);
 
         // Both resets together in mid-traffic
         pulse_reset(1'b1, 1'b1, 1'b0, '0);
