@@ -80,7 +80,8 @@ LANE_ORFS := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL taskset -c $(FLOW_CPUS) mak
     DESIGN_CONFIG=$(CURDIR)/flow/str_lane/config.mk WORK_HOME=$(CURDIR)/$(LANE) \
     DESIGN_JSON=$(CURDIR)/$(LANE_JSON)
 
-LANE_CONFIG := flow/str_lane/config.mk flow/common/ihp.mk flow/common/stage.sh
+LANE_CONFIG := flow/str_lane/config.mk flow/common/ihp.mk flow/common/stage.sh flow/common/post_synth.tcl \
+    flow/common/cell_count.tcl
 LANE_SDC := flow/str_lane/flow.sdc constraints/str_lane_common.sdc
 LANE_MODES := constraints/str_lane_wide.sdc constraints/str_lane_narrow.sdc constraints/str_lane_shift.sdc
 

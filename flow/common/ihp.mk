@@ -35,6 +35,7 @@ export CORNERS = slow fast
 export SYNTH_HDL_FRONTEND = slang
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
+export POST_SYNTH_TCL = $(FLOW_COMMON)/post_synth.tcl
 
 # Floorplan
 export MAKE_TRACKS = $(FLOW_COMMON)/tracks.tcl

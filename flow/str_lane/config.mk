@@ -17,10 +17,12 @@ export FLOW_SDC = $(SDC_FILE)
 export ABC_CLOCK_PERIOD_IN_PS = 8680
 
 # Floorplan
-# Core of 2,040.00 x 967.68 um (256 rows) inside a margin of 10.08 x 11.34 um,
-# both on the track grid. The derivation is in the run records.
-export DIE_AREA = 0 0 2060.16 990.36
-export CORE_AREA = 10.08 11.34 2050.08 979.02
+# Core of 2,201.76 x 1,047.06 um (277 rows), sized for 52% after routing as
+# the run records derive it. Its margins (10.08 um at the sides, 11.34 um
+# below, 11.76 um above) put the core, the rows and the middle of the pin edge,
+# where clk_dsp is, on the track grid.
+export DIE_AREA = 0 0 2221.92 1070.16
+export CORE_AREA = 10.08 11.34 2211.84 1058.40
 export POST_FLOORPLAN_TCL = $(LANE_FLOW)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(LANE_FLOW)/macros.tcl
 export TAPCELL_TCL = $(LANE_FLOW)/rows.tcl

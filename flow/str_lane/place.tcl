@@ -3,4 +3,5 @@ source $::env(FLOW_COMMON)/checks.tcl
 global_connect
 check_supplies
 check_constraints $::env(FLOW_SDC)
-report_cell_usage -file $::env(REPORTS_DIR)/placed_cells.txt
+source $::env(FLOW_COMMON)/cell_count.tcl
+count_cells "str_lane placed" $::env(REPORTS_DIR)/placed_cells.txt
