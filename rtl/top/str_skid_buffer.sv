@@ -13,7 +13,7 @@ module str_skid_buffer (
 
     logic             port_valid;
     logic [31:0]      port_data;
-    logic [7:0][31:0] entry;
+    logic [31:0]      entry [8];
     logic [2:0]       write_index;
     logic [2:0]       read_index;
     logic [3:0]       count;
@@ -35,11 +35,14 @@ module str_skid_buffer (
     // Storage, one gated clock per entry
     for (genvar i = 0; i < 8; i++) begin : g_entry
         logic        entry_clk;
+        logic        entry_write;
         logic [31:0] word;
+
+        assign entry_write = port_valid && write_index == 3'(i);
 
         clock_gate u_gate (
             .clk         (clk),
-            .enable      (port_valid && write_index == i),
+            .enable      (entry_write),
             .test_enable (scan_en),
             .gated_clk   (entry_clk)
         );
