@@ -33,7 +33,8 @@ help:
 	@echo "make lane-check      hold the placed lane to the floorplan and scan targets"
 	@echo "make lane-early      signoff --early on the placed lane"
 	@echo "make lane-cts        clock tree and repair"
-	@echo "make lane-route      global and detailed routing"
+	@echo "make lane-grt        global routing"
+	@echo "make lane-route      detailed routing"
 	@echo "make lane            the lane to GDS"
 	@echo "make ci              what CI runs"
 	@echo "make signoff         every level from a clean build to GDS, then signoff"
@@ -91,10 +92,11 @@ LANE_FLOORPLAN_IN = $(LANE)/synth.stamp flow/common/tracks.tcl flow/common/fastr
     flow/str_lane/rows.tcl flow/str_lane/pdn.tcl flow/str_lane/pins.tcl
 LANE_PLACE_IN = $(LANE)/floorplan.stamp flow/common/scan.tcl flow/str_lane/scan.tcl flow/str_lane/place.tcl
 LANE_CTS_IN = $(LANE)/place.stamp flow/common/post_cts.tcl flow/str_lane/cts.tcl
-LANE_ROUTE_IN = $(LANE)/cts.stamp flow/common/global_route.tcl
+LANE_GRT_IN = $(LANE)/cts.stamp flow/common/global_route.tcl
+LANE_ROUTE_IN = $(LANE)/grt.stamp
 LANE_FINAL_IN = $(LANE)/route.stamp
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane
 lane-synth:
 	@$(STAGE) $(LANE)/synth.stamp $(LANE_SYNTH_IN) -- $(MAKE) --no-print-directory run-lane-synth
 
@@ -107,13 +109,16 @@ lane-place: lane-floorplan
 lane-cts: lane-place
 	@$(STAGE) $(LANE)/cts.stamp $(LANE_CTS_IN) -- $(MAKE) --no-print-directory run-lane-cts
 
-lane-route: lane-cts
+lane-grt: lane-cts
+	@$(STAGE) $(LANE)/grt.stamp $(LANE_GRT_IN) -- $(MAKE) --no-print-directory run-lane-grt
+
+lane-route: lane-grt
 	@$(STAGE) $(LANE)/route.stamp $(LANE_ROUTE_IN) -- $(MAKE) --no-print-directory run-lane-route
 
 lane: lane-route
 	@$(STAGE) $(LANE)/final.stamp $(LANE_FINAL_IN) -- $(MAKE) --no-print-directory run-lane-final
 
-.PHONY: run-lane-synth run-lane-floorplan run-lane-place run-lane-cts run-lane-route run-lane-final
+.PHONY: run-lane-synth run-lane-floorplan run-lane-place run-lane-cts run-lane-grt run-lane-route run-lane-final
 run-lane-synth:
 	$(LANE_ORFS) clean_synth
 	$(LANE_ORFS) do-yosys-canonicalize
@@ -132,9 +137,12 @@ run-lane-cts:
 	$(LANE_ORFS) clean_cts
 	$(LANE_ORFS) do-cts
 
-run-lane-route:
+run-lane-grt:
 	$(LANE_ORFS) clean_route
-	$(LANE_ORFS) do-route
+	$(LANE_ORFS) do-grt
+
+run-lane-route:
+	$(LANE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 run-lane-final:
 	$(LANE_ORFS) clean_finish

@@ -4,7 +4,9 @@
 # any target is missed or a check can't be made.
 
 set target_utilization 0.52
-# Placement is followed by the tree, hold delays and repair, about 4 points
+# The tree, hold delays and repair after placement add about 3 points, so the
+# placed lane must stay below 49.5% to route at 52%
+set highest_placed_utilization 0.495
 set lowest_placed_utilization 0.44
 set halo_x 20.0
 set halo_y 30.0
@@ -62,8 +64,8 @@ foreach inst $macros {
 set utilization [expr {($cell_area + $macro_area) / [area_um2 $core]}]
 set figures [format "%.1f%% (%d cells, %.0f um2 of cells, %.0f um2 of macros, core %.2f x %.2f um)" \
     [expr {100 * $utilization}] [llength $cells] $cell_area $macro_area [um [expr {[$core xMax] - [$core xMin]}]] [um [expr {[$core yMax] - [$core yMin]}]]]
-if {$utilization > $target_utilization} {
-    fail "placed utilization $figures is above the routed target of [expr {100 * $target_utilization}]%"
+if {$utilization > $highest_placed_utilization} {
+    fail "placed utilization $figures leaves no room for the tree and hold delays under the routed target of [expr {100 * $target_utilization}]%"
 } elseif {$utilization < $lowest_placed_utilization} {
     fail "placed utilization $figures leaves the routed lane well below [expr {100 * $target_utilization}]%, so the core is too large"
 } else {
