@@ -145,8 +145,10 @@ Order
 The reports of one slot leave in symbol order. Reports of one lane leave in
 the order the lane queued them. The order between lanes, and between a
 lane and the event reports, is free: it follows the merge's round robin and
-the lanes' timing. An event report leaves after every report queued before
-its start beat was decoded.
+the lanes' timing. An event report leaves after every report that was already in the report
+FIFO when its start beat was decoded. Its order against reports still in a
+lane or in the merge is free. The top queues up to eight event reports, and
+a refusal that finds the queue full gives none.
 
 
 Mode select
@@ -156,14 +158,16 @@ Mode select
 force, both on ``clk_sys``. After ``rst_sys_n`` the block is in wide mode
 with ``sys_narrow_ack`` low.
 
-1. The controller changes ``sys_narrow``. From about three ``clk_dsp``
-   cycles later, every start is refused with an event report of reason 2.
+1. The controller changes ``sys_narrow``. Within one ``clk_sys`` cycle and
+   four ``clk_dsp`` cycles, every start is refused with an event report of reason 2.
    Samples and stops still pass.
 2. Once every slot is idle, the block closes its sample input, switches
    ``clk_dsp`` and changes ``sys_narrow_ack`` to equal ``sys_narrow``.
+   Beats that arrive after the input has closed, starts included, are
+   ignored without an event report.
 3. The controller moves its ``smp_*`` launch to the new clock and then sets
-   ``sys_smp_narrow`` equal to ``sys_narrow_ack``. The input opens about
-   three ``clk_dsp`` cycles after that.
+   ``sys_smp_narrow`` equal to ``sys_narrow_ack``. The input opens within
+   one ``clk_sys`` cycle and four ``clk_dsp`` cycles after that.
 
 If ``sys_narrow`` returns to ``sys_narrow_ack`` before step 2, nothing
 changes and starts are taken again. Both ``clk_w`` and ``clk_n`` must run
@@ -247,6 +251,9 @@ Bits        Field
 [7:4]       gains: kp
 [3:0]       gains: ki
 =========== =========================================================
+
+Word 0 of a lane report carries the slot within the lane in bit 27 and
+zeros in bits ``[29:28]``, where the top writes the lane number.
 
 The lane presents a report word (``rpt_valid`` high) only in a cycle after it
 has sampled ``rpt_ready`` high. The top takes every word presented. It keeps

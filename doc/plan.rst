@@ -538,7 +538,9 @@ skew budget and one delay cell on each remaining input.
 Test
 ====
 
-Every flip-flop except the clock switch's enables is on a scan chain. Each
+Every flip-flop except the clock switch's enables is on a scan chain. The
+switch's synchronizers in the ``clk_w`` and ``clk_n`` domains receive
+``scan_clk`` through their own test muxes and join the ``clk_dsp`` chain. Each
 lane has four chains on its own scan ports. The top has one chain of
 ``clk_dsp`` registers (``scan_in[16]``) and one of ``clk_sys`` registers
 (``scan_in[17]``). Lane ``i``'s chains use ``scan_in[4i+3:4i]``. No chain
