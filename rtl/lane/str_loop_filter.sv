@@ -41,19 +41,18 @@ module str_loop_filter (
     logic [ENERGY_WIDTH:0]     sum;
     logic                      negative;
     logic                      sum_zero;
-    logic                      divide_start;
+    logic [1:0]                prepare;
     logic [10:0]               quotient;
     logic                      divide_done;
-    logic                      error_valid;
+    logic [5:0]                stage;
     logic signed [21:0]        correction;
     logic signed [21:0]        rate_delta;
     logic signed [21:0]        time_delta;
+    logic [31:0]               rate_advance;
     logic signed [23:0]        rate_sum;
-    logic signed [33:0]        time_sum;
-    logic [32:0]               rate_advance;
-    logic                      sum_valid;
+    logic signed [22:0]        time_part;
+    logic [32:0]               time_sum;
     logic [12:0]               start_sum;
-    logic                      advance_valid;
 
     // gains
     always_ff @(posedge clk or negedge rst_n) begin
@@ -66,37 +65,34 @@ module str_loop_filter (
         end
     end
 
-    // late minus early over late plus early
-    assign difference = {1'b0, energy_late} - {1'b0, energy_early};
+    // stage strobes
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            prepare <= 2'd0;
+            stage <= 6'd0;
+        end else begin
+            prepare <= {prepare[0], start};
+            stage <= {stage[4:0], divide_done};
+        end
+    end
 
-    // gains in force when the update begins
+    assign done = stage[5];
+
+    // late minus early and late plus early, with the gains in force now
     always_ff @(posedge clk) begin
         if (start) begin
             kp_used <= kp;
             ki_used <= ki;
+            difference <= {1'b0, energy_late} - {1'b0, energy_early};
+            sum <= {1'b0, energy_late} + {1'b0, energy_early};
+        end
+        if (prepare[0]) begin
             negative <= difference[ENERGY_WIDTH];
             if (difference[ENERGY_WIDTH]) begin
-                magnitude <= {1'b0, energy_early} - {1'b0, energy_late};
+                magnitude <= '0 - difference;
             end else begin
                 magnitude <= difference;
             end
-            sum <= {1'b0, energy_late} + {1'b0, energy_early};
-        end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            divide_start <= 1'b0;
-            error_valid <= 1'b0;
-            sum_valid <= 1'b0;
-            advance_valid <= 1'b0;
-            done <= 1'b0;
-        end else begin
-            divide_start <= start;
-            error_valid <= divide_done;
-            sum_valid <= error_valid;
-            advance_valid <= sum_valid;
-            done <= advance_valid;
         end
     end
 
@@ -105,7 +101,7 @@ module str_loop_filter (
     ) u_divider (
         .clk      (clk),
         .rst_n    (rst_n),
-        .start    (divide_start),
+        .start    (prepare[1]),
         .dividend (magnitude),
         .divisor  (sum),
         .quotient (quotient),
@@ -126,21 +122,25 @@ module str_loop_filter (
         end
     end
 
-    // rate and position updates
+    // gains and symbol length
     assign correction = {error, 10'd0};
-    assign rate_delta = correction >>> ki_used;
-    assign time_delta = correction >>> kp_used;
-    assign rate_advance = {11'd0, rate} << (4'd7 + {2'b00, sf});
 
     always_ff @(posedge clk) begin
-        if (error_valid) begin
-            rate_sum <= signed'({2'b00, rate}) + 24'(rate_delta);
-            time_sum <= signed'({14'd0, frac}) + signed'({1'b0, rate_advance}) + 34'(time_delta);
+        if (stage[0]) begin
+            rate_delta <= correction >>> ki_used;
+            time_delta <= correction >>> kp_used;
+            rate_advance <= {10'd0, rate} << (4'd7 + {2'b00, sf});
         end
     end
 
+    // rate and position sums
     always_ff @(posedge clk) begin
-        if (sum_valid) begin
+        if (stage[1]) begin
+            rate_sum <= signed'({2'b00, rate}) + 24'(rate_delta);
+            time_part <= signed'({3'd0, frac}) + 23'(time_delta);
+        end
+        if (stage[2]) begin
+            time_sum <= {1'b0, rate_advance} + 33'(time_part);
             if (rate_sum < 24'sh100000) begin
                 new_rate <= 22'h100000;
             end else if (rate_sum > 24'sh2FFFFF) begin
@@ -148,14 +148,18 @@ module str_loop_filter (
             end else begin
                 new_rate <= rate_sum[21:0];
             end
-            new_frac <= time_sum[19:0];
-            step <= time_sum[31:20];
-            start_sum <= {1'b0, window_start} + {1'b0, time_sum[31:20]};
         end
     end
 
+    // new window position
+    assign new_frac = time_sum[19:0];
+    assign step = time_sum[31:20];
+
     always_ff @(posedge clk) begin
-        if (advance_valid) begin
+        if (stage[3]) begin
+            start_sum <= {1'b0, window_start} + {1'b0, step};
+        end
+        if (stage[4]) begin
             if (start_sum >= 13'd5120) begin
                 new_start <= 12'(start_sum - 13'd5120);
             end else if (start_sum >= 13'd2560) begin

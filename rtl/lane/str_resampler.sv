@@ -1,8 +1,8 @@
 // Resampler phase accumulator and tap buffer.
 // A pass starts at the slot's window position, offset by half a sample for
 // the early and late passes, and adds the rate ratio once per output point.
-// The accumulator's carry moves the tap window one to three samples inside
-// a four-word buffer that ring reads refill, and a point waits while the
+// The accumulator's carry moves the tap window one to three samples over a
+// four-word ring buffer that ring reads refill, and a point waits while the
 // buffer lacks the two words under the window.
 module str_resampler (
     input  logic                 clk,
@@ -44,8 +44,11 @@ module str_resampler (
     logic                 running;
     logic [10:0]          points_left;
     logic [19:0]          phase;
+    logic                 carry;
     logic [2:0]           offset;
     logic [3:0][59:0]     buffer;
+    logic [1:0]           head;
+    logic [1:0]           tail;
     logic [2:0]           count;
     logic [1:0]           in_flight;
     logic                 read_last;
@@ -54,10 +57,12 @@ module str_resampler (
     logic [59:0]          arrive_word;
     logic                 emit;
     logic [20:0]          phase_sum;
+    logic [21:0]          phase_twice;
+    logic                 carry_next;
     logic [2:0]           advance;
     logic [2:0]           offset_sum;
     logic                 shift;
-    logic [2:0]           push_index;
+    logic [1:0]           head_next;
     logic [119:0]         window;
     logic [47:0]          window_taps;
 
@@ -86,14 +91,11 @@ module str_resampler (
 
     always_ff @(posedge clk) begin
         if (start) begin
-            phase <= first_position[19:0];
             if (first_sample < 13'sd0) begin
                 tap_index <= 12'(first_sample + 13'sd2560);
             end else begin
                 tap_index <= first_sample[11:0];
             end
-        end else if (emit) begin
-            phase <= phase_sum[19:0];
         end
     end
 
@@ -104,22 +106,41 @@ module str_resampler (
         end
     end
 
-    // accumulator and tap window, the one single-cycle loop
-    assign emit = running && count >= 3'd2;
+    // Phase accumulator. The carry of the next addition is kept in a register,
+    // so the one-cycle loop from the carry through the tap window stays short.
     assign phase_sum = {1'b0, phase} + {1'b0, rate[19:0]};
-    assign advance = {1'b0, rate[21:20]} + {2'b00, phase_sum[20]};
+    assign phase_twice = {2'b00, phase} + {1'b0, rate[19:0], 1'b0};
+    assign carry_next = phase_twice[21] || (phase_twice[20] && !carry);
+
+    always_ff @(posedge clk) begin
+        if (start) begin
+            phase <= first_position[19:0];
+        end else if (setup[0]) begin
+            carry <= phase_sum[20];
+        end else if (emit) begin
+            phase <= phase_sum[19:0];
+            carry <= carry_next;
+        end
+    end
+
+    // tap window, the one single-cycle loop
+    assign emit = running && count >= 3'd2;
+    assign advance = {1'b0, rate[21:20]} + {2'b00, carry};
     assign offset_sum = offset + advance;
     assign shift = offset_sum >= 3'd5;
+    assign head_next = head + 2'd1;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             running <= 1'b0;
             points_left <= 11'd0;
             offset <= 3'd0;
+            head <= 2'd0;
         end else if (setup[1]) begin
             running <= 1'b1;
             points_left <= 11'd1 << (4'd7 + {2'b00, sf});
             offset <= 3'(tap_index - {tap_word, 2'b00} - {3'd0, tap_word});
+            head <= 2'd0;
         end else if (emit) begin
             points_left <= points_left - 11'd1;
             if (points_left == 11'd1) begin
@@ -127,6 +148,7 @@ module str_resampler (
             end
             if (shift) begin
                 offset <= offset_sum - 3'd5;
+                head <= head_next;
             end else begin
                 offset <= offset_sum;
             end
@@ -144,14 +166,19 @@ module str_resampler (
             read_last <= 1'b0;
             in_flight <= 2'd0;
             count <= 3'd0;
+            tail <= 2'd0;
         end else if (setup[1]) begin
             read_last <= 1'b0;
             in_flight <= 2'd0;
             count <= 3'd0;
+            tail <= 2'd0;
         end else begin
             read_last <= issue;
             in_flight <= in_flight + {1'b0, issue} - {1'b0, arrive};
             count <= count + {2'b00, arrive} - {2'b00, emit && shift};
+            if (arrive) begin
+                tail <= tail + 2'd1;
+            end
         end
     end
 
@@ -163,21 +190,15 @@ module str_resampler (
         end
     end
 
-    // buffer
-    assign push_index = count - {2'b00, emit && shift};
-
+    // buffer, filled in ring order
     always_ff @(posedge clk) begin
-        for (int i = 0; i < 4; i++) begin
-            if (arrive && push_index == 3'(i)) begin
-                buffer[i] <= arrive_word;
-            end else if (emit && shift && i < 3) begin
-                buffer[i] <= buffer[i + 1];
-            end
+        if (arrive) begin
+            buffer[tail] <= arrive_word;
         end
     end
 
     // taps
-    assign window = {buffer[1], buffer[0]};
+    assign window = {buffer[head_next], buffer[head]};
     assign window_taps = window[12*offset +: 48];
 
     always_ff @(posedge clk or negedge rst_n) begin

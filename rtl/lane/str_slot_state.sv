@@ -42,7 +42,7 @@ module str_slot_state (
     output logic        clock_enable
 );
 
-    localparam logic [2:0] SETTLE_CYCLES = 3'd4;
+    localparam logic [2:0] SETTLE_CYCLES = 3'd5;
 
     logic        busy;
     logic        serving;
@@ -57,6 +57,7 @@ module str_slot_state (
     logic        raise;
     logic        judge;
     logic [11:0] offset;
+    logic [31:0] length;
     logic [31:0] span;
     logic [32:0] ontime_position;
     logic [13:0] last_index;
@@ -164,7 +165,8 @@ module str_slot_state (
 
     // last sample of the late pass, and of the on-time pass
     always_ff @(posedge clk) begin
-        span <= ({10'd0, rate} << (4'd7 + {2'b00, sf})) - {10'd0, rate};
+        length <= {10'd0, rate} << (4'd7 + {2'b00, sf});
+        span <= length - {10'd0, rate};
         ontime_position <= {13'd0, frac} + {1'b0, span};
         last_index <= {1'b0, ontime_position[32:20]} + {13'd0, ontime_position[19]} + 14'd2;
         ontime_index <= {1'b0, ontime_position[32:20]};
