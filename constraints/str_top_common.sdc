@@ -37,6 +37,19 @@ if {$mode ne "shift"} {
     set_false_path -hold -from $scan_inputs
     set_max_delay 8.0 -ignore_clock_latency -to $scan_outputs
     set_false_path -hold -to $scan_outputs
+
+    # Chain 16 runs from the clk_dsp registers through the switch's clk_w and then its clk_n
+    # synchronizers. Outside shift those two hops join asynchronous clocks (the first only
+    # in narrow mode) and carry nothing, so they are bounded like crossings. The synthesized
+    # netlist has no scan pins yet.
+    set scan_hops [get_pins -quiet {u_clock_switch.u_other_n.stage[0]*/SCD}]
+    if {$mode eq "narrow"} {
+        lappend scan_hops {*}[get_pins -quiet {u_clock_switch.u_other_w.stage[0]*/SCD}]
+    }
+    if {[llength $scan_hops]} {
+        set_max_delay 8.0 -ignore_clock_latency -to $scan_hops
+        set_false_path -hold -to $scan_hops
+    }
 } else {
     # Every data port shifts on scan_clk, with a quarter of its period outside
     set scan [at_mean_arrival scan_clk]

@@ -20,6 +20,8 @@ set_case_analysis 0 [get_ports scan_en]
 set_sense -type clock -stop_propagation -clocks [get_clocks clk_w] [get_pins u_clock_switch.u_gate_w.u_cell/GCLK]
 create_generated_clock -name clk_dsp -combinational -source [get_ports clk_n] -master_clock clk_n \
     [get_pins u_clock_switch.u_mux_dsp.u_cell/X]
+# clk_n itself ends where clk_dsp begins, so the sample side is timed on clk_dsp alone
+set_sense -type clock -stop_propagation -clocks [get_clocks clk_n] [get_pins u_clock_switch.u_mux_dsp.u_cell/X]
 set_clock_uncertainty -setup 1.041667 [get_clocks clk_dsp]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 

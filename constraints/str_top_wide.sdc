@@ -25,6 +25,8 @@ if {![info exists scan_enable_free]} {
 set_sense -type clock -stop_propagation -clocks [get_clocks clk_n] [get_pins u_clock_switch.u_gate_n.u_cell/GCLK]
 create_generated_clock -name clk_dsp -combinational -source [get_ports clk_w] -master_clock clk_w \
     [get_pins u_clock_switch.u_mux_dsp.u_cell/X]
+# clk_w itself ends where clk_dsp begins, so the sample side is timed on clk_dsp alone
+set_sense -type clock -stop_propagation -clocks [get_clocks clk_w] [get_pins u_clock_switch.u_mux_dsp.u_cell/X]
 set_clock_uncertainty -setup 0.260417 [get_clocks clk_dsp]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 

@@ -1,0 +1,57 @@
+# str_top on ORFS, lanes as hardened blocks
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+export TOP_FLOW = $(PROJECT_ROOT)/flow/str_top
+export DESIGN_NAME = str_top
+export DESIGN_NICKNAME = str_top
+SRAM_MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist
+
+include $(PROJECT_ROOT)/flow/common/ihp.mk
+
+# Lane views: the lane flow's abstract once it exists, else the stand-in from the planned outline
+LANE_ABSTRACT = $(PROJECT_ROOT)/build/str_lane/results/ihp-sg13g2/str_lane/base
+LANE_STANDIN = $(PROJECT_ROOT)/build/str_top/lane_standin
+export LANE_VIEWS ?= $(if $(wildcard $(LANE_ABSTRACT)/str_lane.lef),$(LANE_ABSTRACT),$(LANE_STANDIN))
+export ADDITIONAL_LEFS += $(LANE_VIEWS)/str_lane.lef
+export ADDITIONAL_LIBS += $(LANE_VIEWS)/str_lane_slow.lib
+export SLOW_LIB_FILES += $(LANE_VIEWS)/str_lane_slow.lib
+export FAST_LIB_FILES += $(LANE_VIEWS)/str_lane_fast.lib
+export TYP_LIB_FILES += $(LANE_VIEWS)/str_lane_typ.lib
+
+# Sources
+# The lane is read from its Liberty as a black box, so of its RTL only the package is needed.
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/lane/str_lane_pkg.sv \
+                       $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
+                       $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
+export SDC_FILE = $(TOP_FLOW)/flow.sdc
+export FLOW_SDC = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 8680
+
+# Floorplan
+# The outline follows the lane's: two columns around a 150 um spine, a 180 um strip in the
+# north, 40 um between the lane rows, 25 um of edge beside and 29 um below the lanes.
+# floorplan.tcl places the lanes from these figures and checks every channel.
+LANE_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(LANE_VIEWS)/str_lane.lef 2>/dev/null)
+LANE_WIDTH = $(or $(word 1,$(LANE_SIZE)),2060.16)
+LANE_HEIGHT = $(or $(word 2,$(LANE_SIZE)),990.36)
+DIE_WIDTH := $(shell awk 'BEGIN {printf "%.2f", int((2 * $(LANE_WIDTH) + 150 + 2 * 25) / 0.48 + 0.5) * 0.48}')
+DIE_HEIGHT := $(shell awk 'BEGIN {printf "%.2f", int((2 * $(LANE_HEIGHT) + 40 + 180 + 29) / 0.42 + 0.5) * 0.42}')
+export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA = 5.28 7.56 $(shell awk 'BEGIN {printf "%.2f", $(DIE_WIDTH) - 5.28}') $(shell awk 'BEGIN {printf "%.2f", $(DIE_HEIGHT) - 7.56}')
+export IO_CONSTRAINTS = $(TOP_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan.tcl
+# Every macro is placed by script. The macro placer still runs and must then find room
+# for the cells, which the stock 40 um halos around the lanes would leave none of.
+export MACRO_PLACE_HALO = 1 1
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/channels.tcl
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export MAX_ROUTING_LAYER = TopMetal1
+
+# Scan
+# Flops become scan flops before the grid is built, and chains are stitched once placed
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_replace.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/placed.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_checks.tcl
+
+# Placement
+# The strip and spine are mostly empty, so a low density keeps the port logic near its pins
+export PLACE_DENSITY = 0.45
