@@ -64,7 +64,7 @@ lib = { slow = "$lane/str_lane_slow.lib", typical = "$lane/str_lane_typ.lib", fa
 scheme = "reset"
 from = ["rst_sys_n", "rst_dsp_n"]
 modes = ["wide", "narrow"]
-reason = "asynchronous resets from the SoC, released by a reset synchronizer in each clock domain"
+reason = "asynchronous resets from the SoC, released by a reset synchronizer in each clock domain; rst_dsp_n also reaches clk_sys as a level through its own two-stage synchronizer"
 
 [[crossing]]
 scheme = "other"
@@ -72,12 +72,12 @@ from = ["rst_sys_n", "rst_dsp_n"]
 modes = ["shift"]
 reason = "in test mode every reset synchronizer is bypassed and the tester holds both resets high while shifting"
 
+# Scan inputs outside shift
 [[crossing]]
-scheme = "synchroniser"
-from = ["rst_dsp_n"]
-to = ["u_reset_control.u_dsp_running.stage[0]*"]
+scheme = "static"
+from = ["scan_in*"]
 modes = ["wide", "narrow"]
-reason = "rst_dsp_n as a clk_sys level, so the report side is cleared on clk_sys edges only"
+reason = "chain inputs carry nothing while scan_en is low, and the lanes take them on their own scan flops"
 
 [[crossing]]
 scheme = "reset"
