@@ -199,7 +199,17 @@ module str_resampler (
 
     // taps
     assign window = {buffer[head_next], buffer[head]};
-    assign window_taps = window[12*offset +: 48];
+    // Explicit slices: Yosys reads the indexed part-select window[12*offset +: 48]
+    // as zero in its top bits, so the netlist would differ from simulation.
+    always_comb begin
+        case (offset)
+            3'd0: window_taps = window[47:0];
+            3'd1: window_taps = window[59:12];
+            3'd2: window_taps = window[71:24];
+            3'd3: window_taps = window[83:36];
+            default: window_taps = window[95:48];
+        endcase
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

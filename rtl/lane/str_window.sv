@@ -67,7 +67,12 @@ module str_window (
             hold_word <= {append_sample, pack};
             hold_address <= word_address;
         end else if (append) begin
-            pack[12*fill_level[1:0] +: 12] <= append_sample;
+            case (fill_level[1:0])
+                2'd0: pack[11:0] <= append_sample;
+                2'd1: pack[23:12] <= append_sample;
+                2'd2: pack[35:24] <= append_sample;
+                default: pack[47:36] <= append_sample;
+            endcase
         end
     end
 
