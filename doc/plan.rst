@@ -474,6 +474,11 @@ clock-gating checks.
 Floorplan
 =========
 
+``FFT_WIDTH`` is 13. At 15 bits the first synthesis gave 33,787 cells
+(467,426 um2) without ABC's buffers, and the placed lane held about 40,950
+cells with scan, tie cells and repair buffers, far above the 18,000 of the
+first estimate. The narrowest accepted width comes nearest to it.
+
 The lane core is sized for 52% utilization (standard cells and macros over
 the core) on the routed lane. With about 340,000 um2 of cells from
 synthesis, 25% growth for scan, hold delays, tree and repair, and four
