@@ -874,6 +874,31 @@ module str_tb;
         idle_cycles(OPEN_CYCLES);
     endtask
 
+    function automatic real mode_latency();
+        return CLK_SYS_PERIOD + 4.0 * dsp_period();
+    endfunction
+
+    // The input must be open one clk_sys cycle and four clk_dsp cycles after sys_smp_narrow changes. Two starts for
+    // an idle slot are captured from then on, and the second one is refused only if the first was taken.
+    localparam logic [2:0] PROBE_SLOT = 3'd3;
+
+    task automatic follow_mode_at_bound(input logic narrow);
+        realtime open_time;
+        launch_narrow = narrow;
+        sys_edge();
+        sys_smp_narrow = narrow;
+        open_time = $realtime + mode_latency();
+        launch_edge();
+        while (launch_time + 2.0 * dsp_period() < open_time) begin
+            launch_edge();
+        end
+        send_start(PROBE_SLOT, 5'd30, 2'd0, 12'd8, 16'd0, 22'h20_0000);
+        send_start(PROBE_SLOT, 5'd30, 2'd0, 12'd8, 16'd0, 22'h20_0000);
+        required_events[PROBE_SLOT][1]++;
+        send_stop(PROBE_SLOT);
+        launch_edge();
+    endtask
+
     task automatic change_mode(input logic narrow);
         request_mode(narrow);
         wait_ack(narrow);
@@ -1079,11 +1104,13 @@ module str_tb;
 
         // Launched on the old clock before sys_smp_narrow follows, so ignored
         play_segment("mode_change", "closed");
-        follow_mode(1'b1);
+        follow_mode_at_bound(1'b1);
         play_segment("mode_change", "narrow");
 
         // Back to wide while reports still drain
-        change_mode(1'b0);
+        request_mode(1'b0);
+        wait_ack(1'b0);
+        follow_mode_at_bound(1'b0);
         play_segment("mode_change", "wide_again");
         drain("wide_again");
     endtask
@@ -1147,7 +1174,7 @@ module str_tb;
         idle_cycles(CHANGE_RESET_CYCLES);
         pulse_reset(1'b0, 1'b1, 1'b0, '0);
         wait_ack(1'b1);
-        follow_mode(1'b1);
+        follow_mode_at_bound(1'b1);
         play_segment("reset_change", "after");
         drain("after");
     endtask
@@ -1235,6 +1262,10 @@ module str_tb;
             change_mode(1'b0);
         end
         $display("busy race trials: %0d starts accepted, %0d refused, %0d ignored", accepted, refused, ignored);
+        if (race_accepted_max > mode_latency()) begin
+            error($sformatf("a start %0.1f ns after the request was accepted, beyond one clk_sys and four clk_dsp cycles",
+                            race_accepted_max));
+        end
         if (accepted == 0 || refused == 0) begin
             error("the race trials did not reach both an accepted and a refused start");
         end
