@@ -13,7 +13,7 @@ STR_TOP_ORFS = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL taskset -c $(STR_TOP_CPUS
 STR_TOP_OPENROAD = taskset -c $(STR_TOP_CPUS) openroad -exit -no_init -threads $(STR_TOP_THREADS)
 
 .PHONY: str_top-standin str_top-synth str_top-floorplan str_top-place str_top-timing \
-	str_top-early str_top-clean
+	str_top-early str_top-picture str_top-clean
 
 # Stand-in lane views from the lane's outline, used until the lane flow has written its abstract
 STR_TOP_LANE_OUTLINE = $(shell awk '$$2 == "DIE_AREA" {print "--width", $$6, "--height", $$7}' flow/str_lane/config.mk)
@@ -47,3 +47,11 @@ str_top-early: str_top-synth
 
 str_top-clean:
 	rm -rf $(STR_TOP_WORK)
+
+# Picture of the placed top
+str_top-picture: str_top-place
+	mkdir -p $(STR_TOP_WORK)/pictures
+	DESIGN_DB=$(STR_TOP_RESULTS)/3_place.odb BOXES=$(STR_TOP_WORK)/pictures/placed.boxes \
+		$(STR_TOP_OPENROAD) flow/common/picture.tcl > /dev/null
+	klayout -zz -rd boxes=$(STR_TOP_WORK)/pictures/placed.boxes -rd image=$(STR_TOP_WORK)/pictures/placed.png \
+		-rd width=900 -r flow/common/picture.py
