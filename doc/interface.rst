@@ -10,7 +10,11 @@ written ``[high:low]``. Signed fields are two's complement.
 Top ports
 =========
 
-All ports are on the north edge, in the order of ``flow/str_top/pins.tcl``.
+All ports are on the north edge, west to east: ``scan_mode``, ``scan_en``,
+``scan_in[0..17]``, ``rst_sys_n``, ``rst_dsp_n``, ``smp_valid``,
+``smp_data[0..31]``, ``scan_clk``, ``clk_n``, ``clk_w``, ``clk_sys``,
+``rpt_ready``, ``rpt_valid``, ``rpt_data[0..63]``, ``sys_narrow``,
+``sys_smp_narrow``, ``sys_narrow_ack``, ``scan_out[0..17]``.
 
 ================== ===== ==== ============================================= =====================================
 Port               Dir   Bits Timing                                        Use

@@ -463,7 +463,9 @@ wide    clk_w          clk_n stopped at its gate's output,           clk_w clk_n
                        scan_mode 0, scan_en 0
 narrow  clk_n          clk_w stopped at its gate's output,           clk_w clk_n clk_dsp clk_sys
                        scan_mode 0, scan_en 0
-shift   scan_clk       scan_mode 1, scan_en 1                        scan_clk
+shift   scan_clk       scan_mode 1, scan_en 1; clk_w, clk_n and          scan_clk
+                       clk_sys reach only the switch gates and
+                       test muxes
 ======= ============== ============================================= ==========================
 
 In each functional mode the unused source is stopped at its own gate's
@@ -494,7 +496,9 @@ dechirp on the inner side, and the butterfly, twiddles, energies and loop on
 the outer side. Lane pins are on the inner edge, the clock pin at its
 middle.
 
-The block is about 4,320 by 2,230 um. The lanes stand in two columns either
+The block is about 4,760 by 2,435 um, set by the lane outline: two lanes,
+a 150 um spine and 25 um edges across, and two lanes, a 40 um channel, a
+180 um strip and a 29 um edge up. The lanes stand in two columns either
 side of a 150 um spine, the right column mirrored so that all lane pins face
 the spine. A strip about 180 um high along the north edge holds the sample
 input registers, the configuration decoder, the FIFO, the report output,
