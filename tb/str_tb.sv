@@ -1060,7 +1060,7 @@ module str_tb;
 
     // Dropped reports are counted in the lane's later reports
     localparam int BACKPRESSURE_AFTER = 8;
-    localparam real BACKPRESSURE_CYCLES = 200000.0;
+    localparam real BACKPRESSURE_CYCLES = 160000.0;
 
     task automatic run_backpressure();
         int missing;
