@@ -17,12 +17,12 @@ export FLOW_SDC = $(SDC_FILE)
 export ABC_CLOCK_PERIOD_IN_PS = 8680
 
 # Floorplan
-# Core of 2,304.96 x 1,069.74 um (283 rows), sized for 52% after routing as
+# Core of 2,208.48 x 1,069.74 um (283 rows), sized for 52% after routing as
 # the run records derive it. Its margins (10.08 um at the sides, 11.34 um
 # below, 11.76 um above) put the core, the rows and the middle of the pin edge,
 # where clk_dsp is, on the track grid.
-export DIE_AREA = 0 0 2325.12 1092.84
-export CORE_AREA = 10.08 11.34 2315.04 1081.08
+export DIE_AREA = 0 0 2228.64 1092.84
+export CORE_AREA = 10.08 11.34 2218.56 1081.08
 export POST_FLOORPLAN_TCL = $(LANE_FLOW)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(LANE_FLOW)/macros.tcl
 export TAPCELL_TCL = $(LANE_FLOW)/rows.tcl
