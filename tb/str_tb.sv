@@ -1135,7 +1135,7 @@ module str_tb;
         change_mode(1'b1);
         play_segment_held("reset_sys", "narrow", HELD_CYCLES);
 
-        // rst_sys_n alone in narrow mode; the controller drops its request while the block is in reset
+        // rst_sys_n alone in narrow mode, with the request dropped while the block is in reset
         fork
             begin
                 pulse_reset(1'b1, 1'b0, 1'b0, '0);
