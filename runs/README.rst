@@ -2,33 +2,36 @@
 Runs
 ====
 
-Every run that decided something, with its record. Timing is the placed lane
+Every run that decided something, with its record. Timing is the placed level
 at the slow corner (1.08 V, 125 C) in wide mode, with ideal clocks, 5% OCV and
-the specified uncertainty, so the hold column shows the SRAM input misses
-that repair after the tree removes. Utilization counts standard cells and
-macros over the core, after placement or after global routing and its repair.
-Overflow is that of global routing where the run reached it, else the share
-of overflowed tiles in global placement's estimate. The RTL column gives
-``FFT_WIDTH`` and whether the lane's timing changes were in.
+the specified uncertainty, so the hold column shows misses (on the lane, its
+SRAM inputs) that repair after the tree removes. Utilization counts standard
+cells and macros over the core, after placement or after global routing and
+its repair. Overflow is that of global routing where the run reached it, else
+the share of overflowed tiles in global placement's estimate. For the lane,
+the RTL column gives ``FFT_WIDTH`` and whether the lane's timing changes were
+in.
 
-============================ =========== ============= ======== === ========= ========================== ======= =========================================
+============================ =========== ============= ======== === ========= ========================== ======= ==============================================
 Run                          RTL         Stage reached WNS (ns) TNS Hold (ns) Overflow                   DRC     Area
-============================ =========== ============= ======== === ========= ========================== ======= =========================================
+============================ =========== ============= ======== === ========= ========================== ======= ==============================================
 `lane_01_first_outline`_     width 15    placement     +0.573   0   -0.590    18.8% of tiles (placement) not run core 2,040.00 x 967.68 um, 59.6% placed
 `lane_02_resized_core`_      width 15    global route  +0.472   0   -0.591    0                          not run core 2,201.76 x 1,047.06 um, 54.3% routed
 `lane_03_core_for_52`_       width 15    global route  +0.268   0   -0.584    0                          not run core 2,260.32 x 1,069.74 um, 51.7% routed
+`top_01_placement`_          top         placement     -2.972   -44 -0.417    36.9% of tiles (placement) not run top die 4,761.12 x 2,434.74 um, stand-in lanes
 `lane_04_retimed_rtl`_       retimed, 15 global route  +0.927   0   -0.596    0                          not run core 2,260.32 x 1,069.74 um, 52.5% routed
 `lane_05_fft_width_13`_      retimed, 13 global route  +1.153   0   -0.590    0                          not run core 2,304.96 x 1,069.74 um, 49.3% routed
 `lane_06_core_for_width_13`_ retimed, 13 global route  +1.174   0   -0.587    0                          not run core 2,208.48 x 1,069.74 um, 51.6% routed
-============================ =========== ============= ======== === ========= ========================== ======= =========================================
+============================ =========== ============= ======== === ========= ========================== ======= ==============================================
 
-The outline in force is that of run 6. Its lane has 31,016 cells and
+The lane outline in force is that of lane run 6. Its lane has 31,016 cells and
 441,467 um2 at synthesis without ABC's 8,157 buffers, and 38,012 placed
 cells, of which 4,378 are tie cells and 2,618 repair buffers.
 
 .. _lane_01_first_outline: lane_01_first_outline.rst
 .. _lane_02_resized_core: lane_02_resized_core.rst
 .. _lane_03_core_for_52: lane_03_core_for_52.rst
+.. _top_01_placement: top_01_placement.rst
 .. _lane_04_retimed_rtl: lane_04_retimed_rtl.rst
 .. _lane_05_fft_width_13: lane_05_fft_width_13.rst
 .. _lane_06_core_for_width_13: lane_06_core_for_width_13.rst
