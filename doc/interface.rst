@@ -195,7 +195,9 @@ Reset           Effect seen at the ports
 =============== ========================================================================
 
 Beats during a reset, and in the three ``clk_dsp`` cycles after its
-release, are ignored. ``rpt_valid`` stays low during a reset and for three
+release, are ignored. After ``rst_sys_n`` is released the input opens
+within 16 ``clk_sys`` cycles once ``sys_smp_narrow`` is low, because the
+clock switch must settle on ``clk_w`` first. ``rpt_valid`` stays low during a reset and for three
 ``clk_sys`` cycles after its release.
 
 

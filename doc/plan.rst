@@ -435,8 +435,8 @@ more service, about 39,000 cycles. The ring's spare quarter symbol is 512
 samples, or 58,982 cycles, so both slots keep their windows in the ring.
 
 The directed run measures ``FIGURE loop_cycles`` from the port beat that
-carries a symbol's last look-ahead sample to that symbol's first report word
-at ``rpt_data``. It counts the port registers, the merge, the FIFO and its
+carries a symbol's last look-ahead sample to the ``clk_sys`` edge at which
+that symbol's report first shows on ``rpt_data`` with ``rpt_valid`` high. It counts the port registers, the merge, the FIFO and its
 crossing as well, which the schedule leaves room for.
 
 

@@ -57,11 +57,10 @@ stop_start     stop after a packet's last sample (the last symbol is completed  
                with zero samples), stop in mid-symbol (discarded), start to a
                busy slot (event reason 1), stop and start of a slot while the
                engine serves the other slot
-mode_change    wide to narrow and back with reports draining, a request while      R4, R6, review case 1
+mode_change    wide to narrow and back with reports draining, a request while      R4, review case 1      
                slots run, a start beat in the cycles of the request (event
                reason 2), beats on the old clock before ``sys_smp_narrow``
-               follows (ignored); checks every ``clk_dsp`` phase is at least
-               4.34 ns
+               follows (ignored)
 reset_dsp      ``rst_dsp_n`` alone at its minimum length in mid-traffic with       R5, review case 3
                reports in the FIFO, a report read in the first ``clk_sys``
                cycle after release, a beat in the first ``clk_dsp`` cycle
@@ -76,6 +75,10 @@ config         gains packet, malformed packets (bad beat index, unknown opcode, 
 busy_race      a start accepted in the cycle before a mode request takes effect   review case 2
                delays the change until that packet ends
 ============== ================================================================== =========================
+
+The minimum ``clk_dsp`` phase is checked by the switchover simulation
+(``scripts/switchover``), which may observe the switch output inside the
+block, and the four-state reset check is ``scripts/four_state``.
 
 A run that needs timing-dependent outcomes (resets, refusals, drops) checks
 them from the interface rules: no report lost or repeated outside a reset,

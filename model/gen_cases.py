@@ -679,9 +679,9 @@ testbench then raises ``sys_smp_narrow`` and sends ``after``.
 """,
     "backpressure": """
 The testbench lowers ``rpt_ready`` once it has taken 8 reports and keeps
-it low for 200,000 ``clk_dsp`` cycles. About 240 reports come due in that
-time, while the FIFO and the lanes' queues hold about 160, so about 80 are
-dropped. Each report that arrives must equal the expected report of the
+it low for 160,000 ``clk_dsp`` cycles, so that no lane drops more than 15
+reports before its next queued one. Reports come due faster than the FIFO
+and the lanes' queues can hold them, so some are dropped. Each report that arrives must equal the expected report of the
 same slot and symbol number apart from the drop count, the symbol numbers
 of each slot must rise, and for each lane the drop counts must add up to
 the lane's expected reports that never arrived. Every lane goes on
