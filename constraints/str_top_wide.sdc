@@ -9,13 +9,15 @@ set_clock_uncertainty -setup 0.260417 [get_clocks clk_w]
 set_clock_uncertainty -setup 1.041667 [get_clocks clk_n]
 set_clock_uncertainty -setup 0.6 [get_clocks clk_sys]
 
-# Test inputs held low. The flow leaves scan_en free so that shift paths get hold repair.
-set_case_analysis 0 [get_ports scan_mode]
-if {![info exists scan_enable_free]} {
+# Test inputs held low. The flow leaves them free, so that shift paths get hold repair and
+# the resets' test-mode bypass into the reset trees gets setup repair, and bounds them as
+# static inputs.
+if {![info exists test_inputs_free]} {
+    set_case_analysis 0 [get_ports scan_mode]
     set_case_analysis 0 [get_ports scan_en]
 } else {
-    set_max_delay 8.0 -ignore_clock_latency -from [get_ports scan_en]
-    set_false_path -hold -from [get_ports scan_en]
+    set_max_delay 8.0 -ignore_clock_latency -from [get_ports {scan_mode scan_en}]
+    set_false_path -hold -from [get_ports {scan_mode scan_en}]
 }
 
 # clk_dsp

@@ -50,8 +50,11 @@ export MAX_ROUTING_LAYER = TopMetal1
 # Flops become scan flops before the grid is built, and chains are stitched once placed
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_replace.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/placed.tcl
-export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_checks.tcl
 
 # Placement
 # The strip and spine are mostly empty, so a low density keeps the port logic near its pins
 export PLACE_DENSITY = 0.45
+# Repair buffers inside a region join its group ahead of legalization
+export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/region_members.tcl
+# Setup repair on the legal placement, then the checks
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl

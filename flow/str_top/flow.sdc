@@ -1,7 +1,7 @@
-# Flow constraints: wide mode with scan_en left free, so that shift paths get hold repair
-set scan_enable_free 1
+# Flow constraints: wide mode with scan_en and scan_mode left free
+set test_inputs_free 1
 source $::env(PROJECT_ROOT)/constraints/str_top_wide.sdc
 
 # The flow's checks want a launch clock at every input. The asynchronous and test inputs
 # get clk_dsp with no delay, and their set_max_delay bounds still decide their paths.
-set_input_delay 0 -clock clk_dsp [get_ports {rst_sys_n rst_dsp_n scan_en scan_in[*]}]
+set_input_delay 0 -clock clk_dsp [get_ports {rst_sys_n rst_dsp_n scan_mode scan_en scan_in[*]}]

@@ -15,12 +15,13 @@ if {[[ord::get_db_block] getInsts] ne "" && [[lindex [[ord::get_db_block] getIns
     estimate_parasitics -placement
 }
 
-set setup_wns [expr {min(0.0, [sta::time_sta_ui [sta::worst_slack_cmd max]])}]
+set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set setup_wns [expr {min(0.0, $setup_worst)}]
 set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 set hold_wns [expr {min(0.0, [sta::time_sta_ui [sta::worst_slack_cmd min]])}]
 set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
-puts [format "placed %s: setup WNS %.3f TNS %.2f, hold WNS %.3f TNS %.2f (ns, slow corner, ideal clocks)" \
-    $mode $setup_wns $setup_tns $hold_wns $hold_tns]
+puts [format "placed %s: setup WNS %.3f TNS %.2f (worst slack %+.3f), hold WNS %.3f TNS %.2f (ns, slow corner, ideal clocks)" \
+    $mode $setup_wns $setup_tns $setup_worst $hold_wns $hold_tns]
 report_check_types -violators
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
