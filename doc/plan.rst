@@ -505,6 +505,10 @@ input registers, the configuration decoder, the FIFO, the report output,
 the clock switch and the reset synchronizers. Channels between lanes, and
 between a lane and the die edge, hold no logic and are at most 50 um wide.
 
+The report merge, with its skid buffers about 5,800 cells, is centred on
+the tap level and fills the spine between the lane rows' report pins, so
+that only the merged words run north.
+
 The ``clk_dsp`` trunk runs from the switch down the spine to a tap halfway
 between the lane rows, and branches to the four lane clock pins, so the
 lanes see equal trunk delay. ``clk_w`` and ``clk_n`` enter on adjacent
