@@ -1,0 +1,106 @@
+#!/usr/bin/env bash
+# Switchover simulation of str_top in Icarus, on the RTL or on netlist files given as arguments
+#
+#   scripts/switchover/run.sh [--clk-w-ns NS] [--phases N] [--net PATH] [NETLIST.v ...]
+#
+# --net names the clk_dsp net below the testbench when the netlist calls it something else.
+set -euo pipefail
+
+cd "$(dirname "$0")/../.."
+
+clk_w_ns=8.680556
+phases=8
+net=dut.clk_dsp
+netlist=()
+while (($#)); do
+    case "$1" in
+        --clk-w-ns) clk_w_ns=$2; shift 2 ;;
+        --phases) phases=$2; shift 2 ;;
+        --net) net=$2; shift 2 ;;
+        -*) echo "unknown option $1" >&2; exit 2 ;;
+        *) netlist+=("$1"); shift ;;
+    esac
+done
+
+fail() {
+    echo "ERROR: $1"
+    echo "0 passed, 1 failed"
+    exit 1
+}
+
+for tool in iverilog vvp yosys python3; do
+    command -v "$tool" >/dev/null || fail "$tool is not installed"
+done
+
+KIT=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
+OUT=build/switchover
+rm -rf "$OUT"
+mkdir -p "$OUT"
+
+# Design sources
+if ((${#netlist[@]})); then
+    design=("${netlist[@]}")
+    echo "netlist: ${design[*]}"
+else
+    # Icarus rejects a variable index into a packed array inside always_comb (str_report_formatter),
+    # so the RTL is read by Yosys and simulated as Yosys elaborates it, before any optimisation.
+    files=$(python3 -c 'import json; print(" ".join(json.load(open("designs/str_top.json"))["files"]))')
+    yosys -q -l "$OUT/yosys.log" -p "
+        read_liberty -lib $KIT/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+        read_liberty -lib $KIT/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+        read_liberty -lib $KIT/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+        read_slang --top str_top $files
+        proc
+        bwmuxmap
+        opt_clean
+        write_verilog -noattr $OUT/str_top_rtl.v" || fail "yosys could not read the RTL ($OUT/yosys.log)"
+    design=("$OUT/str_top_rtl.v")
+    echo "rtl: designs/str_top.json through yosys read_slang"
+fi
+
+# FUNCTIONAL selects the SRAM models without timing checks. Cells run without delays because
+# Icarus ignores specify blocks unless -gspecify is given.
+models=(
+    "$KIT/sg13g2_stdcell/verilog/sg13g2_udp.v"
+    "$KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+    "$KIT/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
+    "$KIT/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+    "$KIT/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
+    "$KIT/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+)
+iverilog -g2012 -DFUNCTIONAL -DCLK_DSP_NET="$net" -s switchover_tb -o "$OUT/switchover.vvp" \
+    "${models[@]}" "${design[@]}" scripts/switchover/switchover_tb.sv > "$OUT/iverilog.log" 2>&1 \
+    || { grep -v 'ifnone with an edge-sensitive path' "$OUT/iverilog.log" | head -20; fail "iverilog failed"; }
+
+# One simulation per clk_n phase, two at a time
+seq 0 $((phases - 1)) | xargs -P 2 -I{} sh -c \
+    "vvp -n $OUT/switchover.vvp +phase={} +phases=$phases +clk_w_ns=$clk_w_ns > $OUT/phase_{}.log 2>&1 || true"
+
+# Summary over the phases. A log without its closing line counts as a failure.
+passed=0
+failed=0
+min_phase=""
+for ((phase = 0; phase < phases; phase++)); do
+    log=$OUT/phase_$phase.log
+    grep -E '^(FAIL|ERROR)' "$log" | head -8 || true
+    tally=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -1 || true)
+    figure=$(grep -E '^FIGURE switch_min_phase_ns ' "$log" | awk '{print $3}' || true)
+    reports=$(grep -E '^REPORTS ' "$log" || true)
+    if [[ -z "$tally" || -z "$figure" ]]; then
+        echo "phase $phase: no result in $log"
+        failed=$((failed + 1))
+        continue
+    fi
+    echo "phase $phase: $tally, shortest phase $figure ns, ${reports#REPORTS }"
+    passed=$((passed + $(echo "$tally" | awk '{print $1}')))
+    failed=$((failed + $(echo "$tally" | awk '{print $3}')))
+    if [[ -z "$min_phase" ]] || awk -v a="$figure" -v b="$min_phase" 'BEGIN { exit !(a < b) }'; then
+        min_phase=$figure
+    fi
+done
+
+if [[ -n "$min_phase" ]]; then
+    echo "FIGURE switch_min_phase_ns $min_phase"
+fi
+echo "$passed passed, $failed failed"
+((failed == 0))
