@@ -26,9 +26,10 @@ Run                          RTL         Stage reached WNS (ns) TNS Hold (ns) Ov
 `lane_07_early_sram_clock`_  retimed, 13 global route  +1.174   0   -0.587    0                          not run core 2,208.48 x 1,069.74 um, 51.4% routed
 ============================ =========== ============= ======== === ========= ========================== ======= ==============================================
 
-The lane outline in force is that of lane run 6, and its tree that of run 7. Its lane has 31,016 cells and
-441,467 um2 at synthesis without ABC's 8,157 buffers, and 38,012 placed
-cells, of which 4,378 are tie cells and 2,618 repair buffers.
+The lane outline in force is that of lane run 6, and its tree hook that of
+run 7. That lane has 31,016 cells and 441,467 um2 at synthesis without ABC's
+8,157 buffers, and 38,012 placed cells, of which 4,378 are tie cells and 2,618
+repair buffers.
 
 .. _lane_01_first_outline: lane_01_first_outline.rst
 .. _lane_02_resized_core: lane_02_resized_core.rst
