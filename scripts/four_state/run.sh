@@ -1,0 +1,79 @@
+#!/usr/bin/env bash
+# Four-state reset simulation of str_top in Icarus, on the RTL or on netlist files given as arguments
+#
+#   scripts/four_state/run.sh [--reset both|sys|dsp|none] [--net PATH] [NETLIST.v ...]
+#
+# Only --reset both is the check. The other choices pulse one reset or none, and must fail.
+set -euo pipefail
+
+cd "$(dirname "$0")/../.."
+
+reset=both
+net=dut.clk_dsp
+netlist=()
+while (($#)); do
+    case "$1" in
+        --reset) reset=$2; shift 2 ;;
+        --net) net=$2; shift 2 ;;
+        -*) echo "unknown option $1" >&2; exit 2 ;;
+        *) netlist+=("$1"); shift ;;
+    esac
+done
+
+fail() {
+    echo "ERROR: $1"
+    echo "0 passed, 1 failed"
+    exit 1
+}
+
+for tool in iverilog vvp yosys python3; do
+    command -v "$tool" >/dev/null || fail "$tool is not installed"
+done
+
+KIT=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
+OUT=build/four_state
+rm -rf "$OUT"
+mkdir -p "$OUT"
+
+# Design sources
+if ((${#netlist[@]})); then
+    design=("${netlist[@]}")
+    echo "netlist: ${design[*]}"
+else
+    # Icarus rejects a variable index into a packed array inside always_comb (str_report_formatter),
+    # so the RTL is read by Yosys and simulated as Yosys elaborates it. Its if statements become
+    # multiplexers, which pass an unknown select on as X where the RTL would take the else branch.
+    files=$(python3 -c 'import json; print(" ".join(json.load(open("designs/str_top.json"))["files"]))')
+    yosys -q -l "$OUT/yosys.log" -p "
+        read_liberty -lib $KIT/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+        read_liberty -lib $KIT/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+        read_liberty -lib $KIT/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+        read_slang --top str_top $files
+        proc
+        bwmuxmap
+        opt_clean
+        write_verilog -noattr $OUT/str_top_rtl.v" || fail "yosys could not read the RTL ($OUT/yosys.log)"
+    design=("$OUT/str_top_rtl.v")
+    echo "rtl: designs/str_top.json through yosys read_slang"
+fi
+
+models=(
+    "$KIT/sg13g2_stdcell/verilog/sg13g2_udp.v"
+    "$KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+    "$KIT/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
+    "$KIT/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+    "$KIT/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
+    "$KIT/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+)
+iverilog -g2012 -DFUNCTIONAL -DCLK_DSP_NET="$net" -s four_state_tb -o "$OUT/four_state.vvp" \
+    "${models[@]}" "${design[@]}" scripts/four_state/four_state_tb.sv > "$OUT/iverilog.log" 2>&1 \
+    || { grep -v 'ifnone with an edge-sensitive path' "$OUT/iverilog.log" | head -20; fail "iverilog failed"; }
+
+vvp -n "$OUT/four_state.vvp" +reset="$reset" > "$OUT/sim.log" 2>&1 || true
+grep -E '^(PASS|FAIL|ERROR|resets|first)' "$OUT/sim.log" || true
+
+# The simulation's closing line decides. Without it the run failed.
+tally=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$OUT/sim.log" | tail -1 || true)
+[[ -n "$tally" ]] || fail "no result in $OUT/sim.log"
+echo "$tally"
+[[ "$tally" == *" 0 failed" ]]
