@@ -1,7 +1,4 @@
 # Ventotene-STR build, flow and checks
-#
-# Flow stages run when the content of their inputs changes (flow/common/stage.sh),
-# never because of file dates.
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -32,6 +29,7 @@ help:
 	@echo "make lane-timing     placed timing of every mode at the slow corner"
 	@echo "make lane-check      hold the placed lane to the floorplan and scan targets"
 	@echo "make lane-early      signoff --early on the placed lane"
+	@echo "make lane-picture    placement picture for the run records"
 	@echo "make lane-cts        clock tree and repair"
 	@echo "make lane-grt        global routing"
 	@echo "make lane-route      detailed routing"
@@ -73,6 +71,10 @@ cases:
 
 
 # Lane flow ------------------------------------------------------------------
+
+# A stage runs when the content of its inputs changes (flow/common/stage.sh),
+# never because of file dates. Each stage's inputs hold the stamp of the one
+# before, so a change runs everything after it.
 
 LANE := $(BUILD)/str_lane
 LANE_RESULTS := $(LANE)/results/ihp-sg13g2/str_lane/base
@@ -216,4 +218,6 @@ ci:
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory lane
+	$(MAKE) --no-print-directory lane-check
 	signoff run signoff/str_lane.toml
+	$(MAKE) --no-print-directory str_top-signoff

@@ -1,7 +1,4 @@
-# Floorplan and scan targets of the placed lane
-# Run in openroad with DESIGN_DB (a placed lane) and FLOW_CONFIG (its config.mk).
-# Every target is checked, each fault is printed, and the exit status is 1 if
-# any target is missed or a check can't be made.
+# Floorplan and scan targets of the placed lane (DESIGN_DB, FLOW_CONFIG)
 
 set target_utilization 0.52
 # The tree, hold delays and repair after placement add about 3 points, so the

@@ -1,4 +1,5 @@
 # Cell counts for the run records
+
 # Buffers are counted apart, since ABC's are removed at the floorplan, and so
 # are the tie cells that the flow gives each constant load.
 proc count_cells {title report} {

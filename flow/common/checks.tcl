@@ -1,5 +1,4 @@
 # Checks that stop the flow
-# Each proc raises a Tcl error, which ends the ORFS step and so the make run.
 
 # The SDC reads without a warning, so every name in it matches an object,
 # and every endpoint and register is constrained.

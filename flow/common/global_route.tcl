@@ -1,4 +1,5 @@
 # Layer capacity for global routing
+
 # Crowding Metal2 slows detailed routing most, so it keeps the largest reserve.
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5

@@ -1,5 +1,4 @@
 # Placement picture from the outlines that picture.tcl writes
-# Run as: klayout -zz -rd boxes=FILE -rd image=FILE.png -rd width=PIXELS -r picture.py
 import pya
 
 styles = {

@@ -1,5 +1,4 @@
 # Instance outlines of a database, for picture.py
-# Environment: DESIGN_DB, BOXES (the output file).
 read_db $::env(DESIGN_DB)
 set block [ord::get_db_block]
 set out [open $::env(BOXES) w]

@@ -1,4 +1,5 @@
 # Timing repair after the tree
+
 # The flow's own repair is skipped (SKIP_CTS_REPAIR_TIMING) because port
 # budgets count from the mean clock arrival, which exists only now. So the SDC
 # is read again with the tree built, and repair runs against it.

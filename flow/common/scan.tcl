@@ -1,10 +1,4 @@
 # Scan chains stitched by location
-#
-# scan_replace has already swapped every flip-flop for its scan twin, with SCD
-# and SCE left open. Here the flops are cut into bands of equal count, one
-# chain each, and each band is walked as a serpentine of strips starting and
-# ending at the block's pin edge. The chain order is written to a report, which
-# the scan shift simulation reads.
 
 # The net that the logic behind an input port sees: past the port buffer if
 # there is one
@@ -101,6 +95,7 @@ proc scan_stitch {flops indices inner strips avoid_ends report} {
     set chain_count [llength $indices]
     set total [llength $by_height]
     set enable [scan_inner_net scan_en]
+    # The chain order goes to a report, which the scan shift simulation reads
     set out [open $report w]
     puts $out "# chain scan_in scan_out length then the flops from scan_in to scan_out"
 

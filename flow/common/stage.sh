@@ -1,8 +1,5 @@
 #!/bin/bash
-# Runs a flow stage when the content of its inputs has changed.
 # Usage: stage.sh STAMP INPUT... -- COMMAND...
-# STAMP holds the inputs' hash after the last good run. Dates play no part,
-# so a fresh checkout of the same sources rebuilds nothing.
 set -euo pipefail
 
 stamp=$1
@@ -26,6 +23,7 @@ for input in "${inputs[@]}"; do
 done
 hash=$(sha256sum "${inputs[@]}" | sha256sum | cut -d' ' -f1)
 
+# The stamp holds the hash after the last good run, so dates play no part
 if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$hash" ]; then
     echo "$(basename "$stamp"): up to date"
     exit 0

@@ -1,11 +1,10 @@
 # Placed timing of one mode at the slow corner
-# Clocks are ideal before the tree, and wires are estimated from placement.
-# Environment: DESIGN_DB, MODE_SDC, LIBS, REPORT.
 foreach lib $::env(LIBS) {
     read_liberty $lib
 }
 read_db $::env(DESIGN_DB)
 read_sdc $::env(MODE_SDC)
+# Clocks stay ideal before the tree, and wires are estimated from placement
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 estimate_parasitics -placement
 

@@ -1,4 +1,5 @@
 # Routing tracks on the standard cells' grid
+
 # The platform's own tracks miss the cell pins. The cells sit on a 0.48 um site
 # and a 3.78 um row, so every signal layer gets 0.48 um in x and 0.42 um in y.
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {

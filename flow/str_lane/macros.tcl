@@ -1,8 +1,4 @@
 # Lane macros
-# The two windows sit in the inner half, next to the pins, and the two FFT
-# banks in the outer half. In each half one macro stands at the top facing
-# down and one at the bottom facing up, so all pins face the band between the
-# rows. The macro's pins are on its bottom edge: R0 faces down, MX faces up.
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -27,7 +23,10 @@ lassign [lane_macros *u_ring* 2] ring_upper ring_lower
 lassign [lane_macros *u_bank_a* 1] bank_a
 lassign [lane_macros *u_bank_b* 1] bank_b
 
-# The inner edge is east, where the top's spine is for the left column
+# Windows inner, FFT banks outer, every macro facing the band
+# The inner edge is east, toward the top's spine from the left column. The
+# macro's pins are on its bottom edge, so the upper macros stand as R0 and the
+# lower ones as MX.
 set width [[$bank_a getMaster] getWidth]
 set height [[$bank_a getMaster] getHeight]
 set west [$core xMin]

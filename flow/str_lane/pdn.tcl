@@ -1,8 +1,4 @@
 # Lane power grid
-# Metal1 rails under the cells, TopMetal1 straps across the whole lane that are
-# also its supply pins, and Metal5 straps over each SRAM that cross the macro's
-# Metal4 supply pins and reach up to the TopMetal1 straps. Metal2 to Metal5 stay
-# free for signals outside the macros.
 
 # Supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -14,12 +10,16 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard cell grid
+# The TopMetal1 straps are the lane's supply pins, and Metal2 to Metal5 stay
+# free for signals outside the macros.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # SRAM grid
+# Metal5 straps cross the macro's Metal4 supply pins and reach up to the
+# TopMetal1 straps.
 # The array supply (VDDARRAY!) covers most of the macro's height and the
 # periphery supply (VDD!) the rest, so the straps are close enough that both
 # get several, in either orientation.

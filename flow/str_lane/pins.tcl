@@ -1,8 +1,4 @@
-# Lane pins
-# Every pin is on the inner edge (east, facing the top's spine), with clk_dsp
-# at its middle. The sample and configuration inputs run up from the clock and
-# the report, status and scan pins run down from it, each bus in bit order.
-# Pins are on Metal3 every six tracks, 2.52 um.
+# Lane pins, all on the inner (east) edge
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -20,6 +16,8 @@ proc bus {name width} {
     return $bits
 }
 
+# Inputs up from clk_dsp at the middle, reports, status and scan down from it,
+# buses in bit order, on Metal3 every six tracks
 set upward [list rst_n {*}[bus smp_valid 2] {*}[bus smp_iq 12] cfg_valid cfg_slot {*}[bus cfg_data 54]]
 set downward [list rpt_ready rpt_valid {*}[bus rpt_data 32] {*}[bus stat_active 2] \
     scan_en {*}[bus scan_in 4] {*}[bus scan_out 4]]
