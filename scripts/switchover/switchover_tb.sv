@@ -155,6 +155,7 @@ module switchover_tb;
     endtask
 
     // clk_dsp phase monitor
+    logic    changing;
     logic    monitor_armed;
     logic    seen_edge;
     int      unknown_count;
@@ -163,6 +164,8 @@ module switchover_tb;
     realtime last_edge;
     realtime min_phase;
     realtime min_phase_time;
+    realtime change_min_phase;
+    realtime change_max_phase;
 
     initial begin
         monitor_armed = 1'b0;
@@ -173,6 +176,8 @@ module switchover_tb;
         last_edge = 0.0;
         min_phase = 1.0e9;
         min_phase_time = 0.0;
+        change_min_phase = 1.0e9;
+        change_max_phase = 0.0;
     end
 
     always @(clk_dsp) begin
@@ -189,6 +194,12 @@ module switchover_tb;
                     if ($realtime - last_edge < min_phase) begin
                         min_phase = $realtime - last_edge;
                         min_phase_time = $realtime;
+                    end
+                    if (changing && $realtime - last_edge < change_min_phase) begin
+                        change_min_phase = $realtime - last_edge;
+                    end
+                    if (changing && $realtime - last_edge > change_max_phase) begin
+                        change_max_phase = $realtime - last_edge;
                     end
                     if ($realtime - last_edge < MIN_PHASE_NS) begin
                         short_count++;
@@ -284,7 +295,6 @@ module switchover_tb;
     // rpt_valid with rpt_ready set, since both then hold until that edge.
     logic [15:0] ready_lfsr;
     int          ready_every;
-    logic        changing;
     int          drained_in_change;
 
     initial begin
@@ -506,8 +516,9 @@ module switchover_tb;
               $sformatf("sys_narrow %b, sys_narrow_ack %b", sys_narrow, sys_narrow_ack));
         check(unknown_count == 0, "clk_dsp_known", $sformatf("%0d unknown values after reset", unknown_count));
         check(phase_count > 1000 && short_count == 0, "min_phase",
-              $sformatf("%0d phases, %0d under %0.2f ns, shortest %0.4f ns at %0.3f ns", phase_count, short_count,
-                        MIN_PHASE_NS, min_phase, min_phase_time));
+              $sformatf("%0d phases, %0d under %0.2f ns, shortest %0.4f ns at %0.3f ns, during the changes %0.4f to %0.4f ns",
+                        phase_count, short_count, MIN_PHASE_NS, min_phase, min_phase_time, change_min_phase,
+                        change_max_phase));
 
         $display("REPORTS expected %0d received %0d", expected_total, symbol_reports + event_reports);
         $display("FIGURE switch_min_phase_ns %0.4f", min_phase);
