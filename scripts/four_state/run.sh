@@ -1,9 +1,5 @@
 #!/usr/bin/env bash
 # Four-state reset simulation of str_top in Icarus, on the RTL or on netlist files given as arguments
-#
-#   scripts/four_state/run.sh [--reset both|sys|dsp|none] [--net PATH] [NETLIST.v ...]
-#
-# Only --reset both is the check. The other choices pulse one reset or none, and must fail.
 set -euo pipefail
 
 cd "$(dirname "$0")/../.."
@@ -13,7 +9,9 @@ net=dut.clk_dsp
 netlist=()
 while (($#)); do
     case "$1" in
+        # both is the check, and dsp or none must fail
         --reset) reset=$2; shift 2 ;;
+        # clk_dsp below the testbench, for a netlist that renames it
         --net) net=$2; shift 2 ;;
         -*) echo "unknown option $1" >&2; exit 2 ;;
         *) netlist+=("$1"); shift ;;

@@ -1,9 +1,5 @@
 #!/usr/bin/env bash
 # Switchover simulation of str_top in Icarus, on the RTL or on netlist files given as arguments
-#
-#   scripts/switchover/run.sh [--clk-w-ns NS] [--phases N] [--net PATH] [NETLIST.v ...]
-#
-# --net names the clk_dsp net below the testbench when the netlist calls it something else.
 set -euo pipefail
 
 cd "$(dirname "$0")/../.."
@@ -16,6 +12,7 @@ while (($#)); do
     case "$1" in
         --clk-w-ns) clk_w_ns=$2; shift 2 ;;
         --phases) phases=$2; shift 2 ;;
+        # clk_dsp below the testbench, for a netlist that renames it
         --net) net=$2; shift 2 ;;
         -*) echo "unknown option $1" >&2; exit 2 ;;
         *) netlist+=("$1"); shift ;;
