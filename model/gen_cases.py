@@ -2,6 +2,7 @@
 """Generate the testbench cases of tests/cases/ from the reference model."""
 
 import argparse
+import copy
 import heapq
 import math
 import pathlib
@@ -562,6 +563,28 @@ def reset_change():
     run.stop_when_padded(packet)
     packet = run.channel(7, 20, 90150).packet(7, 8, 5, 10)
     run.stop_when_padded(packet)
+
+    # One packet for both slots of lane 0, so both ask for the engine in the same cycle
+    run.segment("wide", 150000, reset_and_change, note="rst_dsp_n, then sys_narrow low")
+    # Drawn from a second generator, so that the earlier segments stay as they were
+    shared = run.rng
+    run.rng = np.random.default_rng(119)
+    packet = run.channel(9, 30, 150100).packet(0, 7, 6, 10)
+    run.rng = shared
+    twin = copy.copy(packet)
+    twin.slot = 1
+    run.packets.append(twin)
+    for position, data in enumerate(twin.start_beats(9)):
+        run.push(packet.begin + 0.03 + 0.01 * position, data)
+
+    # Both stops at once, after the later slot has its last on-time samples
+    def both_ready(top, cycle):
+        return all(cycle > packet.begin and top.slots[slot].active and top.slots[slot].symbol >= packet.symbols - 1
+                   and top.slots[slot].ahead > top.slots[slot].last_on_time()
+                   and cycle > top.slots[slot].last_end_upper for slot in (0, 1))
+    packet.stop = "padded"
+    twin.stop = "padded"
+    run.trigger(both_ready, [model.stop_beat(0), model.stop_beat(1)], run.ender(packet), "stops of slots 0 and 1")
     return run
 
 
@@ -611,9 +634,8 @@ symbol at that point, the generator waits for a later symbol, so a packet
 can report a few symbols of noise after its end.
 
 Most runs set the loop gains to kp 1 and ki 13 with their first beat,
-because with the reset gains (kp 3, ki 10) the loop oscillates and grows
-in packets longer than a few symbols. Segments that follow a reset keep
-the reset gains and use short packets.
+which are also the reset values. Segments that follow a reset keep the
+reset gains.
 
 Samples go out faster than real time, one per channel every 20 to 40
 cycles. The generator checks every symbol against a lane that takes up to
@@ -676,6 +698,15 @@ The change waits for slots 2 and 5, which never see their stops. About
 1,000 cycles later ``rst_dsp_n`` is asserted for 250 ns, the change
 completes with the sample side in reset, and ``sys_narrow_ack`` rises. The
 testbench then raises ``sys_smp_narrow`` and sends ``after``.
+
+Once ``after`` has drained, ``rst_dsp_n`` is asserted again and
+``sys_narrow`` falls two ``clk_sys`` cycles before its release, so the
+change back to wide mode runs while mode control holds the sample side in
+reset. Until ``sys_narrow_ack`` falls the testbench sends gains beats of kp
+0 and ki 0 on ``clk_n``, which must be ignored. It then follows with
+``sys_smp_narrow`` and sends ``wide``, where slots 0 and 1 start on the
+same packet with the same hand-over, so their first symbols complete in the
+same cycle and slot 0 must report first.
 """,
     "backpressure": """
 The testbench lowers ``rpt_ready`` once it has taken 8 reports and keeps

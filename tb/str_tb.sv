@@ -560,6 +560,13 @@ module str_tb;
         return masked;
     endfunction
 
+    // Armed before a segment whose first symbols of slots 0 and 1 complete in the same cycle
+    logic tie_armed;
+
+    initial begin
+        tie_armed = 1'b0;
+    end
+
     task automatic check_symbol(input logic [63:0] report);
         int slot;
         int lane;
@@ -568,6 +575,12 @@ module str_tb;
         slot = int'(report[29:27]);
         lane = slot / 2;
         symbol_count++;
+        if (tie_armed && lane == 0) begin
+            tie_armed = 1'b0;
+            if (slot != 0) begin
+                error($sformatf("slots 0 and 1 asked for the engine in the same cycle, but slot %0d reported first", slot));
+            end
+        end
         if (report[24]) begin
             error($sformatf("overrun flag set in %s", describe(report)));
         end
@@ -1167,6 +1180,43 @@ module str_tb;
 
     localparam int CHANGE_RESET_CYCLES = 1000;
 
+    // kp 0 and ki 0, far from the reset gains, so a lane that took it reports differently
+    localparam logic [31:0] HELD_GAINS_BEAT = {2'd1, 2'd0, 4'd3, 24'd0};
+    localparam int HELD_BEAT_LIMIT = 1000;
+
+    // The request comes while rst_dsp_n is low, and rst_dsp_n ends after mode control has taken it but before the
+    // switch is done. The sample side must stay in reset until the change ends, so the gains beats sent meanwhile on
+    // the old clock are lost.
+    task automatic reset_under_change();
+        realtime asserted;
+        realtime release_time;
+        int sent;
+        launch_edge();
+        rst_dsp_n = 1'b0;
+        asserted = $realtime;
+        forget_after_reset();
+
+        #(asserted + RESET_NS - 1.5 * CLK_SYS_PERIOD - $realtime);
+        request_mode(1'b0);
+        release_time = $realtime + 1.75 * CLK_SYS_PERIOD;
+        #(release_time - $realtime);
+        rst_dsp_n = 1'b1;
+        if (sys_narrow_ack !== 1'b1) begin
+            error("the change to wide mode ended before rst_dsp_n was released");
+        end
+
+        sent = 0;
+        while (sys_narrow_ack === 1'b1 && sent < HELD_BEAT_LIMIT) begin
+            launch_edge();
+            smp_valid = 1'b1;
+            smp_data = HELD_GAINS_BEAT;
+            sent++;
+        end
+        launch_edge();
+        $display("%s: %0d gains beats sent while the sample side was held", now(), sent);
+        wait_ack(1'b0);
+    endtask
+
     task automatic run_reset_change();
         ready_mode = READY_HIGH;
         play_segment("reset_change", "before");
@@ -1177,6 +1227,16 @@ module str_tb;
         follow_mode_at_bound(1'b1);
         play_segment("reset_change", "after");
         drain("after");
+
+        // Back to wide with the sample side held, then a tie in lane 0
+        reset_under_change();
+        follow_mode(1'b0);
+        tie_armed = 1'b1;
+        play_segment("reset_change", "wide");
+        drain("wide");
+        if (tie_armed) begin
+            error("lane 0 gave no report in segment wide");
+        end
     endtask
 
     // A start whose last beat meets the request has three outcomes: accepted, so the change waits for its stop;
