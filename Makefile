@@ -31,6 +31,7 @@ help:
 	@echo "make lane-early      signoff --early on the placed lane"
 	@echo "make lane-picture    placement picture for the run records"
 	@echo "make lane-cts        clock tree and repair"
+	@echo "make lane-abstract   LEF and Liberty views of the lane for the top"
 	@echo "make lane-grt        global routing"
 	@echo "make lane-route      detailed routing"
 	@echo "make lane            the lane to GDS"
@@ -149,6 +150,21 @@ run-lane-route:
 run-lane-final:
 	$(LANE_ORFS) clean_finish
 	$(LANE_ORFS) do-finish
+
+# Lane views for the top, one session a corner
+# With several corners loaded, the fast view takes the slow clock-to-output
+# and hides hold misses at the top. Until the lane is routed the views come
+# from the tree's database.
+LANE_ABSTRACT_SOURCE ?= 4_cts
+
+.PHONY: lane-abstract run-lane-abstract
+lane-abstract: lane-cts
+	@$(STAGE) $(LANE)/abstract.stamp $(LANE)/cts.stamp -- $(MAKE) --no-print-directory run-lane-abstract
+
+run-lane-abstract:
+	for corner in slow fast typ; do \
+	    $(LANE_ORFS) ABSTRACT_SOURCE=$(LANE_ABSTRACT_SOURCE) CORNERS=$$corner do-generate_abstract; \
+	done
 
 # Placed timing, every mode at the slow corner
 SLOW_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
