@@ -218,10 +218,13 @@ endif
 
 # Checks ---------------------------------------------------------------------
 
+# The switchover and four-state simulations
+include scripts/checks.mk
+
 .PHONY: signoff-function
 signoff-function:
-	signoff run signoff/str_lane.toml --only lock,design,bench --out $(BUILD)/signoff/str_lane.function
-	signoff run signoff/str_top.toml --only lock,design,bench --out $(BUILD)/signoff/str_top.function
+	signoff run signoff/str_lane.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/str_lane.function
+	signoff run signoff/str_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/str_top.function
 
 .PHONY: ci
 ci:
@@ -237,3 +240,5 @@ signoff:
 	$(MAKE) --no-print-directory lane-check
 	signoff run signoff/str_lane.toml
 	$(MAKE) --no-print-directory str_top-signoff
+	$(MAKE) --no-print-directory switchover
+	$(MAKE) --no-print-directory four-state
