@@ -24,12 +24,13 @@ Run                          RTL         Stage reached WNS (ns) TNS Hold (ns) Ov
 `lane_06_core_for_width_13`_ retimed, 13 global route  +1.174   0   -0.587    0                          not run core 2,208.48 x 1,069.74 um, 51.6% routed
 `top_02_merge_region`_       top         placement     +0.147   0   -0.510    33.5% of tiles (placement) not run top die 4,657.44 x 2,434.74 um, stand-in lanes
 `lane_07_early_sram_clock`_  retimed, 13 global route  +1.174   0   -0.587    0                          not run core 2,208.48 x 1,069.74 um, 51.4% routed
+`lane_08_chains_by_clock`_   retimed, 13 global route  +1.185   0   -0.587    0                          not run core 2,208.48 x 1,069.74 um, 51.1% routed
 ============================ =========== ============= ======== === ========= ========================== ======= ==============================================
 
-The lane outline in force is that of lane run 6, and its tree hook that of
-run 7. That lane has 31,016 cells and 441,467 um2 at synthesis without ABC's
-8,157 buffers, and 38,012 placed cells, of which 4,378 are tie cells and 2,618
-repair buffers.
+The lane outline in force is that of lane run 6, its tree hook that of run 7
+and its scan chains those of run 8. That lane has 31,016 cells and 441,467
+um2 at synthesis without ABC's 8,157 buffers, and 37,954 placed cells, of
+which 4,378 are tie cells and 2,560 repair buffers.
 
 .. _lane_01_first_outline: lane_01_first_outline.rst
 .. _lane_02_resized_core: lane_02_resized_core.rst
@@ -40,3 +41,4 @@ repair buffers.
 .. _lane_06_core_for_width_13: lane_06_core_for_width_13.rst
 .. _top_02_merge_region: top_02_merge_region.rst
 .. _lane_07_early_sram_clock: lane_07_early_sram_clock.rst
+.. _lane_08_chains_by_clock: lane_08_chains_by_clock.rst

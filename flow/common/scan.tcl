@@ -72,11 +72,30 @@ proc scan_flops {} {
     return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $flops]
 }
 
+# Serpentine over STRIPS horizontal strips of ENTRIES ({flop x y}, sorted
+# from the top), leaving the pin edge and coming back to it
+proc scan_serpentine {entries inner strips} {
+    set order {}
+    set size [llength $entries]
+    for {set strip 0} {$strip < $strips} {incr strip} {
+        set strip_entries [lrange $entries [expr {$strip * $size / $strips}] [expr {($strip + 1) * $size / $strips - 1}]]
+        set away [expr {$strip % 2 == 0}]
+        if {($inner eq "east") == $away} {
+            set direction -decreasing
+        } else {
+            set direction -increasing
+        }
+        lappend order {*}[lmap entry [lsort -integer $direction -index 1 $strip_entries] {lindex $entry 0}]
+    }
+    return $order
+}
+
 # Stitches FLOPS into one chain per entry of INDICES (scan_in[i] to scan_out[i]).
 # Chains take bands from the top down. INNER is the pin edge (east or west),
 # where every chain starts and ends. STRIPS is the even number of strips per
-# band. No chain ends on an instance that matches one of AVOID_ENDS.
-proc scan_stitch {flops indices inner strips avoid_ends report} {
+# band. No chain ends on an instance that matches one of AVOID_ENDS. With
+# BY_CLOCK, each band is walked once per clock net, largest first.
+proc scan_stitch {flops indices inner strips avoid_ends report {by_clock 0}} {
     set block [ord::get_db_block]
     if {$strips % 2} {
         error "scan_stitch: the strip count must be even, so that chains end at the pin edge"
@@ -104,18 +123,16 @@ proc scan_stitch {flops indices inner strips avoid_ends report} {
         set last [expr {($chain + 1) * $total / $chain_count - 1}]
         set band [lrange $by_height $first $last]
 
-        # Serpentine over the strips, leaving the pin edge and coming back
+        set groups [dict create]
+        foreach entry $band {
+            set key [expr {$by_clock ? [[[[lindex $entry 0] findITerm CLK] getNet] getName] : "all"}]
+            dict lappend groups $key $entry
+        }
         set order {}
-        set band_size [llength $band]
-        for {set strip 0} {$strip < $strips} {incr strip} {
-            set strip_flops [lrange $band [expr {$strip * $band_size / $strips}] [expr {($strip + 1) * $band_size / $strips - 1}]]
-            set away [expr {$strip % 2 == 0}]
-            if {($inner eq "east") == $away} {
-                set direction -decreasing
-            } else {
-                set direction -increasing
-            }
-            lappend order {*}[lmap entry [lsort -integer $direction -index 1 $strip_flops] {lindex $entry 0}]
+        foreach key [lsort -command [list apply {{groups a b} {
+            expr {[llength [dict get $groups $b]] - [llength [dict get $groups $a]]}
+        }} $groups] [dict keys $groups]] {
+            lappend order {*}[scan_serpentine [dict get $groups $key] $inner $strips]
         }
 
         # Keep the chain's end off a synchronizer's first stage
