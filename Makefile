@@ -79,7 +79,6 @@ cases:
 
 LANE := $(BUILD)/str_lane
 LANE_RESULTS := $(LANE)/results/ihp-sg13g2/str_lane/base
-LANE_LOGS := $(LANE)/logs/ihp-sg13g2/str_lane/base
 LANE_ORFS := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL taskset -c $(FLOW_CPUS) make --no-print-directory -C $(FLOW_HOME) \
     DESIGN_CONFIG=$(CURDIR)/flow/str_lane/config.mk WORK_HOME=$(CURDIR)/$(LANE) \
     DESIGN_JSON=$(CURDIR)/$(LANE_JSON)

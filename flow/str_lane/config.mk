@@ -37,5 +37,4 @@ export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW)/scan.tcl
 export POST_DETAIL_PLACE_TCL = $(LANE_FLOW)/place.tcl
 
 # Clock tree and repair
-export CTS_BUF_DISTANCE = 100
 export POST_CTS_TCL = $(LANE_FLOW)/cts.tcl
