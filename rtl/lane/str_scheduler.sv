@@ -87,7 +87,9 @@ module str_scheduler (
     end
 
     always_comb begin
-        if (request == 2'b11) begin
+        if (raised == 2'b11) begin
+            chosen = 1'b0;
+        end else if (request == 2'b11) begin
             chosen = older;
         end else begin
             chosen = request[1];
