@@ -378,9 +378,9 @@ sample side in reset until the switch shows ``clk_w`` alone enabled.
 ``rst_dsp_n`` resets the sample side: lanes, steering, busy table,
 configuration decoder, report merge and the FIFO's write side. On the read
 side it is first synchronized into ``clk_sys`` (two stages), and the read
-pointer and ``rpt_valid`` are then cleared on a ``clk_sys`` edge, while
-``rpt_data`` holds its value, so ``rpt_valid`` only ever changes on ``clk_sys``. The
-write pointer's synchronizer has three stages, one more, so the read side
+pointer and ``rpt_valid`` are then cleared on a ``clk_sys`` edge, so
+``rpt_valid`` only ever changes on ``clk_sys``. ``rpt_data`` holds its
+value. The write pointer's synchronizer has three stages, one more, so the read side
 is in reset before the write pointer's jump can reach it. Reports not yet
 read are lost.
 
