@@ -6,7 +6,7 @@ proc check_constraints {sdc} {
     utl::redirectStringBegin
     read_sdc $sdc
     set messages [utl::redirectStringEnd]
-    set warnings [regexp -all -inline -line {^.*(WARNING|ERROR|Warning|Error).*$} $messages]
+    set warnings [regexp -all -inline -line {^.*(?:WARNING|ERROR|Warning|Error).*$} $messages]
     if {[llength $warnings]} {
         error "reading [file tail $sdc]:\n[join $warnings \n]"
     }
