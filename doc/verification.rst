@@ -57,7 +57,7 @@ stop_start     stop after a packet's last sample (the last symbol is completed  
                with zero samples), stop in mid-symbol (discarded), start to a
                busy slot (event reason 1), stop and start of a slot while the
                engine serves the other slot
-mode_change    wide to narrow and back with reports draining, a request while      R4, review case 1      
+mode_change    wide to narrow and back with reports draining, a request while      R4, review case 1
                slots run, a start beat in the cycles of the request (event
                reason 2), beats on the old clock before ``sys_smp_narrow``
                follows (ignored)
@@ -84,3 +84,31 @@ A run that needs timing-dependent outcomes (resets, refusals, drops) checks
 them from the interface rules: no report lost or repeated outside a reset,
 each refused start gives one event report, and the packets started after a
 reset give exactly the model's reports.
+
+
+Surviving mutants
+=================
+
+The mutants check passes at both levels. The survivors below change
+nothing that an input sequence can show at the ports, by the reasoning
+given, so they stay listed rather than excluded.
+
+========= ===================================================== ==================================================
+Level, id Mutant                                                Why no port shows it
+========= ===================================================== ==================================================
+top 93    loop filter ``stage[2]`` stuck at 1 (``time_sum``)    its inputs are the service snapshot, fixed from
+                                                                grant to the loop's end, so the value read from
+                                                                ``stage[3]`` on is the same
+top 97    loop filter ``stage[0]`` inverted (``rate_advance``)  as top 93
+top 94    ``read_valid`` of a ring never reset                  the first edge in reset clears it, and its only
+                                                                reader is clock-gated for the whole reset
+top 100   FIFO ``fetch`` not held by ``read_run``               changes ``rpt_data`` only while ``rpt_valid`` is
+                                                                low in the read side's reset, where it is free
+top 103   FFT ``loading`` never falls                           points only come during a load, and every pass
+                                                                start sets ``loading`` again
+lane 92   FFT peak ``pair_valid`` never reset                   a stale value is overwritten by the peak clear
+                                                                before the last stage
+lane 93   scheduler captures the peak bin one edge early        the on-time result is already final then
+lane 95   loop filter ``start`` inverted (``sum``)              the divider reads the sum only later, when it
+                                                                holds the right value
+========= ===================================================== ==================================================
