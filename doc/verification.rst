@@ -89,7 +89,7 @@ reset give exactly the model's reports.
 Surviving mutants
 =================
 
-The mutants check passes at both levels. The survivors below change
+The mutants check passes at both levels. All survivors but top 100 change
 nothing that an input sequence can show at the ports, by the reasoning
 given, so they stay listed rather than excluded.
 
@@ -103,7 +103,9 @@ top 97    loop filter ``stage[0]`` inverted (``rate_advance``)  as top 93
 top 94    ``read_valid`` of a ring never reset                  the first edge in reset clears it, and its only
                                                                 reader is clock-gated for the whole reset
 top 100   FIFO ``fetch`` not held by ``read_run``               changes ``rpt_data`` only while ``rpt_valid`` is
-                                                                low in the read side's reset, where it is free
+                                                                low in the read side's reset. The plan now says
+                                                                ``rpt_data`` holds there, but the testbench does
+                                                                not check it yet, so this one is a known gap
 top 103   FFT ``loading`` never falls                           points only come during a load, and every pass
                                                                 start sets ``loading`` again
 lane 92   FFT peak ``pair_valid`` never reset                   a stale value is overwritten by the peak clear
