@@ -149,6 +149,7 @@ run-lane-route:
 run-lane-final:
 	$(LANE_ORFS) clean_finish
 	$(LANE_ORFS) do-finish
+	$(LANE_ORFS) do-gds
 
 # Lane views for the top, one session a corner
 # With several corners loaded, the fast view takes the slow clock-to-output

@@ -4,10 +4,9 @@ design = "designs/str_lane.json"
 [vars]
 lane = "build/str_lane/results/ihp-sg13g2/str_lane/base"
 
-# The odb is the placed lane until the lane is routed (6_final.odb then)
 [files]
 synth = "$lane/1_2_yosys.v"
-odb = "$lane/3_place.odb"
+odb = "$lane/6_final.odb"
 gds = "$lane/6_final.gds"
 
 [[mode]]
