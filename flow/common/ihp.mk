@@ -56,7 +56,9 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.08
+# Hold repaired to 0.08 ns before routing still missed by up to 0.063 ns at
+# the fast corner once extracted, so the flow keeps 0.15 ns.
+export HOLD_SLACK_MARGIN = 0.15
 export SETUP_SLACK_MARGIN = 0.0
 
 # Routing

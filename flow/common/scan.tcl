@@ -1,7 +1,8 @@
 # Scan chains stitched by location
 
-# The net that the logic behind an input port sees: past the port buffer if
-# there is one
+# The net that the logic behind an input port sees: past the port buffer,
+# which is added if the port has none. Ports that the RTL leaves unread get no
+# buffer from the flow, and every port that switches needs one.
 proc scan_inner_net {port} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $port]
@@ -21,24 +22,19 @@ proc scan_inner_net {port} {
         }
         return [$output getNet]
     }
-    return $net
-}
-
-proc is_port_buffer {inst} {
-    return [string match {sg13g2_buf_*} [[$inst getMaster] getName]]
-}
-
-proc matches_any {name patterns} {
-    foreach pattern $patterns {
-        if {[string match $pattern $name]} {
-            return 1
-        }
+    set buffer [port_buffer $bterm]
+    set inner [odb::dbNet_create $block "[$buffer getName]_out"]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $inner
     }
-    return 0
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+    return $inner
 }
 
-# The input pin that drives an output port: the port buffer's input if there
-# is one, else the port itself
+# The input pin that drives an output port: that of the port buffer, which is
+# added if the port has none
 proc scan_output_sink {port} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $port]
@@ -52,8 +48,43 @@ proc scan_output_sink {port} {
                 return [[$iterm getInst] findITerm A]
             }
         }
+        $bterm disconnect
+        remove_dead_tie $net
     }
-    return $bterm
+    set buffer [port_buffer $bterm]
+    set outer [odb::dbNet_create $block "[$buffer getName]_out"]
+    $bterm connect $outer
+    [$buffer findITerm X] connect $outer
+    return [$buffer findITerm A]
+}
+
+# A buffer beside a port's pin, inside the core, for legal placement to settle
+proc port_buffer {bterm} {
+    set block [ord::get_db_block]
+    set name "[string map {[ _ ] {}} [$bterm getName]]_buffer"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] $name]
+    set pin [$bterm getBBox]
+    set core [$block getCoreArea]
+    set width [[$buffer getMaster] getWidth]
+    set height [[$buffer getMaster] getHeight]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - $height)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+proc is_port_buffer {inst} {
+    return [string match {sg13g2_buf_*} [[$inst getMaster] getName]]
+}
+
+proc matches_any {name patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
 }
 
 proc scan_center {inst} {
