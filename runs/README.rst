@@ -12,25 +12,27 @@ the share of overflowed tiles in global placement's estimate. For the lane,
 the RTL column gives ``FFT_WIDTH`` and whether the lane's timing changes were
 in.
 
-============================ =========== ============= ======== === ========= ========================== ======= ==============================================
-Run                          RTL         Stage reached WNS (ns) TNS Hold (ns) Overflow                   DRC     Area
-============================ =========== ============= ======== === ========= ========================== ======= ==============================================
-`lane_01_first_outline`_     width 15    placement     +0.573   0   -0.590    18.8% of tiles (placement) not run core 2,040.00 x 967.68 um, 59.6% placed
-`lane_02_resized_core`_      width 15    global route  +0.472   0   -0.591    0                          not run core 2,201.76 x 1,047.06 um, 54.3% routed
-`lane_03_core_for_52`_       width 15    global route  +0.268   0   -0.584    0                          not run core 2,260.32 x 1,069.74 um, 51.7% routed
-`top_01_placement`_          top         placement     -2.972   -44 -0.417    36.9% of tiles (placement) not run top die 4,761.12 x 2,434.74 um, stand-in lanes
-`lane_04_retimed_rtl`_       retimed, 15 global route  +0.927   0   -0.596    0                          not run core 2,260.32 x 1,069.74 um, 52.5% routed
-`lane_05_fft_width_13`_      retimed, 13 global route  +1.153   0   -0.590    0                          not run core 2,304.96 x 1,069.74 um, 49.3% routed
-`lane_06_core_for_width_13`_ retimed, 13 global route  +1.174   0   -0.587    0                          not run core 2,208.48 x 1,069.74 um, 51.6% routed
-`top_02_merge_region`_       top         placement     +0.147   0   -0.510    33.5% of tiles (placement) not run top die 4,657.44 x 2,434.74 um, stand-in lanes
-`lane_07_early_sram_clock`_  retimed, 13 global route  +1.174   0   -0.587    0                          not run core 2,208.48 x 1,069.74 um, 51.4% routed
-`lane_08_chains_by_clock`_   retimed, 13 global route  +1.185   0   -0.587    0                          not run core 2,208.48 x 1,069.74 um, 51.1% routed
-============================ =========== ============= ======== === ========= ========================== ======= ==============================================
+============================ =========== ============= ================ === ============= ========================== ====================== ==============================================
+Run                          RTL         Stage reached WNS (ns)         TNS Hold (ns)     Overflow                   DRC                    Area
+============================ =========== ============= ================ === ============= ========================== ====================== ==============================================
+`lane_01_first_outline`_     width 15    placement     +0.573           0   -0.590        18.8% of tiles (placement) not run                core 2,040.00 x 967.68 um, 59.6% placed
+`lane_02_resized_core`_      width 15    global route  +0.472           0   -0.591        0                          not run                core 2,201.76 x 1,047.06 um, 54.3% routed
+`lane_03_core_for_52`_       width 15    global route  +0.268           0   -0.584        0                          not run                core 2,260.32 x 1,069.74 um, 51.7% routed
+`top_01_placement`_          top         placement     -2.972           -44 -0.417        36.9% of tiles (placement) not run                top die 4,761.12 x 2,434.74 um, stand-in lanes
+`lane_04_retimed_rtl`_       retimed, 15 global route  +0.927           0   -0.596        0                          not run                core 2,260.32 x 1,069.74 um, 52.5% routed
+`lane_05_fft_width_13`_      retimed, 13 global route  +1.153           0   -0.590        0                          not run                core 2,304.96 x 1,069.74 um, 49.3% routed
+`lane_06_core_for_width_13`_ retimed, 13 global route  +1.174           0   -0.587        0                          not run                core 2,208.48 x 1,069.74 um, 51.6% routed
+`top_02_merge_region`_       top         placement     +0.147           0   -0.510        33.5% of tiles (placement) not run                top die 4,657.44 x 2,434.74 um, stand-in lanes
+`lane_07_early_sram_clock`_  retimed, 13 global route  +1.174           0   -0.587        0                          not run                core 2,208.48 x 1,069.74 um, 51.4% routed
+`lane_08_chains_by_clock`_   retimed, 13 global route  +1.185           0   -0.587        0                          not run                core 2,208.48 x 1,069.74 um, 51.1% routed
+`lane_09_routed`_            retimed, 13 GDS, sign-off +0.574 (signoff) 0   -0.007 (fast) 0                          router 0, deck not run core 2,208.48 x 1,069.74 um, 51.3% routed
+============================ =========== ============= ================ === ============= ========================== ====================== ==============================================
 
-The lane outline in force is that of lane run 6, its tree hook that of run 7
-and its scan chains those of run 8. That lane has 31,016 cells and 441,467
-um2 at synthesis without ABC's 8,157 buffers, and 37,954 placed cells, of
-which 4,378 are tie cells and 2,560 repair buffers.
+The lane in force is that of lane run 9, routed and judged by sign-off: the
+outline of run 6, the tree hook of run 7 and the scan chains of run 8. It has
+31,097 cells and 442,866 um2 at synthesis without ABC's 8,137 buffers, and
+40,223 cells after routing. Its timing row gives sign-off's extracted figures;
+the other rows give placed timing.
 
 .. _lane_01_first_outline: lane_01_first_outline.rst
 .. _lane_02_resized_core: lane_02_resized_core.rst
@@ -42,3 +44,4 @@ which 4,378 are tie cells and 2,560 repair buffers.
 .. _top_02_merge_region: top_02_merge_region.rst
 .. _lane_07_early_sram_clock: lane_07_early_sram_clock.rst
 .. _lane_08_chains_by_clock: lane_08_chains_by_clock.rst
+.. _lane_09_routed: lane_09_routed.rst
