@@ -155,7 +155,7 @@ run-lane-final:
 # With several corners loaded, the fast view takes the slow clock-to-output
 # and hides hold misses at the top. Until the lane is routed the views come
 # from the tree's database.
-LANE_ABSTRACT_SOURCE ?= 4_cts
+LANE_ABSTRACT_SOURCE ?= $(if $(wildcard $(LANE_RESULTS)/6_final.odb),6_final,4_cts)
 
 .PHONY: lane-abstract run-lane-abstract
 lane-abstract: lane-cts
