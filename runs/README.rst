@@ -25,7 +25,7 @@ Run                          RTL         Stage reached WNS (ns)         TNS Hold
 `top_02_merge_region`_       top         placement     +0.147           0   -0.510        33.5% of tiles (placement) not run                top die 4,657.44 x 2,434.74 um, stand-in lanes
 `lane_07_early_sram_clock`_  retimed, 13 global route  +1.174           0   -0.587        0                          not run                core 2,208.48 x 1,069.74 um, 51.4% routed
 `lane_08_chains_by_clock`_   retimed, 13 global route  +1.185           0   -0.587        0                          not run                core 2,208.48 x 1,069.74 um, 51.1% routed
-`lane_09_routed`_            retimed, 13 GDS, sign-off +0.574 (signoff) 0   -0.007 (fast) 0                          router 0, deck not run core 2,208.48 x 1,069.74 um, 51.3% routed
+`lane_09_routed`_            retimed, 13 GDS, sign-off +0.574 (signoff) 0   -0.007 (fast) 0                          router 0, deck partial core 2,208.48 x 1,069.74 um, 51.3% routed
 ============================ =========== ============= ================ === ============= ========================== ====================== ==============================================
 
 The lane in force is that of lane run 9, routed and judged by sign-off: the

@@ -61,5 +61,8 @@ items stay open:
 Not run
 =======
 
-The kit's DRC deck. On run 8's GDS it ran for more than 90 minutes without
-ending, and it was left out of this run to judge the rest in time.
+The kit's DRC deck on this GDS. On run 8's GDS, which differs only in the
+scan port buffers and the hold buffers, every part of the deck but one
+finished with no marker; the remaining part, a density deck, ran 93 minutes
+without ending and was stopped. It was left out of this run to judge the rest
+in time.
