@@ -13,26 +13,31 @@ module str_farrow (
     output logic signed [9:0]      sample_q
 );
 
-    logic [6:0]         valid;
-    logic [3:0][5:0]    taps [2];
-    logic [4:0][7:0]    mu_delay;
-    logic signed [9:0]  a [2];
-    logic signed [9:0]  b [2];
-    logic signed [9:0]  c [2];
-    logic signed [9:0]  e [2];
-    logic signed [9:0]  c3 [2];
-    logic signed [9:0]  c2 [2];
-    logic signed [9:0]  c1 [2];
-    logic signed [9:0]  c0 [2];
-    logic signed [17:0] product3 [2];
-    logic signed [9:0]  v2 [2];
-    logic signed [17:0] product2 [2];
-    logic signed [9:0]  v1 [2];
-    logic signed [17:0] product1 [2];
-    logic signed [9:0]  y [2];
-    logic signed [9:0]  c2_delay [2];
-    logic signed [9:0]  c1_delay [3][2];
-    logic signed [9:0]  c0_delay [5][2];
+    // Packed arrays of a signed type keep each component signed, and they keep
+    // their register names through synthesis, which unpacked arrays did not.
+    typedef logic signed [9:0] term_t;
+    typedef logic signed [17:0] product_t;
+
+    logic [6:0]               valid;
+    logic [1:0][3:0][5:0]     taps;
+    logic [4:0][7:0]          mu_delay;
+    term_t [1:0]              a;
+    term_t [1:0]              b;
+    term_t [1:0]              c;
+    term_t [1:0]              e;
+    term_t [1:0]              c3;
+    term_t [1:0]              c2;
+    term_t [1:0]              c1;
+    term_t [1:0]              c0;
+    product_t [1:0]           product3;
+    term_t [1:0]              v2;
+    product_t [1:0]           product2;
+    term_t [1:0]              v1;
+    product_t [1:0]           product1;
+    term_t [1:0]              y;
+    term_t [1:0]              c2_delay;
+    term_t [2:0][1:0]         c1_delay;
+    term_t [4:0][1:0]         c0_delay;
 
     assign taps[0] = tap_i;
     assign taps[1] = tap_q;
