@@ -94,7 +94,7 @@ LANE_FLOORPLAN_IN = $(LANE)/synth.stamp flow/common/tracks.tcl flow/common/fastr
     flow/str_lane/rows.tcl flow/str_lane/pdn.tcl flow/str_lane/pins.tcl
 LANE_PLACE_IN = $(LANE)/floorplan.stamp flow/common/scan.tcl flow/str_lane/scan.tcl flow/str_lane/place.tcl
 LANE_CTS_IN = $(LANE)/place.stamp flow/common/post_cts.tcl flow/str_lane/cts.tcl
-LANE_GRT_IN = $(LANE)/cts.stamp flow/common/global_route.tcl
+LANE_GRT_IN = $(LANE)/cts.stamp flow/common/global_route.tcl flow/common/hold_fast.tcl
 LANE_ROUTE_IN = $(LANE)/grt.stamp
 LANE_FINAL_IN = $(LANE)/route.stamp
 
@@ -142,6 +142,8 @@ run-lane-cts:
 run-lane-grt:
 	$(LANE_ORFS) clean_route
 	$(LANE_ORFS) do-grt
+	$(LANE_ORFS) CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/common/hold_fast.tcl RUN_LOG_NAME_STEM=5_1_hold_fast run
+	grep -q '^hold at the fast corner after repair' $(LANE)/logs/ihp-sg13g2/str_lane/base/5_1_hold_fast.log
 
 run-lane-route:
 	$(LANE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -153,17 +155,14 @@ run-lane-final:
 
 # Lane views for the top, one session a corner
 # With several corners loaded, the fast view takes the slow clock-to-output
-# and hides hold misses at the top. Until the lane is routed the views come
-# from the tree's database.
-LANE_ABSTRACT_SOURCE ?= $(if $(wildcard $(LANE_RESULTS)/6_final.odb),6_final,4_cts)
-
+# and hides hold misses at the top. The views come from the routed lane.
 .PHONY: lane-abstract run-lane-abstract
-lane-abstract: lane-cts
-	@$(STAGE) $(LANE)/abstract.stamp $(LANE)/cts.stamp -- $(MAKE) --no-print-directory run-lane-abstract
+lane-abstract: lane
+	@$(STAGE) $(LANE)/abstract.stamp $(LANE)/final.stamp -- $(MAKE) --no-print-directory run-lane-abstract
 
 run-lane-abstract:
 	for corner in slow fast typ; do \
-	    $(LANE_ORFS) ABSTRACT_SOURCE=$(LANE_ABSTRACT_SOURCE) CORNERS=$$corner do-generate_abstract; \
+	    $(LANE_ORFS) ABSTRACT_SOURCE=6_final CORNERS=$$corner do-generate_abstract; \
 	done
 
 # Placed timing, every mode at the slow corner
@@ -218,8 +217,11 @@ endif
 
 # Checks ---------------------------------------------------------------------
 
-# The switchover and four-state simulations
+# The switchover and four-state simulations, flat timing, clock tree and floorplan figures
 include scripts/checks.mk
+
+# Scan shift through every chain
+include scripts/scan.mk
 
 .PHONY: signoff-function
 signoff-function:

@@ -43,3 +43,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the RTL declares the scan ports with scan_out tied low; flops become scan flops at the floorplan and the four chains are stitched after global placement"
+
+# The kit's extra rules are left out, as a release run does above 10,000 cells
+[decks]
+extra_rules = false

@@ -124,3 +124,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the top's registers at the floorplan and the two top chains are stitched after placement"
+
+# The kit's extra rules are left out, as a release run does above 10,000 cells
+[decks]
+extra_rules = false

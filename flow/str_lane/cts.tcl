@@ -3,10 +3,10 @@
 # Early SRAM clocks
 # The SRAM inputs ask for up to 1.2 ns of hold at the slow corner against about
 # 0.4 ns of clock-to-output. So each macro's clock pin is moved up its own
-# branch of the tree until it sees the clock about 0.45 ns before the mean
+# branch of the tree until it sees the clock about 0.40 ns before the mean
 # register does, inside the lane's 0.6 ns skew budget. The read paths, which
 # bind, gain the same time, and the write paths have several ns to spare.
-set advance 0.45
+set advance 0.40
 estimate_parasitics -placement
 
 set total 0.0
