@@ -112,9 +112,11 @@ module str_fft (
         end
     end
 
-    // Stage settings. For pair bit c, low_mask marks the word bits below c-1
-    // and pair_select marks bit c-1. Both move down a bit per stage while
-    // the twiddle step doubles.
+    // Stage settings. For pair bit c, pair_select marks word bit c-1 and
+    // moves down a bit per stage. low_mask (the word bits below it) and the
+    // twiddle step (its mirror image, doubling per stage) are decoded from
+    // it. Kept as registers they were copies of pair_select, which synthesis
+    // merged into flops that sign-off's rtl check could not pair.
     logic [8:0] low_mask;
     logic [8:0] pair_select;
     logic [8:0] twiddle_step;
@@ -127,23 +129,26 @@ module str_fft (
 
     always_ff @(posedge engine_clk or negedge rst_n) begin
         if (!rst_n) begin
-            low_mask <= '0;
             pair_select <= '0;
-            twiddle_step <= '0;
             read_from_b <= 1'b0;
             last_stage <= 1'b0;
         end else if (pass_start) begin
-            low_mask <= 9'h0ff >> (2'd3 - pass_sf);
             pair_select <= 9'h100 >> (2'd3 - pass_sf);
-            twiddle_step <= 9'h001 << (2'd3 - pass_sf);
             read_from_b <= 1'b0;
             last_stage <= 1'b0;
         end else if (stage_done) begin
-            low_mask <= low_mask >> 1;
             pair_select <= pair_select >> 1;
-            twiddle_step <= twiddle_step << 1;
             read_from_b <= ~read_from_b;
             last_stage <= pair_select[0];
+        end
+    end
+
+    // Zero in the last stage, where pair_select is zero
+    assign low_mask = pair_select - {8'd0, |pair_select};
+
+    always_comb begin
+        for (int i = 0; i < 9; i++) begin
+            twiddle_step[i] = pair_select[8 - i];
         end
     end
 
