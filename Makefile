@@ -36,7 +36,15 @@ help:
 	@echo "make lane-route      detailed routing"
 	@echo "make lane            the lane to GDS"
 	@echo "make ci              what CI runs"
-	@echo "make signoff         every level from a clean build to GDS, then signoff"
+	@echo "make lane-signoff    the lane's whole signoff run"
+	@echo "make str_top         the top to GDS, on the lane's views"
+	@echo "make str_top-signoff the top's whole signoff run"
+	@echo "make flat-timing     both levels' final netlists and parasitics flat in sta, every mode, slow and fast"
+	@echo "make clock-tree      clk_dsp insertion, skew and wide against narrow insertion (lane-clock-tree: the lane alone)"
+	@echo "make lane-utilization, make channel-widths   floorplan figures of the routed levels"
+	@echo "make scan-shift      shift through every chain on the final netlists"
+	@echo "make switchover, make four-state   the Icarus simulations (NETLIST=... for a netlist)"
+	@echo "make signoff         every level from a clean build to GDS, then signoff and the scripts above"
 
 
 # RTL ------------------------------------------------------------------------
@@ -236,11 +244,20 @@ ci:
 	$(MAKE) --no-print-directory str_top-early
 	$(MAKE) --no-print-directory lane-check
 
+# The lane's whole sign-off run, into build/signoff/str_lane
+.PHONY: lane-signoff
+lane-signoff: lane
+	signoff run signoff/str_lane.toml
+
+# Every level from a clean build to GDS, then sign-off and the project's own checks.
+# Each step runs even when one before it fails, and the target fails if any did.
+SIGNOFF_STEPS := lane lane-check lane-signoff lane-abstract str_top-signoff lane-utilization channel-widths \
+    flat-timing lane-clock-tree clock-tree scan-shift switchover four-state
+
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory lane
-	$(MAKE) --no-print-directory lane-check
-	signoff run signoff/str_lane.toml
-	$(MAKE) --no-print-directory str_top-signoff
-	$(MAKE) --no-print-directory switchover
-	$(MAKE) --no-print-directory four-state
+	status=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    $(MAKE) --no-print-directory $$step || { echo "make signoff: $$step failed" >&2; status=1; }; \
+	done; \
+	exit $$status
