@@ -496,13 +496,19 @@ dechirp on the inner side, and the butterfly, twiddles, energies and loop on
 the outer side. Lane pins are on the inner edge, the clock pin at its
 middle.
 
-The block is about 4,760 by 2,435 um, set by the lane outline: two lanes,
-a 150 um spine and 25 um edges across, and two lanes, a 40 um channel, a
-180 um strip and a 29 um edge up. The lanes stand in two columns either
-side of a 150 um spine, the right column mirrored so that all lane pins face
-the spine. A strip about 180 um high along the north edge holds the sample
+The block is 4,807.20 by 2,484.72 um, set by the lane outline: two lanes,
+a 300 um spine and 25 um edges across, and two lanes, a 40 um channel, a
+230 um strip and a 29 um edge up. The lanes stand in two columns either
+side of the spine, the right column mirrored so that all lane pins face
+the spine. A strip 230 um high along the north edge holds the sample
 input registers, the configuration decoder, the FIFO, the report output,
-the clock switch and the reset synchronizers. Channels between lanes, and
+the clock switch and the reset synchronizers.
+
+The lane's abstract blocks every routing layer over the lane, so the top's
+wires have only the spine, the strip and the channels. About 600 nets cross
+the tap level, which a 150 um spine (about 420 usable vertical tracks) could
+not carry, and a 180 um strip left 35 um above the FIFO for the report
+output. Both were widened for that reason (run ``top_04``). Channels between lanes, and
 between a lane and the die edge, hold no logic and are at most 50 um wide.
 
 The report merge, with its skid buffers about 5,800 cells, is centred on

@@ -26,6 +26,10 @@ Run                          RTL         Stage reached WNS (ns)         TNS Hold
 `lane_07_early_sram_clock`_  retimed, 13 global route  +1.174           0   -0.587        0                          not run                core 2,208.48 x 1,069.74 um, 51.4% routed
 `lane_08_chains_by_clock`_   retimed, 13 global route  +1.185           0   -0.587        0                          not run                core 2,208.48 x 1,069.74 um, 51.1% routed
 `lane_09_routed`_            retimed, 13 GDS, sign-off +0.574 (signoff) 0   -0.007 (fast) 0                          router 0, deck partial core 2,208.48 x 1,069.74 um, 51.3% routed
+`top_03_clock_trunk`_        top         global route  +0.030 (tree)    0   +0.150 (tree) not converged              not run                top die 4,657.44 x 2,434.74 um, lane views
+`top_04_wide_spine`_         top         route         +0.493 (grt)     0   -0.030 shift  0                          router 0               top die 4,807.20 x 2,484.72 um, lane views
+`top_05_routed`_             top         GDS, sign-off +0.770 (signoff) 0   +0.091 (fast) 0                          router 0, TM2.bR 2     top die 4,807.20 x 2,484.72 um, 85.0% routed
+`top_06_routed_clean`_       top         GDS, sign-off +0.824 (signoff) 0   +0.052 (fast) 0                          router 0, deck clean   top die 4,807.20 x 2,484.72 um, 85.0% routed
 ============================ =========== ============= ================ === ============= ========================== ====================== ==============================================
 
 The lane in force is that of lane run 9, routed and judged by sign-off: the
@@ -33,6 +37,12 @@ outline of run 6, the tree hook of run 7 and the scan chains of run 8. It has
 31,097 cells and 442,866 um2 at synthesis without ABC's 8,137 buffers, and
 40,223 cells after routing. Its timing row gives sign-off's extracted figures;
 the other rows give placed timing.
+
+From top run 3 on, the top uses the lane's own views. Its rows give the flow's
+figures after the tree (run 3), the slow corner at global routing in wide mode
+with the worst hold of any mode (run 4), and sign-off's extracted figures,
+the worst of every mode and corner (run 5 on). Top utilization counts the
+lanes and the FIFO.
 
 .. _lane_01_first_outline: lane_01_first_outline.rst
 .. _lane_02_resized_core: lane_02_resized_core.rst
@@ -45,3 +55,7 @@ the other rows give placed timing.
 .. _lane_07_early_sram_clock: lane_07_early_sram_clock.rst
 .. _lane_08_chains_by_clock: lane_08_chains_by_clock.rst
 .. _lane_09_routed: lane_09_routed.rst
+.. _top_03_clock_trunk: top_03_clock_trunk.rst
+.. _top_04_wide_spine: top_04_wide_spine.rst
+.. _top_05_routed: top_05_routed.rst
+.. _top_06_routed_clean: top_06_routed_clean.rst

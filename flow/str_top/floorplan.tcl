@@ -15,8 +15,8 @@ set core_right [microns [$core xMax]]
 set core_top [microns [$core yMax]]
 
 # Planned sizes (um)
-set spine_width 150.0
-set strip_height 180.0
+set spine_width 300.0
+set strip_height 230.0
 set channel_height 40.0
 set channel_limit 50.0
 

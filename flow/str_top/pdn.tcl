@@ -14,7 +14,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid top -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
-add_pdn_stripe -grid top -layer TopMetal2 -width 10.0 -pitch 100.0 -offset 25.0
+# The first TopMetal2 pair starts 70 um up. At 20 um it lay 4.3 um from the narrow
+# TopMetal2 pieces that pdngen leaves in the 29 um below the lower lanes (TM2.bR, run top_05).
+add_pdn_stripe -grid top -layer TopMetal2 -width 10.0 -pitch 100.0 -offset 75.0
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 

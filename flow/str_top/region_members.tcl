@@ -2,11 +2,11 @@
 # Repair buffers join no group, and the legalizer keeps every cell outside a group out of
 # its region, so a buffer that repair put beside the merge cannot stay there. Every ungrouped
 # cell whose centre lies in a region joins that region's group first. So does one that repair
-# left over a lane within 100 um of a region and level with it, since the region then holds
-# its nearest free sites.
+# left over a lane and level with a region, within the legalizer's reach of 500 sites
+# (240 um), since the region then holds its nearest free sites.
 proc adopt_region_cells {} {
     set block [ord::get_db_block]
-    set reach [expr {100 * [$block getDbUnitsPerMicron]}]
+    set reach [expr {240 * [$block getDbUnitsPerMicron]}]
     set macro_boxes {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
