@@ -12,31 +12,35 @@ the share of overflowed tiles in global placement's estimate. For the lane,
 the RTL column gives ``FFT_WIDTH`` and whether the lane's timing changes were
 in.
 
-============================ =========== ============= ================ === ============= ========================== ====================== ==============================================
-Run                          RTL         Stage reached WNS (ns)         TNS Hold (ns)     Overflow                   DRC                    Area
-============================ =========== ============= ================ === ============= ========================== ====================== ==============================================
-`lane_01_first_outline`_     width 15    placement     +0.573           0   -0.590        18.8% of tiles (placement) not run                core 2,040.00 x 967.68 um, 59.6% placed
-`lane_02_resized_core`_      width 15    global route  +0.472           0   -0.591        0                          not run                core 2,201.76 x 1,047.06 um, 54.3% routed
-`lane_03_core_for_52`_       width 15    global route  +0.268           0   -0.584        0                          not run                core 2,260.32 x 1,069.74 um, 51.7% routed
-`top_01_placement`_          top         placement     -2.972           -44 -0.417        36.9% of tiles (placement) not run                top die 4,761.12 x 2,434.74 um, stand-in lanes
-`lane_04_retimed_rtl`_       retimed, 15 global route  +0.927           0   -0.596        0                          not run                core 2,260.32 x 1,069.74 um, 52.5% routed
-`lane_05_fft_width_13`_      retimed, 13 global route  +1.153           0   -0.590        0                          not run                core 2,304.96 x 1,069.74 um, 49.3% routed
-`lane_06_core_for_width_13`_ retimed, 13 global route  +1.174           0   -0.587        0                          not run                core 2,208.48 x 1,069.74 um, 51.6% routed
-`top_02_merge_region`_       top         placement     +0.147           0   -0.510        33.5% of tiles (placement) not run                top die 4,657.44 x 2,434.74 um, stand-in lanes
-`lane_07_early_sram_clock`_  retimed, 13 global route  +1.174           0   -0.587        0                          not run                core 2,208.48 x 1,069.74 um, 51.4% routed
-`lane_08_chains_by_clock`_   retimed, 13 global route  +1.185           0   -0.587        0                          not run                core 2,208.48 x 1,069.74 um, 51.1% routed
-`lane_09_routed`_            retimed, 13 GDS, sign-off +0.574 (signoff) 0   -0.007 (fast) 0                          router 0, deck partial core 2,208.48 x 1,069.74 um, 51.3% routed
-`top_03_clock_trunk`_        top         global route  +0.030 (tree)    0   +0.150 (tree) not converged              not run                top die 4,657.44 x 2,434.74 um, lane views
-`top_04_wide_spine`_         top         route         +0.493 (grt)     0   -0.030 shift  0                          router 0               top die 4,807.20 x 2,484.72 um, lane views
-`top_05_routed`_             top         GDS, sign-off +0.770 (signoff) 0   +0.091 (fast) 0                          router 0, TM2.bR 2     top die 4,807.20 x 2,484.72 um, 85.0% routed
-`top_06_routed_clean`_       top         GDS, sign-off +0.824 (signoff) 0   +0.052 (fast) 0                          router 0, deck clean   top die 4,807.20 x 2,484.72 um, 85.0% routed
-============================ =========== ============= ================ === ============= ========================== ====================== ==============================================
+================================ =========== ============= ================ === ============= ========================== ====================== ==============================================
+Run                              RTL         Stage reached WNS (ns)         TNS Hold (ns)     Overflow                   DRC                    Area
+================================ =========== ============= ================ === ============= ========================== ====================== ==============================================
+`lane_01_first_outline`_         width 15    placement     +0.573           0   -0.590        18.8% of tiles (placement) not run                core 2,040.00 x 967.68 um, 59.6% placed
+`lane_02_resized_core`_          width 15    global route  +0.472           0   -0.591        0                          not run                core 2,201.76 x 1,047.06 um, 54.3% routed
+`lane_03_core_for_52`_           width 15    global route  +0.268           0   -0.584        0                          not run                core 2,260.32 x 1,069.74 um, 51.7% routed
+`top_01_placement`_              top         placement     -2.972           -44 -0.417        36.9% of tiles (placement) not run                top die 4,761.12 x 2,434.74 um, stand-in lanes
+`lane_04_retimed_rtl`_           retimed, 15 global route  +0.927           0   -0.596        0                          not run                core 2,260.32 x 1,069.74 um, 52.5% routed
+`lane_05_fft_width_13`_          retimed, 13 global route  +1.153           0   -0.590        0                          not run                core 2,304.96 x 1,069.74 um, 49.3% routed
+`lane_06_core_for_width_13`_     retimed, 13 global route  +1.174           0   -0.587        0                          not run                core 2,208.48 x 1,069.74 um, 51.6% routed
+`top_02_merge_region`_           top         placement     +0.147           0   -0.510        33.5% of tiles (placement) not run                top die 4,657.44 x 2,434.74 um, stand-in lanes
+`lane_07_early_sram_clock`_      retimed, 13 global route  +1.174           0   -0.587        0                          not run                core 2,208.48 x 1,069.74 um, 51.4% routed
+`lane_08_chains_by_clock`_       retimed, 13 global route  +1.185           0   -0.587        0                          not run                core 2,208.48 x 1,069.74 um, 51.1% routed
+`lane_09_routed`_                retimed, 13 GDS, sign-off +0.574 (signoff) 0   -0.007 (fast) 0                          router 0, deck partial core 2,208.48 x 1,069.74 um, 51.3% routed
+`top_03_clock_trunk`_            top         global route  +0.030 (tree)    0   +0.150 (tree) not converged              not run                top die 4,657.44 x 2,434.74 um, lane views
+`top_04_wide_spine`_             top         route         +0.493 (grt)     0   -0.030 shift  0                          router 0               top die 4,807.20 x 2,484.72 um, lane views
+`top_05_routed`_                 top         GDS, sign-off +0.770 (signoff) 0   +0.091 (fast) 0                          router 0, TM2.bR 2     top die 4,807.20 x 2,484.72 um, 85.0% routed
+`top_06_routed_clean`_           top         GDS, sign-off +0.824 (signoff) 0   +0.052 (fast) 0                          router 0, deck clean   top die 4,807.20 x 2,484.72 um, 85.0% routed
+`lane_10_hold_after_extraction`_ retimed, 13 GDS, timing   +0.580 (signoff) 0   -0.005 (fast) 0                          router 0, not run      core 2,208.48 x 1,069.74 um, 51.3% routed
+`lane_11_signed_off_but_rtl`_    retimed, 13 GDS, sign-off +1.258 (signoff) 0   +0.043 (fast) 0                          router 0, deck clean   core 2,208.48 x 1,069.74 um, 51.4% routed
+`lane_12_branch_balance_trial`_  retimed, 13 route (trial) +1.177 (RCX)     0   +0.100 (fast) 0                          router 0, not run      skew 0.520 ns against 0.746, scratch only
+================================ =========== ============= ================ === ============= ========================== ====================== ==============================================
 
-The lane in force is that of lane run 9, routed and judged by sign-off: the
-outline of run 6, the tree hook of run 7 and the scan chains of run 8. It has
-31,097 cells and 442,866 um2 at synthesis without ABC's 8,137 buffers, and
-40,223 cells after routing. Its timing row gives sign-off's extracted figures;
-the other rows give placed timing.
+The lane in force is that of lane run 11, routed and judged by sign-off: the
+outline of run 6, the tree hook of run 7, the scan chains of run 8 and the
+fast-corner hold repair of run 10. It has 31,038 cells at synthesis without
+ABC's buffers, and 40,367 cells after routing. The top in force is top run 6,
+on run 11's views. Rows marked signoff give sign-off's extracted figures; the
+other rows give placed timing, or the stage named.
 
 From top run 3 on, the top uses the lane's own views. Its rows give the flow's
 figures after the tree (run 3), the slow corner at global routing in wide mode
@@ -59,3 +63,15 @@ lanes and the FIFO.
 .. _top_04_wide_spine: top_04_wide_spine.rst
 .. _top_05_routed: top_05_routed.rst
 .. _top_06_routed_clean: top_06_routed_clean.rst
+.. _lane_10_hold_after_extraction: lane_10_hold_after_extraction.rst
+.. _lane_11_signed_off_but_rtl: lane_11_signed_off_but_rtl.rst
+.. _lane_12_branch_balance_trial: lane_12_branch_balance_trial.rst
+
+Records of the project's own checks, which judge the routed levels rather
+than build them: `checks_01_flat_timing_and_clock_tree`_,
+`scan_shift_01_every_chain`_, `switchover_01`_ and `switchover_02_netlist`_.
+
+.. _checks_01_flat_timing_and_clock_tree: checks_01_flat_timing_and_clock_tree.rst
+.. _scan_shift_01_every_chain: scan_shift_01_every_chain.rst
+.. _switchover_01: switchover_01.rst
+.. _switchover_02_netlist: switchover_02_netlist.rst

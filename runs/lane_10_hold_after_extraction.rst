@@ -1,5 +1,5 @@
 Lane run 10: fast-corner hold after extraction
-=============================================
+==============================================
 
 The lane was rebuilt from synthesis to GDS on a new build machine, with one
 change to run 9: the SRAM clock pins are moved up the tree until they lead the

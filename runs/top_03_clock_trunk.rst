@@ -1,5 +1,5 @@
 Top run 3: clock trunk, balanced trees and chains by leaf
-========================================================
+=========================================================
 
 The first top run on the lane's own views (lane run 9's abstract:
 ``str_lane.lef`` and the slow, typical and fast Liberty, each written in its
@@ -66,14 +66,14 @@ the tail of chain 16::
    Scan chain 16: 1820 flops, links across leaves 1479 before, 439 now
    Scan chain 17: 171 flops, links across leaves 131 before, 47 now
 
-========================================== ============== ===============
+========================================== =============== ===============
 After the tree (flow's view, both corners) Placement order Leaf order
-========================================== ============== ===============
-endpoints under the 0.15 ns hold margin    1,148          450
-hold buffers                               1,214          464
-largest legalizing move                    304 um         117 um
-setup after repair                         -2.357 ns      +0.030 ns
-========================================== ============== ===============
+========================================== =============== ===============
+endpoints under the 0.15 ns hold margin    1,148           450
+hold buffers                               1,214           464
+largest legalizing move                    304 um          117 um
+setup after repair                         -2.357 ns       +0.030 ns
+========================================== =============== ===============
 
 Global routing
 ==============
