@@ -45,6 +45,7 @@ help:
 	@echo "make scan-shift      shift through every chain on the final netlists"
 	@echo "make switchover, make four-state   the Icarus simulations (NETLIST=... for a netlist)"
 	@echo "make signoff         every level from a clean build to GDS, then signoff and the scripts above"
+	@echo "make handoff         the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in build/handoff"
 
 
 # RTL ------------------------------------------------------------------------
@@ -244,6 +245,23 @@ ci:
 	$(MAKE) --no-print-directory str_top-early
 	$(MAKE) --no-print-directory lane-check
 
+# Hand-off views of the block: GDS, netlist, SPEF and the mode SDCs, with the
+# top's LEF and Liberty written one session a corner, into build/handoff
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: str_top
+	for corner in slow fast typ; do \
+	    $(STR_TOP_ORFS) ABSTRACT_SOURCE=6_final CORNERS=$$corner do-generate_abstract; \
+	done
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/lane
+	cp $(STR_TOP_RESULTS)/6_final.gds $(STR_TOP_RESULTS)/6_final.v $(STR_TOP_RESULTS)/6_final.spef \
+	    $(STR_TOP_RESULTS)/str_top.lef $(STR_TOP_RESULTS)/str_top_*.lib constraints/str_top_*.sdc $(HANDOFF)
+	cp $(LANE_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.spef \
+	    $(LANE_RESULTS)/str_lane.lef $(LANE_RESULTS)/str_lane_*.lib constraints/str_lane_*.sdc $(HANDOFF)/lane
+	ls -l $(HANDOFF) $(HANDOFF)/lane
+
 # The lane's whole sign-off run, into build/signoff/str_lane
 .PHONY: lane-signoff
 lane-signoff: lane
@@ -252,7 +270,7 @@ lane-signoff: lane
 # Every level from a clean build to GDS, then sign-off and the project's own checks.
 # Each step runs even when one before it fails, and the target fails if any did.
 SIGNOFF_STEPS := lane lane-check lane-signoff lane-abstract str_top-signoff lane-utilization channel-widths \
-    flat-timing lane-clock-tree clock-tree scan-shift switchover four-state
+    flat-timing lane-clock-tree clock-tree scan-shift switchover four-state switchover-netlist four-state-netlist
 
 .PHONY: signoff
 signoff:

@@ -190,8 +190,10 @@ Reset           Effect seen at the ports
                 low.
 ``rst_dsp_n``   Every slot, the steering, the decoder and the FIFO are reset. Reports
                 not yet read are lost. ``rpt_valid`` falls on a ``clk_sys`` edge two to
-                three cycles after assertion. ``sys_narrow_ack`` and the mode are kept.
-                A mode change in progress completes with the sample side held in reset.
+                three cycles after assertion. ``rpt_data`` keeps the value it has after
+                that edge until the read side leaves reset, two ``clk_sys`` edges after
+                release. ``sys_narrow_ack`` and the mode are kept. A mode change in
+                progress completes with the sample side held in reset.
 =============== ========================================================================
 
 Beats during a reset, and in the three ``clk_dsp`` cycles after its

@@ -64,7 +64,11 @@ mode_change    wide to narrow and back with reports draining, a request while   
 reset_dsp      ``rst_dsp_n`` alone at its minimum length in mid-traffic with       R5, review case 3
                reports in the FIFO, a report read in the first ``clk_sys``
                cycle after release, a beat in the first ``clk_dsp`` cycle
-               after release; ``rpt_valid`` changes only on ``clk_sys`` edges
+               after release; ``rpt_valid`` changes only on ``clk_sys`` edges;
+               then six more pulses, each falling one ``clk_sys`` cycle
+               later into a stream of event reports read with ``rpt_ready``
+               high, so that the read side enters reset in every step of a
+               report fetch
 reset_sys      ``rst_sys_n`` alone in narrow mode, then both resets together,      resets, review case 1
                each at minimum length; the block returns to wide mode
 reset_change   ``rst_dsp_n`` during a mode change                                  review case 5
@@ -78,39 +82,74 @@ busy_race      a start accepted in the cycle before a mode request takes effect 
 
 The minimum ``clk_dsp`` phase is checked by the switchover simulation
 (``scripts/switchover``), which may observe the switch output inside the
-block, and the four-state reset check is ``scripts/four_state``.
+block, and the four-state reset check is ``scripts/four_state``. Both run
+on the RTL or on a netlist pair, the top's netlist and the lane's, in which
+every flip-flop output is given 100 ps so that registers behind a clock
+tree sample correctly (run ``switchover_02_netlist``).
 
 A run that needs timing-dependent outcomes (resets, refusals, drops) checks
 them from the interface rules: no report lost or repeated outside a reset,
 each refused start gives one event report, and the packets started after a
 reset give exactly the model's reports.
 
+``rpt_data`` must hold while the read side is in reset (``plan.rst``,
+Resets). The read side enters reset on the ``clk_sys`` edge where
+``rpt_valid`` falls, at the latest the third edge after ``rst_dsp_n``
+falls, and leaves it after the second edge after release. The testbench
+therefore compares ``rpt_data`` after each edge from the fourth in reset
+up to the second after release with its value after the edge before, in
+every run. A change on the entry edge itself is allowed, since that edge
+may still finish a fetch. The rule is checked only when ``rst_dsp_n`` is
+asserted alone, because the specification says nothing of ``rpt_data``
+under ``rst_sys_n``.
+
 
 Surviving mutants
 =================
 
-The mutants check passes at both levels. All survivors but top 100 change
+The mutants check passes at both levels. The figures below come from
+``signoff run --only lock,design,bench,mutants`` at each level, on commit
+``c094e38`` with this testbench (outputs ``build/signoff/verif_top_head``
+and ``build/signoff/verif_lane_head``). The same runs on commit ``41ae997``
+gave the same figures and survivors.
+
+===== ============================ ================
+Level Drawn over all modules       Control logic
+===== ============================ ================
+top   29 of 30 (2 proved, 2 set    16 of 20
+      aside)
+lane  30 of 30 (1 proved)          17 of 20
+===== ============================ ================
+
+Top 100 is now caught by the ``reset_dsp`` run. Every survivor left changes
 nothing that an input sequence can show at the ports, by the reasoning
 given, so they stay listed rather than excluded.
 
 ========= ===================================================== ==================================================
 Level, id Mutant                                                Why no port shows it
 ========= ===================================================== ==================================================
+top 6     scheduler ``raised[1]`` stuck at 1                    slot 0 would win whenever both slots wait, but a
+                                                                served slot raises its next request only after
+                                                                five settle cycles from its update, and by then
+                                                                the scheduler, idle from the same update, has
+                                                                granted the other slot. Two requests therefore
+                                                                wait together only when raised in the same
+                                                                cycle, where slot 0 goes first in both
 top 93    loop filter ``stage[2]`` stuck at 1 (``time_sum``)    its inputs are the service snapshot, fixed from
                                                                 grant to the loop's end, so the value read from
                                                                 ``stage[3]`` on is the same
 top 97    loop filter ``stage[0]`` inverted (``rate_advance``)  as top 93
 top 94    ``read_valid`` of a ring never reset                  the first edge in reset clears it, and its only
                                                                 reader is clock-gated for the whole reset
-top 100   FIFO ``fetch`` not held by ``read_run``               changes ``rpt_data`` only while ``rpt_valid`` is
-                                                                low in the read side's reset. The plan now says
-                                                                ``rpt_data`` holds there, but the testbench does
-                                                                not check it yet, so this one is a known gap
 top 103   FFT ``loading`` never falls                           points only come during a load, and every pass
                                                                 start sets ``loading`` again
 lane 92   FFT peak ``pair_valid`` never reset                   a stale value is overwritten by the peak clear
                                                                 before the last stage
-lane 93   scheduler captures the peak bin one edge early        the on-time result is already final then
+lane 93   scheduler's capture condition inverted for            ``peak_bin`` then follows the best bin through
+          ``peak_bin``                                          the on-time pass and misses only the
+                                                                ``pass_done`` edge, but the best bin is final a
+                                                                cycle earlier and is read only in the early and
+                                                                late passes
 lane 95   loop filter ``start`` inverted (``sum``)              the divider reads the sum only later, when it
                                                                 holds the right value
 ========= ===================================================== ==================================================

@@ -74,3 +74,13 @@ lane-utilization:
 
 channel-widths:
 	DESIGN_DB=$(TOP_DB) FIGURE=channel_widths $(CHECK_OPENROAD) scripts/floorplan_figures.tcl
+
+# The switchover and four-state simulations on the final netlists, the top's with four copies of the lane's
+NETLIST_PAIR ?= $(STR_TOP_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.v
+
+.PHONY: switchover-netlist four-state-netlist
+switchover-netlist:
+	taskset -c $(CHECK_CPUS) scripts/switchover/run.sh --jobs 3 --out $(BUILD)/switchover_netlist $(NETLIST_PAIR)
+
+four-state-netlist:
+	taskset -c $(CHECK_CPUS) scripts/four_state/run.sh --out $(BUILD)/four_state_netlist $(NETLIST_PAIR)

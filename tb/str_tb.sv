@@ -682,6 +682,9 @@ module str_tb;
     realtime visible_time;
     int      edges_in_dsp_reset;
     int      edges_since_release;
+    logic    dsp_alone;
+    int      read_reset_edges;
+    int      read_release_edges;
 
     initial begin
         held_valid = 1'b0;
@@ -693,6 +696,9 @@ module str_tb;
         visible_time = 0.0;
         edges_in_dsp_reset = 0;
         edges_since_release = 0;
+        dsp_alone = 1'b0;
+        read_reset_edges = 0;
+        read_release_edges = 0;
     end
 
     always begin
@@ -707,6 +713,11 @@ module str_tb;
                 edges_since_release++;
             end
         end
+        if (dsp_alone && !rst_dsp_n) begin
+            read_reset_edges++;
+        end else if (dsp_alone && read_release_edges < 1000) begin
+            read_release_edges++;
+        end
         if (error_count > ERROR_LIMIT) begin
             finish_run();
         end
@@ -715,6 +726,19 @@ module str_tb;
     always begin
         @(negedge rst_sys_n or negedge rst_dsp_n);
         reset_between = 1'b1;
+    end
+
+    // rst_dsp_n alone, for the rule that rpt_data holds while the read side is in reset
+    always begin
+        @(negedge rst_dsp_n);
+        dsp_alone = rst_sys_n;
+        read_reset_edges = 0;
+        read_release_edges = 0;
+    end
+
+    always begin
+        @(negedge rst_sys_n);
+        dsp_alone = 1'b0;
     end
 
     always begin
@@ -732,6 +756,12 @@ module str_tb;
             end
             if (!rst_sys_n && sys_narrow_ack) begin
                 error("sys_narrow_ack high during rst_sys_n");
+            end
+
+            // The read side is in reset from the edge where rpt_valid falls, at most three edges after rst_dsp_n
+            // falls, up to the second edge after its release. rpt_data may still change on the first of those edges.
+            if (dsp_alone && read_reset_edges >= 4 && read_release_edges <= 2 && rpt_data !== held_data) begin
+                error($sformatf("rpt_data changed from %016h to %016h while the read side was in reset", held_data, rpt_data));
             end
 
             // A stalled report holds, unless a reset takes it
@@ -1130,6 +1160,43 @@ module str_tb;
 
     localparam longint HELD_CYCLES = 20000;
 
+    // rst_dsp_n lands in each clk_sys cycle of the report fetch. Refused starts fill the FIFO with event reports
+    // while rpt_ready is low, and the reset falls a growing number of cycles after rpt_ready rises.
+    localparam logic [2:0] SWEEP_SLOT = 3'd6;
+    localparam int SWEEP_EVENTS = 8;
+    localparam int SWEEP_OFFSETS = 6;
+    localparam int SWEEP_FILL_CYCLES = 200;
+
+    task automatic read_reset_sweep();
+        realtime asserted;
+        pulse_reset(1'b0, 1'b1, 1'b0, '0);
+        sys_cycles_wait(8);
+        for (int offset = 0; offset < SWEEP_OFFSETS; offset++) begin
+            ready_mode = READY_LOW;
+            repeat (SWEEP_EVENTS + 1) begin
+                send_start(SWEEP_SLOT, 5'd28, 2'd0, 12'd8, 16'd0, 22'h20_0000);
+            end
+            required_events[SWEEP_SLOT][1] += SWEEP_EVENTS;
+            launch_edge();
+            idle_cycles(SWEEP_FILL_CYCLES);
+
+            sys_edge();
+            ready_mode = READY_HIGH;
+            sys_cycles_wait(offset);
+            if (required_events[SWEEP_SLOT][1] == 0) begin
+                error($sformatf("sweep offset %0d: every event report was read before the reset", offset));
+            end
+            rst_dsp_n = 1'b0;
+            asserted = $realtime;
+            forget_after_reset();
+            #(asserted + RESET_NS - $realtime);
+            rst_dsp_n = 1'b1;
+            sys_cycles_wait(8);
+            idle_cycles(8);
+        end
+        drain("sweep");
+    endtask
+
     task automatic run_reset_dsp();
         ready_mode = READY_HIGH;
 
@@ -1141,6 +1208,8 @@ module str_tb;
         load_reports("reset_dsp", "after");
         play_beats(1, beat_total, 1'b0);
         drain("after");
+
+        read_reset_sweep();
     endtask
 
     task automatic run_reset_sys();

@@ -6,6 +6,7 @@ cd "$(dirname "$0")/../.."
 
 reset=both
 net=dut.clk_dsp
+OUT=build/four_state
 netlist=()
 while (($#)); do
     case "$1" in
@@ -13,6 +14,7 @@ while (($#)); do
         --reset) reset=$2; shift 2 ;;
         # clk_dsp below the testbench, for a netlist that renames it
         --net) net=$2; shift 2 ;;
+        --out) OUT=$2; shift 2 ;;
         -*) echo "unknown option $1" >&2; exit 2 ;;
         *) netlist+=("$1"); shift ;;
     esac
@@ -28,8 +30,10 @@ for tool in iverilog vvp yosys python3; do
     command -v "$tool" >/dev/null || fail "$tool is not installed"
 done
 
+# The output folder is emptied first, so it must be a scratch folder
+[[ $OUT == build/?* && $OUT != *..* ]] || fail "--out $OUT is not a folder under build/"
+
 KIT=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
-OUT=build/four_state
 rm -rf "$OUT"
 mkdir -p "$OUT"
 
@@ -55,9 +59,18 @@ else
     echo "rtl: designs/str_top.json through yosys read_slang"
 fi
 
+# Zero-delay flops race the clock tree in Icarus: a flop a few buffers further down the tree already
+# sees the new Q of its neighbour. A run-time copy of the cell models gives every flop and latch
+# output 100 ps, which no clock path crosses.
+mkdir -p "$OUT/models"
+sed -E 's/^(\s*)buf \((Q|Q_N), /\1buf #(0.1) (\2, /' "$KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
+    > "$OUT/models/sg13g2_stdcell.v"
+delayed=$(grep -c 'buf #(0.1) (Q' "$OUT/models/sg13g2_stdcell.v" || true)
+((delayed >= 21)) || fail "only $delayed flop outputs of the cell models were given a delay"
+
 models=(
     "$KIT/sg13g2_stdcell/verilog/sg13g2_udp.v"
-    "$KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+    "$OUT/models/sg13g2_stdcell.v"
     "$KIT/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
     "$KIT/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
     "$KIT/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v"

@@ -6,12 +6,16 @@ cd "$(dirname "$0")/../.."
 
 clk_w_ns=8.680556
 phases=8
+jobs=2
 net=dut.clk_dsp
+OUT=build/switchover
 netlist=()
 while (($#)); do
     case "$1" in
         --clk-w-ns) clk_w_ns=$2; shift 2 ;;
         --phases) phases=$2; shift 2 ;;
+        --jobs) jobs=$2; shift 2 ;;
+        --out) OUT=$2; shift 2 ;;
         # clk_dsp below the testbench, for a netlist that renames it
         --net) net=$2; shift 2 ;;
         -*) echo "unknown option $1" >&2; exit 2 ;;
@@ -29,8 +33,10 @@ for tool in iverilog vvp yosys python3; do
     command -v "$tool" >/dev/null || fail "$tool is not installed"
 done
 
+# The output folder is emptied first, so it must be a scratch folder
+[[ $OUT == build/?* && $OUT != *..* ]] || fail "--out $OUT is not a folder under build/"
+
 KIT=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
-OUT=build/switchover
 rm -rf "$OUT"
 mkdir -p "$OUT"
 
@@ -55,11 +61,20 @@ else
     echo "rtl: designs/str_top.json through yosys read_slang"
 fi
 
-# FUNCTIONAL selects the SRAM models without timing checks. Cells run without delays because
-# Icarus ignores specify blocks unless -gspecify is given.
+# Zero-delay flops race the clock tree in Icarus: a flop a few buffers further down the tree already
+# sees the new Q of its neighbour. A run-time copy of the cell models gives every flop and latch
+# output 100 ps, which no clock path crosses.
+mkdir -p "$OUT/models"
+sed -E 's/^(\s*)buf \((Q|Q_N), /\1buf #(0.1) (\2, /' "$KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
+    > "$OUT/models/sg13g2_stdcell.v"
+delayed=$(grep -c 'buf #(0.1) (Q' "$OUT/models/sg13g2_stdcell.v" || true)
+((delayed >= 21)) || fail "only $delayed flop outputs of the cell models were given a delay"
+
+# FUNCTIONAL selects the SRAM models without timing checks. Icarus ignores the cells' specify
+# blocks unless -gspecify is given, so gates switch without delay.
 models=(
     "$KIT/sg13g2_stdcell/verilog/sg13g2_udp.v"
-    "$KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+    "$OUT/models/sg13g2_stdcell.v"
     "$KIT/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
     "$KIT/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
     "$KIT/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
@@ -69,8 +84,8 @@ iverilog -g2012 -DFUNCTIONAL -DCLK_DSP_NET="$net" -s switchover_tb -o "$OUT/swit
     "${models[@]}" "${design[@]}" scripts/switchover/switchover_tb.sv > "$OUT/iverilog.log" 2>&1 \
     || { grep -v 'ifnone with an edge-sensitive path' "$OUT/iverilog.log" | head -20; fail "iverilog failed"; }
 
-# One simulation per clk_n phase, two at a time
-seq 0 $((phases - 1)) | xargs -P 2 -I{} sh -c \
+# One simulation per clk_n phase
+seq 0 $((phases - 1)) | xargs -P "$jobs" -I{} sh -c \
     "vvp -n $OUT/switchover.vvp +phase={} +phases=$phases +clk_w_ns=$clk_w_ns > $OUT/phase_{}.log 2>&1 || true"
 
 # Summary over the phases. A log without its closing line counts as a failure.
