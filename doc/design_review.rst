@@ -43,7 +43,7 @@ fails, stands in ``signoff/pending``.
      - high
      - Two-phase change: refuse starts first, pass samples and stops, and switch only once refusal is in force and every slot is idle.
      - ``mode_change`` run, switchover simulation
-     - run passes on RTL, switchover simulation not written
+     - passes on RTL, and the switchover simulation passes on RTL and on the final netlists (runs ``switchover_01``, ``switchover_02``)
    * - R5
      - ``rst_dsp_n`` alone clears the Gray write pointer while the read side runs, so it repeats or invents up to 255 reports.
      - high
@@ -55,37 +55,37 @@ fails, stands in ``signoff/pending``.
      - medium
      - The switchover simulation is zero-delay on RTL and netlist. Duty distortion is held by pulse-width timing and matched cells.
      - switchover simulation, pulse-width slack in sign-off timing
-     - open: neither run yet
+     - met: shortest phase 4.3403 ns on RTL and on the final netlists, pulse-width slack met in sign-off (``top_06``)
    * - R7
      - Case analysis on the switch's enables removes the clock-gating checks on its gates, so a late enable makes a runt that timing never reports.
      - medium
      - The unused source is stopped at its own gate's output and the enables stay free.
      - sign-off timing in wide and narrow, gating items
-     - constraints written, routed timing not run
+     - met: sign-off timing with the gating checks passes in wide and narrow (``top_06``)
    * - R8
      - The single-port macro needs up to 1.22 ns of hold on its inputs at the slow corner against 0.37 ns of clock-to-output, about 300 failing inputs per lane.
      - medium
      - Macro clock early within the lane skew budget, bit mask tied high, one delay cell budgeted per remaining input.
      - lane hold at slow and fast in sign-off timing, cell and area figures of the first placement
-     - flow met hold after the tree (run ``lane_03``), sign-off timing not run
+     - met: lane hold +0.281 ns slow and +0.043 ns fast, extracted (``lane_11``)
    * - R9
      - Sample-bus hold at the 0.3 ns minimum: the late derate on about 4.5 ns of insertion takes 0.23 ns.
      - medium
      - Capture registers on one tree branch by the pins, hold delay on the 33 inputs.
      - top hold on ``smp_*`` in wide and narrow, slow and fast
-     - open: top tree not built
+     - met: top hold +0.224 ns slow and +0.052 ns fast in wide mode, extracted (``top_06``)
    * - R10
      - The outline was computed as the core with 15% growth, so the routed lane would sit at about 55%.
      - medium
      - Core sized with 25% growth, then from the first synthesis and placement.
      - lane utilization check on the routed lane (52%)
-     - 51.6% at global routing (run ``lane_06``), not yet routed
+     - met: 51.37% on the routed lane (``lane_11``)
    * - R11
      - Reset synchronizers on the scan chains: shifting a 0 through one resets every register behind it, so no chain flushes.
      - high
      - In test mode every synchronizer output follows its reset port. No chain ends on a synchronizer's first stage.
      - scan shift simulation through every chain on the netlist
-     - bypass in RTL, simulation not written
+     - passes: every chain flushes on the lane's and the top's netlists (``scan_shift_01``)
    * - C1
      - The input reopens on the new clock before the controller can have changed its own launch clock, so beats launched on the old clock can decode as a start.
      - high

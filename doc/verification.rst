@@ -153,3 +153,32 @@ lane 93   scheduler's capture condition inverted for            ``peak_bin`` the
 lane 95   loop filter ``start`` inverted (``sum``)              the divider reads the sum only later, when it
                                                                 holds the right value
 ========= ===================================================== ==================================================
+
+Checks outside the testbench
+============================
+
+Sign-off runs the testbench on the RTL and on both netlists, coverage,
+mutants, equivalence and every layout and timing check. The project's own
+scripts cover the rest, each on the final databases of both levels:
+
+========================= ================================================== ==========================
+Target                    What it checks                                     Record
+========================= ================================================== ==========================
+``make scan-shift``       a random stream through each of the 18 chains,     ``scan_shift_01``
+                          with resets held high (R11)
+``make switchover``       mode changes both ways with lanes idle and         ``switchover_01``,
+                          reports draining: no ``clk_dsp`` phase under       ``switchover_02``
+                          4.34 ns, no report lost or repeated (R4, R6),
+                          on RTL and on the netlists (``-netlist``)
+``make four-state``       no control output unknown after reset (Icarus)     ``switchover_02``
+``make flat-timing``      both levels linked flat in sta, every mode, slow   ``checks_01``
+                          and fast
+``make clock-tree``       ``clk_dsp`` insertion from the port, skew within   ``checks_01``
+                          a lane and across the block, wide against narrow
+                          insertion at the sample-bus registers
+``make lane-utilization`` cells and macros over the routed lane's core       ``checks_01``
+``make channel-widths``   plain channels between lanes and to the die edge   ``checks_01``
+========================= ================================================== ==========================
+
+Each was seen to fail on a bad input, as its record says. A target that a
+script misses stands in ``signoff/pending`` with its figure.

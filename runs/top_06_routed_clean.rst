@@ -4,7 +4,8 @@ Top run 6: port buffers, repair margins and a shorter trunk
 Run 5 left four faults of the top's own flow: two TopMetal2 spacing markers
 (TM2.bR), seven merge outputs over the 300 fF capacitance limit and four
 pins over the slew limit, no buffer on the ``clk_w`` and ``clk_n`` ports, and
-an insertion from the port estimated at 5.11 ns against 5.1 ns. This run is
+an insertion from the port estimated at 5.11 ns against 5.1 ns (an estimate
+that counted the switch path twice, see below). This run is
 the same RTL and lane views, rebuilt from synthesis with four changes:
 
 - ``clk_w`` and ``clk_n`` each get an ``sg13g2_buf_4`` beside their pin
@@ -45,17 +46,16 @@ TM2.bR markers (sign-off DRC)             2                0
 pins over capacitance, slew (slow)        7, 4             0, 0
 ports without a buffer                    clk_n, clk_w     none
 insertion to lane register, slow          4.590 ns         4.437 ns
-plus the port-to-mux path, slow           0.516 ns         0.641 ns
-insertion from the port, slow (estimate)  5.11 ns          5.08 ns
 skew across the block, slow and fast      0.778, 0.343 ns  0.749, 0.341 ns
 spread of the top's own sinks, slow       0.600 ns         0.637 ns
 ========================================= ================ ================
 
 The insertion and skew rows are ``make clock-tree`` on the final netlists and
-sign-off's SPEF. That check starts at the switch output, because the SDC gives
-``clk_dsp`` no source latency (OpenSTA warning 1062), so the path from the port
-to the switch output was measured apart on the same netlist (0.416 ns to the
-mux input and 0.225 ns through it). The sample-bus capture registers see the
+sign-off's SPEF. The SDC gives ``clk_dsp`` no source latency (OpenSTA warning
+1062), so that check times a copy of ``clk_dsp`` from the port, and its
+insertion counts the 0.571 ns from ``clk_w`` to the switch output (run
+``checks_02``). An estimate made while building this run added the switch
+path a second time and came to 5.08 ns. The sample-bus capture registers see the
 clock 0.002 ns later in narrow mode than in wide at the slow corner, and
 0.000 ns at the fast corner, with the switch paths built from the same cells.
 Each lane's own skew is 0.744 ns at the slow corner, against its 0.6 ns.
@@ -100,6 +100,5 @@ Not checked
 
 The switchover, four-state and scan shift simulations were not run on the
 final netlist. The kit's density and extra rules were not run by sign-off.
-The insertion from the port rests on the separately measured switch path, so
-it stays an estimate until the constraints give ``clk_dsp`` its source
-latency.
+They were run afterwards on this database (runs ``checks_02``,
+``scan_shift_01``, ``switchover_02``).
