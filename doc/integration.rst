@@ -62,3 +62,29 @@ Pin order
 The north-edge pin order is set in ``flow/str_top/pins.tcl`` and is part of
 the hand-off. ``clk_w`` and ``clk_n`` sit on adjacent pins beside the clock
 switch.
+
+Outline and clock latency
+=========================
+
+The block is 4,807.20 by 2,484.72 um, with its core from (5.28, 7.56) to
+(4,801.92, 2,477.16) um. It routes up to TopMetal1 and brings its supply
+on TopMetal2. At the slow corner ``clk_dsp`` reaches its sinks 3.69 to
+4.44 ns after an edge at the ``clk_w`` or ``clk_n`` pin, and 1.56 to 1.90 ns
+at the fast corner (run ``checks_02``). The sample-bus capture registers see
+it at 4.24 ns (slow) in both modes.
+
+The mode SDCs create ``clk_dsp`` on the switch output and also stop the
+source clock there. OpenSTA then gives ``clk_dsp`` no source latency
+(warning 1062), so a report of ``clk_dsp`` latency from these SDCs starts at
+the switch output, 0.57 ns after the pin at the slow corner. Timing between
+registers and the port budgets are not affected, since both ends move
+together.
+
+Hand-off views
+==============
+
+``make handoff`` collects, in ``build/handoff``, the top's GDS, netlist and
+SPEF, its LEF and its Liberty at the slow, typical and fast corners (each
+written in a session of its own), the three mode SDCs, and the same views
+of the lane. The pin order is in ``flow/str_top/pins.tcl``, and the
+switchover test in ``scripts/switchover``.
