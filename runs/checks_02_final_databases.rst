@@ -45,7 +45,8 @@ scan shift, 18 chains              lanes 964 or 965 flops a chain, chain 16 1,82
                                    chain 17 171, each matching the flow's report
 four-state after reset             ``rpt_valid``, ``sys_narrow_ack`` and ``clk_dsp``    3 passed
                                    known after release
-switchover, both directions        SWRESULT                                             SWSTATUS
+switchover, both directions        shortest ``clk_dsp`` phase 4.3403 ns over eight      80 passed
+                                   ``clk_n`` phases, 36 of 36 reports in each
 ================================== ==================================================== ==========
 
 The switchover and four-state runs used the top's ``6_final.v`` with four

@@ -14,3 +14,19 @@ str_lane,setup_slack_ns,1.25778
 str_lane,synth_cells,39310
 str_lane,timed_endpoints,25122
 str_lane,wire_length_um,1.9189e+06
+str_top,bench_cycles,550583
+str_top,bench_loop_cycles,19006
+str_top,bench_symbols_per_mcycle,604.8
+str_top,cell_area_um2,229565
+str_top,core_area_um2,1.18397e+07
+str_top,die_area_um2,1.19445e+07
+str_top,excepted_endpoints,1074
+str_top,exceptions,24
+str_top,hold_slack_ns,0.051822
+str_top,max_delays_ns,8
+str_top,period_ns,8.68056
+str_top,power_mw,141.75
+str_top,setup_slack_ns,0.823584
+str_top,synth_cells,5354
+str_top,timed_endpoints,14232
+str_top,wire_length_um,958936
