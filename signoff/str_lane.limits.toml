@@ -29,3 +29,8 @@ name = ["scan_clk"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# Outline at RTL freeze: the lane core sized for 52% routed utilization
+[[goal]]
+figure = "die_area_um2"
+max = 2436000

@@ -80,3 +80,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_loop_cycles"
 max = 23000
+
+# Outline at RTL freeze: four lanes at 52% utilization, plain channels of at
+# most 50 um, the spine and the north strip
+[[goal]]
+figure = "die_area_um2"
+max = 11945000
