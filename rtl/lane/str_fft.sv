@@ -32,10 +32,13 @@ module str_fft (
     endfunction
 
     // Clock gate
+    // The gate stays open while rst_n is low, so that every register behind
+    // it sees clock edges in reset and leaves it in the same state however
+    // the reset began.
     logic engine_clk;
     logic gate_enable;
 
-    assign gate_enable = pass_start | pass_busy;
+    assign gate_enable = pass_start | pass_busy | ~rst_n;
 
     clock_gate u_clock_gate (
         .clk         (clk),

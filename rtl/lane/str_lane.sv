@@ -134,10 +134,11 @@ module str_lane (
 
     for (genvar s = 0; s < 2; s++) begin : g_feed
         assign append_sample[s] = zero_fill[s] ? 12'd0 : sample_iq;
-        assign slot_enable[s] = clock_enable[s] || holding[s];
+        assign slot_enable[s] = clock_enable[s] || holding[s] || !rst_n;
     end
 
-    // a slot's clock stops once it is idle and its last word is in the ring
+    // a slot's clock stops once it is idle and its last word is in the ring,
+    // and runs in reset like every gated clock of the lane
     clock_gate u_gate_slot0 (
         .clk         (clk_dsp),
         .enable      (slot_enable[0]),
@@ -276,7 +277,7 @@ module str_lane (
     // front end, clocked only while a pass streams
     clock_gate u_gate_front (
         .clk         (clk_dsp),
-        .enable      (front_enable),
+        .enable      (front_enable || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (front_clock)
     );
