@@ -93,7 +93,7 @@ LANE_ORFS := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL taskset -c $(FLOW_CPUS) mak
     DESIGN_JSON=$(CURDIR)/$(LANE_JSON)
 
 LANE_CONFIG := flow/str_lane/config.mk flow/common/ihp.mk flow/common/stage.sh flow/common/post_synth.tcl \
-    flow/common/cell_count.tcl
+    flow/common/cell_count.tcl flow/common/wire_rc.tcl
 LANE_SDC := flow/str_lane/flow.sdc constraints/str_lane_common.sdc
 LANE_MODES := constraints/str_lane_wide.sdc constraints/str_lane_narrow.sdc constraints/str_lane_shift.sdc
 
@@ -175,7 +175,7 @@ run-lane-abstract:
 	done
 
 # Placed timing, every mode at the slow corner
-SLOW_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+SLOW_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 
 .PHONY: lane-timing run-lane-timing

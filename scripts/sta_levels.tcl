@@ -8,7 +8,10 @@ if {$level ni {top lane} || $mode ni {wide narrow shift}} {
 }
 
 # Liberty of one corner
-# The kit has no -40 C view of the SRAMs, so the fast corner takes their -55 C one.
+# The same views as the flow and sign-off: cells from the flow platform, SRAMs
+# from the kit. The kit has no -40 C view of the SRAMs, so the fast corner takes
+# their -55 C one.
+set cells $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 switch $corner {
     slow {
@@ -23,7 +26,7 @@ switch $corner {
         error "CORNER must be slow or fast, not '$corner'"
     }
 }
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_view.lib
+read_liberty $cells/sg13g2_stdcell_$cell_view.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram_view.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$sram_view.lib
 

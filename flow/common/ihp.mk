@@ -13,10 +13,12 @@ export OPENSTA_EXE = $(FLOW_HOME)/../tools/install/OpenROAD/bin/sta
 export YOSYS_EXE = $(FLOW_HOME)/../tools/install/yosys/bin/yosys
 
 # Libraries
-# The SRAM views come from the kit. Synthesis maps against the slow corner,
-# where the design is closed.
+# The flow times against the views that sign-off reads: the cells' Liberty of
+# the flow platform (0.1.3), and the SRAMs' from the kit, whose figures equal
+# the platform's copies (which the tools can't parse at one max_capacitance).
+# Synthesis maps against the slow corner, where the design is closed.
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-CELL_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+CELL_LIB_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 export ADDITIONAL_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
@@ -36,6 +38,9 @@ export SYNTH_HDL_FRONTEND = slang
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 export POST_SYNTH_TCL = $(FLOW_COMMON)/post_synth.tcl
+
+# Wire parasitics for every stage's estimates, from the extraction rules
+export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/wire_rc.tcl
 
 # Floorplan
 export MAKE_TRACKS = $(FLOW_COMMON)/tracks.tcl

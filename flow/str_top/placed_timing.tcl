@@ -2,7 +2,7 @@
 set mode $::env(MODE)
 set database $::env(DATABASE)
 
-set cells $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+set cells $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set srams $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 read_liberty $cells/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $srams/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib

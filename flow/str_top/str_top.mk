@@ -21,7 +21,7 @@ STR_TOP_OPENROAD = taskset -c $(STR_TOP_CPUS) openroad -exit -no_init -threads $
 STR_TOP_VIEWS = $(addprefix $(STR_TOP_LANE_VIEWS)/,str_lane.lef str_lane_slow.lib str_lane_typ.lib str_lane_fast.lib)
 STR_TOP_RTL = rtl/lane/str_lane_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 STR_TOP_SYNTH_IN = flow/str_top/config.mk flow/common/ihp.mk flow/common/stage.sh flow/common/post_synth.tcl \
-	flow/common/cell_count.tcl flow/str_top/flow.sdc constraints/str_top_common.sdc constraints/str_top_wide.sdc \
+	flow/common/cell_count.tcl flow/common/wire_rc.tcl flow/str_top/flow.sdc constraints/str_top_common.sdc constraints/str_top_wide.sdc \
 	$(STR_TOP_RTL) $(STR_TOP_VIEWS)
 STR_TOP_FLOORPLAN_IN = $(STR_TOP_WORK)/synth.stamp flow/common/tracks.tcl flow/common/fastroute.tcl \
 	flow/common/checks.tcl flow/common/post_pdn.tcl flow/str_top/floorplan.tcl flow/str_top/channels.tcl \
