@@ -265,17 +265,29 @@ handoff: str_top
 # The lane's whole sign-off run, into build/signoff/str_lane
 .PHONY: lane-signoff
 lane-signoff: lane
-	signoff run signoff/str_lane.toml
+	taskset -c $(FLOW_CPUS) signoff run signoff/str_lane.toml
 
 # Every level from a clean build to GDS, then sign-off and the project's own checks.
+# The lane's sign-off runs beside its views and the top's build, on the lane's cores,
+# and the top's sign-off, which reads the lane's verdict, follows both.
 # Each step runs even when one before it fails, and the target fails if any did.
-SIGNOFF_STEPS := lane lane-check lane-signoff lane-abstract str_top-signoff lane-utilization channel-widths \
-    flat-timing lane-clock-tree clock-tree scan-shift switchover four-state switchover-netlist four-state-netlist
+SIGNOFF_CHECKS := lane-utilization channel-widths flat-timing lane-clock-tree clock-tree scan-shift \
+    switchover four-state switchover-netlist four-state-netlist
 
 .PHONY: signoff
 signoff:
 	status=0; \
-	for step in $(SIGNOFF_STEPS); do \
+	rm -f $(BUILD)/signoff.failed; \
+	for step in lane lane-check; do \
+	    $(MAKE) --no-print-directory $$step || { echo "make signoff: $$step failed" >&2; status=1; }; \
+	done; \
+	{ $(MAKE) --no-print-directory lane-signoff || echo lane-signoff >> $(BUILD)/signoff.failed; } & \
+	for step in lane-abstract str_top; do \
+	    $(MAKE) --no-print-directory $$step || { echo "make signoff: $$step failed" >&2; status=1; }; \
+	done; \
+	wait; \
+	if [ -f $(BUILD)/signoff.failed ]; then echo "make signoff: lane-signoff failed" >&2; status=1; fi; \
+	for step in str_top-signoff $(SIGNOFF_CHECKS); do \
 	    $(MAKE) --no-print-directory $$step || { echo "make signoff: $$step failed" >&2; status=1; }; \
 	done; \
 	exit $$status
