@@ -30,9 +30,16 @@ create_generated_clock -name clk_dsp -combinational -source [get_ports clk_w] -m
 # clk_w is stopped at the loads of the switch output, so the sample side is timed on clk_dsp
 # alone. The clk_dsp definition by itself would leave clk_w in the clock network of every
 # clk_dsp sink, and a stop on the output would cut clk_dsp's source latency from the port.
-set switch_loads [get_pins -of_objects [get_nets -of_objects [get_pins u_clock_switch.u_mux_dsp.u_cell/X]] \
-    -filter "direction == input"]
-set_sense -type clock -stop_propagation -clocks [get_clocks clk_w] $switch_loads
+# The flow swaps flops for scan flops after reading these constraints, which moves a stop
+# on a flop's clock pin to another pin of the new cell, so the flow stops clk_w on the
+# switch output instead and times clk_dsp without its source latency.
+if {[info exists stop_at_switch_output]} {
+    set_sense -type clock -stop_propagation -clocks [get_clocks clk_w] [get_pins u_clock_switch.u_mux_dsp.u_cell/X]
+} else {
+    set switch_loads [get_pins -of_objects [get_nets -of_objects [get_pins u_clock_switch.u_mux_dsp.u_cell/X]] \
+        -filter "direction == input"]
+    set_sense -type clock -stop_propagation -clocks [get_clocks clk_w] $switch_loads
+}
 set_clock_uncertainty -setup 0.260417 [get_clocks clk_dsp]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 

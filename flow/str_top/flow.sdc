@@ -1,5 +1,7 @@
-# Flow constraints: wide mode with scan_en and scan_mode left free
+# Flow constraints: wide mode with scan_en and scan_mode left free, and clk_w stopped
+# on the switch output
 set test_inputs_free 1
+set stop_at_switch_output 1
 source $::env(PROJECT_ROOT)/constraints/str_top_wide.sdc
 
 # The flow's checks want a launch clock at every input. The asynchronous and test inputs
