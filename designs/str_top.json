@@ -109,7 +109,9 @@
       "+test=reset_change",
       "+test=backpressure",
       "+test=config",
-      "+test=busy_race"
+      "+test=busy_race",
+      "+test=reset_start +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=reset_cross +verilator+rand+reset+2 +verilator+seed+16"
     ]
   },
   "goal": null,

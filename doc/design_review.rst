@@ -5,7 +5,8 @@ Design review
 The plan was reviewed before any design work by reading only the
 requirements and the plan, working concrete cases through it and recomputing
 its budgets (findings R1 to R11). A second reading of the plan against the
-requirements found cases C1 to C5. Each finding has its fix in the
+requirements found cases C1 to C5, and the top's netlist simulation in
+sign-off found case S1. Each finding has its fix in the
 specification and the test or run that covers it. The last column gives the
 state on the commit named in the README. A test that does not exist yet, or
 fails, stands in ``signoff/pending``.
@@ -116,6 +117,12 @@ fails, stands in ``signoff/pending``.
      - Mode control treats a sample side in reset as idle and closed, and holds it in reset until the change has finished.
      - ``reset_change`` run
      - passes on RTL
+   * - S1
+     - The sample side's reset synchronizer can start asserted, so the lanes' ``rst_n`` is low from power-up and never falls. A register behind a closed lane clock gate then gets neither a falling reset edge nor a clock edge, and a two-state simulation from random values keeps its start value (gatesim of the top, one random start of three).
+     - medium
+     - Each lane clock gate (FFT engine, front end, both slots) is held open while ``rst_n`` is low, so every register behind it sees clock edges in reset. Silicon clears these registers by their asynchronous resets either way (specification, Resets).
+     - ``reset_start`` and ``reset_cross`` runs from random initial values (seeds 8 and 16), gatesim of the top
+     - passes on RTL, and ``reset_start`` fails on the lane RTL before the fix. Gatesim not yet rerun on netlists with the fix
 
 Lesser points taken into the plan: a skid buffer for the registered valid
 and ready across the lane boundary, with the grant held for both words of a

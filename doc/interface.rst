@@ -177,6 +177,35 @@ If ``sys_narrow`` returns to ``sys_narrow_ack`` before step 2, nothing
 changes and starts are taken again. Both ``clk_w`` and ``clk_n`` must run
 throughout a change. Reports keep flowing on ``clk_sys``.
 
+How long a change takes depends on the slots. Counted from the later of the
+change of ``sys_narrow`` and the moment every slot is idle,
+``sys_narrow_ack`` follows within the bounds below. A request that comes
+less than 3 ``clk_sys`` cycles and 3 cycles of the source in use after the
+previous acknowledge (or withdrawal) first waits for that handshake to
+clear, so it gets the longer bound.
+
+================== ================================ ==================
+Change             Bound                            At nominal periods
+================== ================================ ==================
+wide to narrow     7 clk_sys, 7 clk_w and 3 clk_n   304.9 ns
+narrow to wide     7 clk_sys, 7 clk_n and 3 clk_w   409.1 ns
+to narrow, at once 10 clk_sys, 10 clk_w and 3 clk_n 391.0 ns
+to wide, at once   10 clk_sys, 10 clk_n and 3 clk_w 573.3 ns
+================== ================================ ==================
+
+The bound follows the handshake through its synchronizers, each level
+arriving just after an edge. Mode control takes the request on a
+``clk_sys`` edge (1). The sample side sees it through two stages, and its
+refusal and closed registers follow (4 cycles of the source in use). Mode
+control sees the close through two stages and flips its selection (3
+``clk_sys``). The old source drops its enable after two stages (3 of the
+old source), the new one raises its own once it has seen that through two
+stages (3 of the new source), and mode control sees the new enable through
+two stages and moves ``sys_narrow_ack`` (3 ``clk_sys``). Right after a
+change, the request also waits while the sample side's refusal, its close
+and mode control's copy of it fall, which adds 3 ``clk_sys`` cycles and 3
+cycles of the source in use.
+
 
 Resets
 ======
@@ -185,9 +214,11 @@ Resets
 Reset           Effect seen at the ports
 =============== ========================================================================
 ``rst_sys_n``   Everything is reset. ``rpt_valid`` and ``sys_narrow_ack`` fall at once.
-                The FIFO's reports are lost. After release the block is in wide mode
-                with every slot idle, and the input opens once ``sys_smp_narrow`` is
-                low.
+                The FIFO's reports are lost. ``rpt_data`` keeps the value it has at
+                assertion until the first report after release is fetched, when word 0
+                may change one ``clk_sys`` cycle before ``rpt_valid`` rises. After
+                release the block is in wide mode with every slot idle, and the input
+                opens once ``sys_smp_narrow`` is low.
 ``rst_dsp_n``   Every slot, the steering, the decoder and the FIFO are reset. Reports
                 not yet read are lost. ``rpt_valid`` falls on a ``clk_sys`` edge two to
                 three cycles after assertion. ``rpt_data`` keeps the value it has after

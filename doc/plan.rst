@@ -395,6 +395,20 @@ nothing: the sample bus is ignored and ``rpt_valid`` is low. In test mode
 (``scan_mode`` high) every synchronizer output follows its reset port, so
 shifting never resets the block.
 
+Every lane register behind a clock gate that needs a start value has an
+asynchronous, level-sensitive reset, so in silicon the lanes leave reset in
+the same state however the reset begins, with or without a clock edge.
+Simulators differ when the sample side's reset synchronizer starts
+asserted, so that the lanes' ``rst_n`` is low from time zero and never
+falls. A four-state simulator still clears those registers, since it takes
+the step from X to 0 as a falling edge, but a two-state simulator started
+from random values sees no edge and keeps them. Each lane clock gate is
+therefore held open while ``rst_n`` is low, and every register behind it
+sees clock edges in reset (run ``reset_start``). The 32 registers without a
+reset behind the gates hold timing state, data, addresses and pipeline
+values that a start or a pass start loads before anything reads them, so
+their values after reset do not matter.
+
 Minimum lengths
 ---------------
 
@@ -533,6 +547,49 @@ The 3% static IR drop limit is shared as 2.0% inside a lane and 1.0% in the
 top.
 
 
+Clock tree
+==========
+
+The lane's 0.6 ns skew covers every sink, the SRAM clock pins included. We
+split it into the registers' spread after the tree (0.25 ns), the SRAM lead
+(0.20 ns) and a margin of 0.15 ns. Across the block the 0.8 ns adds the
+difference between the four lanes' trunk arrivals, which the top's trunk
+keeps under 0.1 ns.
+
+Each lane has one free branch and four gated ones (FFT engine, front end,
+two slots), with 300 to 1,200 registers each. The tree builder balances the
+gated branches only coarsely and left the FFT engine's branch 0.45 ns early.
+So after the tree the flow finds each branch's root, the highest tree cell
+that drives that branch alone, and puts delay cells ahead of the early roots
+until every branch's mean arrival is within about 0.04 ns of the latest.
+
+The SRAM inputs ask for 0.85 ns of hold at the slow corner at the slews the
+lane gives them (1.05 ns at the sharpest), against 0.4 ns of clock-to-output
+from their registers. Each macro's clock pin is taken from its own branch
+higher up the tree, so that it sees the clock about 0.20 ns before the mean
+register. That buys 0.20 ns of hold on every SRAM input and the same setup
+on the read paths, which are the lane's longest. The remaining 0.25 ns or so
+is one delay cell per input, placed by hold repair.
+
+Wire model
+----------
+
+The flow estimates wires with the figures of the kit's OpenRCX rules, which
+sign-off extracts with, in place of the platform's correlated ones. A
+minimum-width wire on Metal2 to Metal5 has 0.44 ohm/um, and the extraction
+gives Via1 to Via4 20 ohm each. Clock nets before routing use 0.6 ohm/um and
+0.13 fF/um. On the lane the tree's long nets run on Metal3 and Metal4 with a
+via pair every 200 um or so, which adds 0.1 to 0.2 ohm/um. The capacitance
+is the extracted figure of the ``clk_dsp`` port net of run ``lane_11``
+(934 um, 0.114 pF, with the tree's double spacing). The platform's own clock
+figure, 2.49 ohm/um, made the long nets to the clock gates read up to
+0.33 ns slow, and the tree was balanced against that error (run
+``lane_12``). Signal wires keep the platform's average of 2.07 ohm/um before
+global routing. It reads setup about 0.5 ns worse than extraction, which is
+the safe side, and hold is repaired again after global routing, where the
+layer figures apply.
+
+
 Memories
 ========
 
@@ -549,9 +606,9 @@ The single-port macro's read data arrives 6.4 to 6.6 ns after its clock at
 the slow corner, so every macro output is captured by a register beside its
 pins, and every input is driven from a register. Every write is a whole
 word, so the bit mask is tied high. BIST inputs are tied off and ``A_DLY``
-(``B_DLY``) is tied high. The macros' inputs need up to 1.2 ns of hold at
+(``B_DLY``) is tied high. The macros' inputs need up to 1.05 ns of hold at
 the slow corner, which the lane meets with an early macro clock within its
-skew budget and one delay cell on each remaining input.
+skew budget and one delay cell on each input (Clock tree).
 
 
 Test

@@ -60,7 +60,9 @@ stop_start     stop after a packet's last sample (the last symbol is completed  
 mode_change    wide to narrow and back with reports draining, a request while      R4, review case 1
                slots run, a start beat in the cycles of the request (event
                reason 2), beats on the old clock before ``sys_smp_narrow``
-               follows (ignored)
+               follows (ignored); then four changes with every slot idle,
+               each held to its bound in ``interface.rst`` (Mode select),
+               the last two requested right after the previous change
 reset_dsp      ``rst_dsp_n`` alone at its minimum length in mid-traffic with       R5, review case 3
                reports in the FIFO, a report read in the first ``clk_sys``
                cycle after release, a beat in the first ``clk_dsp`` cycle
@@ -78,7 +80,64 @@ config         gains packet, malformed packets (bad beat index, unknown opcode, 
                interleaved sample beats), offset below 4, rate clamped
 busy_race      a start accepted in the cycle before a mode request takes effect   review case 2
                delays the change until that packet ends
+reset_start    power-up from random initial values with both resets low from      review case S1
+               time zero, so the sample side's reset synchronizer can start
+               asserted and the lanes' ``rst_n`` never falls; release with a
+               beat in the first ``clk_dsp`` cycle and a read in the first
+               ``clk_sys`` cycle, then a packet in every slot, compared
+               exactly
+reset_cross    begins as reset_start, then lands each reset alone and both        resets between clocks,
+               together at every point of the transfers between clocks            review cases S1 and C3
+               (below), with a probe after each release; ends with packets
+               from idle slots
 ============== ================================================================== =========================
+
+The two runs from random initial values are listed with Verilator's
+random reset and their seeds (``+verilator+rand+reset+2``, seed 8 for
+``reset_start`` and 16 for ``reset_cross``). Both seeds start the sample
+side's reset synchronizer asserted, with lane registers behind closed clock
+gates holding values that give wrong reports when nothing clears them. On
+the lane RTL before its clock gates were held open in reset, both runs fail
+in their first segment with wrong symbol reports (lanes 0 to 2 with seed 8,
+lanes 1 and 2 with seed 16), while the other ten runs pass.
+
+``reset_cross`` lands ``rst_sys_n`` alone, ``rst_dsp_n`` alone and both
+together, each at its minimum length of 250 ns. Every reset is followed by
+the same access and probe. Beat 0 of a start goes out in the first
+``clk_dsp`` cycle after release and ``rpt_ready`` is high from the first
+``clk_sys`` cycle. After release the testbench sends beats 1 and 2 of that
+start, which must be discarded, then a start that must be taken and a
+second one that must be refused with reason 1. After ``rst_sys_n`` the
+probe goes out 16 ``clk_sys`` cycles after release, and ``sys_narrow_ack``
+must be low. After ``rst_dsp_n`` alone it must show the mode in force, or
+the one a change in progress was heading for. While a change that
+``rst_dsp_n`` alone met is still running after release, the testbench keeps
+sending starts, which must leave no trace because the sample side stays
+held in reset. The sweeps are these:
+
+================================= ====================== ================================================
+Transfer                          Resets                 Points
+================================= ====================== ================================================
+mode change, both directions      each alone, and both   every ``clk_w`` period from the change of
+                                                         ``sys_narrow`` until the input has reopened on
+                                                         the new clock (60 points each way)
+report fetch, reports read back   ``rst_sys_n``, and     each ``clk_sys`` cycle of a fetch (6 points)
+to back                           both
+FIFO write pointer, wide and      ``rst_dsp_n``, and     every ``clk_dsp`` cycle from the last beat of a
+narrow                            both                   refused start until its event report is
+                                                         presented (28 points wide, 14 or 15 narrow)
+================================= ====================== ================================================
+
+Within a sweep a report in flight may arrive or be lost, but none may be
+repeated or invented, and ``rpt_valid`` and ``rpt_data`` must keep the
+rules below.
+
+Two protections are beyond these sweeps. The write pointer's third
+synchronizer stage covers the two synchronizers of one reset resolving on
+different edges, which a zero-delay simulation never shows, and a trial
+with two stages passed ``reset_dsp`` and ``reset_cross``. With every slot idle a 250 ns reset
+always ends after the change, so mode control's hold of the sample side is
+exercised by ``reset_change``, where the change waits for running packets.
 
 The minimum ``clk_dsp`` phase is checked by the switchover simulation
 (``scripts/switchover``), which may observe the switch output inside the
@@ -99,9 +158,11 @@ falls, and leaves it after the second edge after release. The testbench
 therefore compares ``rpt_data`` after each edge from the fourth in reset
 up to the second after release with its value after the edge before, in
 every run. A change on the entry edge itself is allowed, since that edge
-may still finish a fetch. The rule is checked only when ``rst_dsp_n`` is
-asserted alone, because the specification says nothing of ``rpt_data``
-under ``rst_sys_n``.
+may still finish a fetch. This rule is checked when ``rst_dsp_n`` is
+asserted alone. Under ``rst_sys_n``, alone or with ``rst_dsp_n``,
+``rpt_data`` must keep the value it had at assertion until the first report
+after release is fetched (``interface.rst``, Resets). The testbench allows
+a change only on the edge before the one where ``rpt_valid`` rises.
 
 
 Surviving mutants

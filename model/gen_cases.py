@@ -531,17 +531,17 @@ def reset_sys():
     run = Run("reset_sys", 18, "rst_sys_n in narrow mode, then both resets together.")
     run.segment("narrow", 0, note="change to narrow mode")
     set_gains(run, 10)
-    run.channel(1, 20, 100, 50000).packet(1, 7, 30, 10)
-    run.channel(2, 20, 130, 50000).packet(2, 8, 12, 10)
+    run.channel(1, 20, 100, 30000).packet(1, 7, 30, 10)
+    run.channel(2, 20, 130, 30000).packet(2, 8, 12, 10)
 
-    run.segment("wide", 60000, reset, note="rst_sys_n")
-    run.channel(3, 20, 60100, 110000).packet(4, 7, 30, 10)
-    run.channel(5, 20, 60150, 110000).packet(7, 8, 12, 10)
+    run.segment("wide", 40000, reset, note="rst_sys_n")
+    run.channel(3, 20, 40100, 90000).packet(4, 7, 30, 10)
+    run.channel(5, 20, 40150, 90000).packet(7, 8, 12, 10)
 
-    run.segment("after", 120000, reset, note="rst_sys_n and rst_dsp_n")
-    packet = run.channel(4, 20, 120100).packet(0, 7, 10, 10)
+    run.segment("after", 100000, reset, note="rst_sys_n and rst_dsp_n")
+    packet = run.channel(4, 20, 100100).packet(0, 7, 10, 10)
     run.stop_when_padded(packet)
-    packet = run.channel(6, 20, 120150).packet(7, 8, 5, 10)
+    packet = run.channel(6, 20, 100150).packet(7, 8, 5, 10)
     run.stop_when_padded(packet)
     return run
 
@@ -550,8 +550,8 @@ def reset_change():
     run = Run("reset_change", 19, "rst_dsp_n while a mode change waits for running packets.")
     run.segment("before", 0)
     set_gains(run, 10)
-    run.channel(1, 20, 100, 80000).packet(2, 8, 20, 10)
-    run.channel(2, 24, 130, 80000).packet(5, 9, 6, 10)
+    run.channel(1, 20, 100, 40000).packet(2, 8, 20, 10)
+    run.channel(2, 24, 130, 40000).packet(5, 9, 6, 10)
 
     def reset_and_change(top):
         top.reset()
@@ -601,8 +601,34 @@ def busy_race():
     return run
 
 
+def reset_start():
+    run = Run("reset_start", 21, "Power-up with the sample side's reset asserted from time zero, then a packet in every slot.")
+    run.segment("main", 0, reset, note="rst_sys_n and rst_dsp_n from time zero")
+    junk = model.start_beats(6, 9, 0, 10, 0, 0x200000)
+    run.push(0, junk[0], feed=False)
+    run.config(250, junk[1:])
+    run.notes.append("The first beat of main is beat 0 of a start for slot 6 on channel 9, sent in the first "
+                     "clk_dsp cycle after release, so it is ignored. Its beats 1 and 2 follow 250 cycles later "
+                     "and are discarded, so slot 6 must report only for its own start.")
+    for slot in range(8):
+        stream = run.channel(slot + 2, 24, 400 + 23 * slot)
+        packet = stream.packet(slot, 7, 4, 10)
+        run.stop_when_padded(packet)
+    return run
+
+
+def reset_cross():
+    run = Run("reset_cross", 22, "Packets from idle slots after the reset sweeps.")
+    run.segment("after", 0, reset, note="reset sweeps")
+    for position, slot in enumerate((0, 3, 4, 7)):
+        stream = run.channel(position + 1, 24, 100 + 23 * position)
+        packet = stream.packet(slot, 7, 4, 10)
+        run.stop_when_padded(packet)
+    return run
+
+
 RUNS = [workload, loop_latency, stop_start, mode_change, reset_dsp, reset_sys, reset_change,
-        backpressure, config, busy_race]
+        backpressure, config, busy_race, reset_start, reset_cross]
 
 
 # README text
@@ -732,6 +758,19 @@ reason 2 and no symbol reports. ``sys_narrow_ack`` must rise only after
 the stop beat of the last accepted packet has been sent. A run in which
 all four starts are accepted, or all refused, has missed the race and
 should move the request.
+""",
+    "reset_start": """
+Both resets are low from time zero, so neither falls at power-up, and the
+run is made from random initial values. The testbench releases both
+resets together about 270 ns after time zero, sends the first beat of
+``main`` in the first ``clk_dsp`` cycle after release and reads from the
+first ``clk_sys`` cycle. Every slot must then report exactly as the model.
+""",
+    "reset_cross": """
+The run first plays ``reset_start/main`` as ``reset_start`` does. The
+reset sweeps of the test plan follow, and ``after`` is sent once the last
+sweep has ended, with every slot idle and the reset gains, and compared
+exactly.
 """,
 }
 

@@ -18,8 +18,9 @@ module str_tb;
     logic        clk_n;
     logic        clk_sys;
     logic        scan_clk;
-    logic        rst_sys_n;
-    logic        rst_dsp_n;
+    // Both resets are low from time zero, so power-up gives them no falling edge
+    logic        rst_sys_n = 1'b0;
+    logic        rst_dsp_n = 1'b0;
     logic        smp_valid;
     logic [31:0] smp_data;
     logic        rpt_valid;
@@ -741,6 +742,24 @@ module str_tb;
         dsp_alone = 1'b0;
     end
 
+    // rst_sys_n, for the rule that rpt_data keeps its value until the fetch of the first report after release
+    logic        system_hold_armed;
+    logic        system_hold_changed;
+    logic [63:0] system_hold_data;
+
+    initial begin
+        system_hold_armed = 1'b0;
+        system_hold_changed = 1'b0;
+        system_hold_data = '0;
+    end
+
+    always begin
+        @(negedge rst_sys_n);
+        system_hold_armed = 1'b1;
+        system_hold_changed = 1'b0;
+        system_hold_data = rpt_data;
+    end
+
     always begin
         @(negedge clk_sys);
         if (checks_armed) begin
@@ -762,6 +781,19 @@ module str_tb;
             // falls, up to the second edge after its release. rpt_data may still change on the first of those edges.
             if (dsp_alone && read_reset_edges >= 4 && read_release_edges <= 2 && rpt_data !== held_data) begin
                 error($sformatf("rpt_data changed from %016h to %016h while the read side was in reset", held_data, rpt_data));
+            end
+
+            // Word 0 of the first report after rst_sys_n may arrive one edge before rpt_valid rises, and nothing earlier
+            if (system_hold_armed && rpt_valid && rst_sys_n) begin
+                system_hold_armed = 1'b0;
+            end else if (system_hold_armed) begin
+                if (system_hold_changed) begin
+                    error($sformatf("rpt_data changed from %016h to %016h after rst_sys_n without a report", system_hold_data,
+                                    rpt_data));
+                    system_hold_armed = 1'b0;
+                end else if (rpt_data !== system_hold_data) begin
+                    system_hold_changed = 1'b1;
+                end
             end
 
             // A stalled report holds, unless a reset takes it
@@ -888,6 +920,17 @@ module str_tb;
     always begin
         @(posedge sys_narrow_ack);
         ack_rise_time = $realtime;
+    end
+
+    realtime ack_change_time;
+
+    initial begin
+        ack_change_time = 0.0;
+    end
+
+    always begin
+        @(sys_narrow_ack);
+        ack_change_time = $realtime;
     end
 
     task automatic request_mode(input logic narrow);
@@ -1136,6 +1179,45 @@ module str_tb;
         end
     endtask
 
+    // Longest change with every slot idle, from the change of sys_narrow: 7 clk_sys cycles, 7 cycles of the
+    // current source and 3 of the other, or 10, 10 and 3 when the request comes right after the previous change
+    function automatic real change_bound(input logic narrow, input logic back_to_back);
+        real current;
+        real other;
+        current = narrow ? clk_w_period : CLK_N_PERIOD;
+        other = narrow ? CLK_N_PERIOD : clk_w_period;
+        if (back_to_back) begin
+            return 10.0 * CLK_SYS_PERIOD + 10.0 * current + 3.0 * other;
+        end
+        return 7.0 * CLK_SYS_PERIOD + 7.0 * current + 3.0 * other;
+    endfunction
+
+    task automatic timed_change(input logic narrow, input logic back_to_back);
+        realtime taken;
+        request_mode(narrow);
+        wait_ack(narrow);
+        taken = ack_change_time - request_time;
+        $display("%s: change to %s mode took %0.1f ns, bound %0.1f ns", now(), narrow ? "narrow" : "wide", taken,
+                 change_bound(narrow, back_to_back));
+        if (taken > change_bound(narrow, back_to_back)) begin
+            error($sformatf("change to %s mode with every slot idle took %0.1f ns, beyond %0.1f ns", narrow ? "narrow" : "wide",
+                            taken, change_bound(narrow, back_to_back)));
+        end
+    endtask
+
+    // Idle changes in both directions, each one long after the last and then at once after it
+    localparam int CHANGE_GAP_CYCLES = 20;
+
+    task automatic idle_changes();
+        timed_change(1'b1, 1'b0);
+        sys_cycles_wait(CHANGE_GAP_CYCLES);
+        timed_change(1'b0, 1'b0);
+        timed_change(1'b1, 1'b1);
+        timed_change(1'b0, 1'b1);
+        sys_cycles_wait(CHANGE_GAP_CYCLES);
+        idle_cycles(OPEN_CYCLES);
+    endtask
+
     task automatic run_mode_change();
         ready_mode = READY_PATTERN;
         play_segment("mode_change", "wide");
@@ -1156,6 +1238,15 @@ module str_tb;
         follow_mode_at_bound(1'b0);
         play_segment("mode_change", "wide_again");
         drain("wide_again");
+
+        // sys_smp_narrow stays low, so the input stays closed in narrow mode
+        idle_changes();
+        send_start(PROBE_SLOT, 5'd30, 2'd0, 12'd8, 16'd0, 22'h20_0000);
+        send_start(PROBE_SLOT, 5'd30, 2'd0, 12'd8, 16'd0, 22'h20_0000);
+        required_events[PROBE_SLOT][1]++;
+        send_stop(PROBE_SLOT);
+        launch_edge();
+        drain("idle changes");
     endtask
 
     localparam longint HELD_CYCLES = 20000;
@@ -1458,13 +1549,304 @@ module str_tb;
         end
     endtask
 
+    // Power-up with both resets low from time zero, so the sample side's reset synchronizer may start asserted and
+    // the lanes' rst_n then never falls. Run with random initial values, the lanes start from garbage.
+    task automatic run_reset_start();
+        realtime release_time;
+        int cycles;
+        ready_mode = READY_HIGH;
+        load_beats("reset_start", "main");
+        launch_edge();
+        cycles = int'(RESET_NS / dsp_period()) + 1;
+        release_time = launch_time + (real'(cycles) + 0.5) * dsp_period() + 0.5;
+        while ($realtime + dsp_period() < release_time) begin
+            launch_edge();
+        end
+        smp_valid = 1'b1;
+        smp_data = beat_memory[0][31:0];
+        #(release_time - $realtime);
+        rst_sys_n = 1'b1;
+        rst_dsp_n = 1'b1;
+        checks_armed = 1'b1;
+
+        load_reports("reset_start", "main");
+        segment_cycle = 0;
+        play_beats(1, beat_total, 1'b0);
+        drain("main");
+    endtask
+
+    // Resets landed in every step of a transfer between clocks
+    localparam logic [2:0] CROSS_SLOT = 3'd5;
+    localparam logic [4:0] CROSS_CHANNEL = 5'd29;
+    localparam logic [2:0] WRITE_SLOT = 3'd6;
+    localparam logic [4:0] WRITE_CHANNEL = 5'd28;
+    localparam int PROBE_LIMIT_CYCLES = 1000;
+    localparam int SYS_OPEN_CYCLES = 16;
+    localparam int FETCH_OFFSETS = 6;
+    localparam int CROSS_ACK_LIMIT = 2000;
+
+    logic system_hit;
+    int   cross_points;
+
+    initial begin
+        system_hit = 1'b0;
+        cross_points = 0;
+    end
+
+    // Waits for the reports a probe expects, within a short limit
+    task automatic wait_reports(input string what);
+        int waited;
+        waited = 0;
+        while (pending_reports() > 0 && waited < PROBE_LIMIT_CYCLES) begin
+            sys_edge();
+            waited++;
+        end
+        if (pending_reports() > 0) begin
+            error($sformatf("%s: %0d reports missing", what, pending_reports()));
+            forget_expected();
+        end
+    endtask
+
+    // The chosen resets fall now and rise exactly RESET_NS later. Beat 0 of a start for CROSS_SLOT goes out in the
+    // first clk_dsp cycle after release, and rpt_ready is high from the first clk_sys cycle.
+    task automatic cross_reset(input logic system, input logic sample_side);
+        realtime release_time;
+        release_time = $realtime + RESET_NS;
+        ready_mode = READY_HIGH;
+        if (system) begin
+            rst_sys_n = 1'b0;
+            system_hit = 1'b1;
+        end
+        if (sample_side) begin
+            rst_dsp_n = 1'b0;
+        end
+        cross_points++;
+        if (system) begin
+            check_sys_reset_outputs();
+        end
+
+        // The controller drops its request under rst_sys_n, and the reports in flight are lost
+        sys_cycles_wait(2);
+        if (system) begin
+            sys_narrow = 1'b0;
+        end
+        sys_cycles_wait(2);
+        forget_expected();
+        mirror_reset();
+        for (int slot = 0; slot < 8; slot++) begin
+            for (int reason = 0; reason < 4; reason++) begin
+                optional_events[slot][reason] = 0;
+            end
+        end
+
+        fork
+            begin
+                #(release_time - $realtime);
+                rst_sys_n = 1'b1;
+                rst_dsp_n = 1'b1;
+            end
+            begin
+                launch_edge();
+                while (launch_time + dsp_period() <= release_time) begin
+                    launch_edge();
+                end
+                smp_valid = 1'b1;
+                smp_data = config_beat(2'd0, start_payload(CROSS_SLOT, CROSS_CHANNEL, 2'd0));
+            end
+        join
+        launch_edge();
+    endtask
+
+    // After rst_sys_n the controller launches on clk_w again and the input must open within 16 clk_sys cycles
+    task automatic cross_settle(input logic system, input logic narrow);
+        if (system) begin
+            launch_narrow = 1'b0;
+            sys_edge();
+            sys_narrow = 1'b0;
+            sys_smp_narrow = 1'b0;
+            sys_cycles_wait(SYS_OPEN_CYCLES);
+            if (sys_narrow_ack !== 1'b0) begin
+                error("rst_sys_n did not return the block to wide mode");
+            end
+        end else begin
+            sys_cycles_wait(2);
+            if (sys_narrow_ack !== narrow) begin
+                error($sformatf("rst_dsp_n: sys_narrow_ack is %b, expected %b", sys_narrow_ack, narrow));
+            end
+        end
+        idle_cycles(4);
+    endtask
+
+    // Beats 1 and 2 of the start whose beat 0 was ignored are discarded, a new start is taken and a second refused
+    task automatic cross_probe(input string what);
+        send_beat(config_beat(2'd1, {12'd8, 16'd0}));
+        send_beat(config_beat(2'd2, {6'd0, 22'h20_0000}));
+        send_start(CROSS_SLOT, CROSS_CHANNEL, 2'd0, 12'd8, 16'd0, 22'h20_0000);
+        send_start(CROSS_SLOT, CROSS_CHANNEL, 2'd0, 12'd8, 16'd0, 22'h20_0000);
+        required_events[CROSS_SLOT][1]++;
+        send_stop(CROSS_SLOT);
+        launch_edge();
+        wait_reports(what);
+    endtask
+
+    // A quick change with the block idle, the controller following at once
+    task automatic quick_change(input logic narrow);
+        if (sys_narrow_ack === narrow) begin
+            return;
+        end
+        request_mode(narrow);
+        wait_ack(narrow);
+        launch_narrow = narrow;
+        sys_edge();
+        sys_smp_narrow = narrow;
+        sys_cycles_wait(1);
+        idle_cycles(4);
+    endtask
+
+    // A mode change with the resets falling one clk_w period later at every point, from the request through the
+    // switch, the acknowledge and the input reopening on the new clock
+    task automatic change_sweep(input logic narrow, input logic system, input logic sample_side);
+        int steps;
+        realtime span;
+        span = change_bound(narrow, 1'b0) + 3.0 * CLK_SYS_PERIOD + 4.0 * (narrow ? CLK_N_PERIOD : clk_w_period);
+        steps = int'(span / clk_w_period) + 2;
+        for (int step = 0; step < steps; step++) begin
+            quick_change(!narrow);
+            system_hit = 1'b0;
+            request_mode(narrow);
+            fork
+                begin
+                    int waited;
+                    waited = 0;
+                    while (sys_narrow_ack !== narrow && !system_hit && waited < CROSS_ACK_LIMIT) begin
+                        sys_edge();
+                        waited++;
+                    end
+                    if (!system_hit && sys_narrow_ack === narrow) begin
+                        launch_narrow = narrow;
+                        sys_edge();
+                        sys_smp_narrow = narrow;
+                    end else if (!system_hit) begin
+                        error($sformatf("change to %b with a reset at step %0d never ended", narrow, step));
+                    end
+                end
+                begin
+                    #(request_time + real'(step) * clk_w_period - $realtime);
+                    cross_reset(system, sample_side);
+
+                    // The sample side stays held in reset until the change ends, so starts sent meanwhile must leave
+                    // no trace, neither an event report nor a busy slot
+                    for (int sent = 0; !system && sys_narrow_ack !== narrow && sent < CROSS_ACK_LIMIT; sent++) begin
+                        send_start(CROSS_SLOT, CROSS_CHANNEL, 2'd0, 12'd8, 16'd0, 22'h20_0000);
+                    end
+                    launch_edge();
+                end
+            join
+            cross_settle(system, narrow);
+            cross_probe($sformatf("change to %b, reset at step %0d", narrow, step));
+        end
+    endtask
+
+    // Reports read back to back, with the resets falling in each clk_sys cycle of a fetch
+    task automatic fetch_sweep(input logic system, input logic sample_side);
+        for (int offset = 0; offset < FETCH_OFFSETS; offset++) begin
+            ready_mode = READY_LOW;
+            repeat (SWEEP_EVENTS + 1) begin
+                send_start(WRITE_SLOT, WRITE_CHANNEL, 2'd0, 12'd8, 16'd0, 22'h20_0000);
+            end
+            required_events[WRITE_SLOT][1] += SWEEP_EVENTS;
+            launch_edge();
+            idle_cycles(SWEEP_FILL_CYCLES);
+
+            sys_edge();
+            ready_mode = READY_HIGH;
+            sys_cycles_wait(offset);
+            if (required_events[WRITE_SLOT][1] == 0) begin
+                error($sformatf("fetch offset %0d: every event report was read before the reset", offset));
+            end
+            cross_reset(system, sample_side);
+            cross_settle(system, 1'b0);
+            cross_probe($sformatf("fetch, reset at offset %0d", offset));
+        end
+    endtask
+
+    // One event report from a refused start, with the resets falling in each clk_dsp cycle from the start's last
+    // beat until the report is presented, which covers the write pointer's way into clk_sys
+    task automatic write_sweep(input logic narrow, input logic system, input logic sample_side);
+        realtime base;
+        realtime latency;
+        int steps;
+
+        // Trial without a reset, for the length of the sweep
+        quick_change(narrow);
+        send_start(WRITE_SLOT, WRITE_CHANNEL, 2'd0, 12'd8, 16'd0, 22'h20_0000);
+        send_start(WRITE_SLOT, WRITE_CHANNEL, 2'd0, 12'd8, 16'd0, 22'h20_0000);
+        base = launch_time;
+        required_events[WRITE_SLOT][1]++;
+        send_stop(WRITE_SLOT);
+        launch_edge();
+        wait_reports("write trial");
+        idle_cycles(SWEEP_FILL_CYCLES);
+        latency = visible_time - base;
+        steps = int'(latency / dsp_period()) + 2;
+        $display("%s: event report %0.1f ns after its beat in %s mode, %0d steps", now(), latency,
+                 narrow ? "narrow" : "wide", steps);
+
+        for (int step = 0; step < steps; step++) begin
+            quick_change(narrow);
+            optional_events[WRITE_SLOT][1] = 0;
+            send_start(WRITE_SLOT, WRITE_CHANNEL, 2'd0, 12'd8, 16'd0, 22'h20_0000);
+            send_start(WRITE_SLOT, WRITE_CHANNEL, 2'd0, 12'd8, 16'd0, 22'h20_0000);
+            base = launch_time;
+            optional_events[WRITE_SLOT][1] = 1;
+            launch_edge();
+            if (base + real'(step + 1) * dsp_period() + 1.0 > $realtime) begin
+                #(base + real'(step + 1) * dsp_period() + 1.0 - $realtime);
+            end
+            cross_reset(system, sample_side);
+            cross_settle(system, system ? 1'b0 : narrow);
+            cross_probe($sformatf("write pointer in %s mode, reset at step %0d", narrow ? "narrow" : "wide", step));
+        end
+    endtask
+
+    task automatic run_reset_cross();
+        run_reset_start();
+
+        // rst_sys_n alone, rst_dsp_n alone, and both
+        for (int kind = 0; kind < 3; kind++) begin
+            logic system;
+            logic sample_side;
+            system = kind != 1;
+            sample_side = kind != 0;
+            change_sweep(1'b1, system, sample_side);
+            change_sweep(1'b0, system, sample_side);
+            if (system) begin
+                quick_change(1'b0);
+                fetch_sweep(system, sample_side);
+            end
+            if (sample_side) begin
+                write_sweep(1'b0, system, sample_side);
+                write_sweep(1'b1, system, sample_side);
+            end
+            $display("%s: reset sweeps of kind %0d done, %0d resets so far", now(), kind, cross_points);
+        end
+
+        // Packets from idle slots, compared exactly
+        quick_change(1'b0);
+        sys_cycles_wait(8);
+        play_segment("reset_cross", "after");
+        drain("after");
+    endtask
+
     // Main sequence
     initial begin
         rst_sys_n = 1'b0;
         rst_dsp_n = 1'b0;
         #2;
         $display("run %s, clk_w %0.6f ns", test_name, clk_w_period);
-        power_up();
+        if (test_name != "reset_start" && test_name != "reset_cross") begin
+            power_up();
+        end
         case (test_name)
             "workload": run_workload();
             "loop_latency": run_loop_latency();
@@ -1476,6 +1858,8 @@ module str_tb;
             "backpressure": run_backpressure();
             "config": run_config();
             "busy_race": run_busy_race();
+            "reset_start": run_reset_start();
+            "reset_cross": run_reset_cross();
             default: error($sformatf("no run named %s", test_name));
         endcase
         finish_run();
