@@ -163,4 +163,92 @@ foreach inst [[ord::get_db_block] getInsts] {
         [$inst getName] $before [get_property [get_pins $pin_name] arrival_max_rise] [$net getName] [expr {$goal + $advance}]]
 }
 
+# Reset into the clock gates
+# Each gate's enable takes rst_n, so that the gate stays open in reset, and
+# the gates see the clock about 1.6 ns before the registers do. Through the
+# reset's buffer tree, which reaches every flop, that path missed setup at the
+# gates by up to 0.30 ns at sign-off. So each enable's rst_n input gets a
+# buffer of its own on the port net.
+set block [ord::get_db_block]
+set reset_net [[$block findBTerm rst_n] getNet]
+
+proc driver_iterm {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc from_reset_port {net reset_net} {
+    while {$net ne $reset_net} {
+        set driver [driver_iterm $net]
+        if {$driver eq "" || ![regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 1
+}
+
+set reset_buffers 0
+foreach gate [$block getInsts] {
+    if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
+        continue
+    }
+    set logic [[driver_iterm [[$gate findITerm GATE] getNet]] getInst]
+    foreach input [$logic getITerms] {
+        if {![$input isInputSignal] || ![from_reset_port [$input getNet] $reset_net]} {
+            continue
+        }
+        set name "reset_gate_buf_$reset_buffers"
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+        set box [$logic getBBox]
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        set output [odb::dbNet_create $block ${name}_out]
+        $input disconnect
+        $input connect $output
+        [$buffer findITerm A] connect $reset_net
+        [$buffer findITerm X] connect $output
+        puts "Reset for [$gate getName]: [$logic getName]/[[$input getMTerm] getName] from $name on the port net"
+        incr reset_buffers
+    }
+}
+if {$reset_buffers < 4} {
+    error "found rst_n at $reset_buffers clock gate enables, expected at least 4"
+}
+
+# Enable wires to the clock gates
+# The enable logic sits by its registers, up to 1 mm from its gate, and a
+# weak gate drove that wire with 2.4 ns of slew, which alone cost the FFT
+# engine's gate 1.9 ns. A strong buffer beside the logic drives the wire.
+foreach gate [$block getInsts] {
+    if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
+        continue
+    }
+    set enable [[$gate findITerm GATE] getNet]
+    set logic [[driver_iterm $enable] getInst]
+    set from [$logic getBBox]
+    set to [$gate getBBox]
+    set distance [expr {(abs([$from xMin] - [$to xMin]) + abs([$from yMin] - [$to yMin])) / double([$block getDbUnitsPerMicron])}]
+    if {$distance < 50} {
+        continue
+    }
+    set name "[$gate getName]_enable_buf"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+    $buffer setLocation [$from xMin] [$from yMin]
+    $buffer setPlacementStatus PLACED
+    set output [driver_iterm $enable]
+    set feed [odb::dbNet_create $block ${name}_in]
+    $output disconnect
+    $output connect $feed
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $enable
+    puts [format "Enable of %s: %s is %.0f um away, buffered by %s" [$gate getName] [$logic getName] $distance $name]
+}
+global_connect
+estimate_parasitics -placement
+
 source $::env(FLOW_COMMON)/post_cts.tcl
