@@ -245,22 +245,30 @@ ci:
 	$(MAKE) --no-print-directory str_top-early
 	$(MAKE) --no-print-directory lane-check
 
-# Hand-off views of the block: GDS, netlist, SPEF and the mode SDCs, with the
-# top's LEF and Liberty written one session a corner, into build/handoff
+# Hand-off views of the block, into build/handoff, from the final databases of both levels
+# and their whole sign-off runs. It builds nothing, so it runs after make signoff, and it
+# fails when a view is missing or is not the file that sign-off read.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_CPUS ?= $(FLOW_CPUS)
+HANDOFF_OPENROAD = taskset -c $(HANDOFF_CPUS) openroad -no_init -no_splash -threads 1 -exit
+HANDOFF_DB = $(STR_TOP_RESULTS)/6_final.odb
 
 .PHONY: handoff
-handoff: str_top
-	for corner in slow fast typ; do \
-	    $(STR_TOP_ORFS) ABSTRACT_SOURCE=6_final CORNERS=$$corner do-generate_abstract; \
-	done
+handoff:
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/lane
-	cp $(STR_TOP_RESULTS)/6_final.gds $(STR_TOP_RESULTS)/6_final.v $(STR_TOP_RESULTS)/6_final.spef \
-	    $(STR_TOP_RESULTS)/str_top.lef $(STR_TOP_RESULTS)/str_top_*.lib constraints/str_top_*.sdc $(HANDOFF)
-	cp $(LANE_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.spef \
-	    $(LANE_RESULTS)/str_lane.lef $(LANE_RESULTS)/str_lane_*.lib constraints/str_lane_*.sdc $(HANDOFF)/lane
-	ls -l $(HANDOFF) $(HANDOFF)/lane
+	mkdir -p $(HANDOFF)/logs
+	DESIGN_DB=$(HANDOFF_DB) PIN_ORDER=$(HANDOFF)/str_top_pins.csv $(HANDOFF_OPENROAD) scripts/pin_order.tcl \
+	    > $(HANDOFF)/logs/pin_order.log || { tail -3 $(HANDOFF)/logs/pin_order.log; false; }
+	DESIGN_DB=$(HANDOFF_DB) LEF=$(HANDOFF)/str_top.lef $(HANDOFF_OPENROAD) scripts/handoff/top_lef.tcl \
+	    > $(HANDOFF)/logs/top_lef.log || { tail -3 $(HANDOFF)/logs/top_lef.log; false; }
+	for mode in wide narrow shift; do for corner in slow typ fast; do \
+	    log=$(HANDOFF)/logs/str_top_$${mode}_$$corner.log; \
+	    DESIGN_DB=$(HANDOFF_DB) MODE_SDC=constraints/str_top_$$mode.sdc CORNER=$$corner LANE_VIEWS=$(LANE_RESULTS) \
+	        SPEF=$$(ls $(BUILD)/signoff/str_top/parasitics/$${corner}_*.spef) LIBERTY=$(HANDOFF)/str_top_$${mode}_$$corner.lib \
+	        $(HANDOFF_OPENROAD) scripts/handoff/top_views.tcl > $$log || { tail -3 $$log; false; }; \
+	    tail -1 $$log; \
+	done; done
+	$(PYTHON) scripts/handoff/collect.py $(HANDOFF) --build $(BUILD)
 
 # The lane's whole sign-off run, into build/signoff/str_lane
 .PHONY: lane-signoff

@@ -2,89 +2,283 @@
 Integration notes
 =================
 
-Ventotene-STR is delivered as one hard block with four lane partitions
-inside. The chip sees only the top's ports, all on the north edge against
-the baseband controller. This note lists what the chip team must provide
-and keep to.
+Ventotene-STR is delivered as one hard block, ``str_top``, with the four
+lanes inside it as hardened blocks of their own. The chip sees only the
+top's ports, and every signal pin is on the north edge, against the
+baseband controller. The block runs on the two ADC clocks and the fabric
+clock, and makes its sample clock ``clk_dsp`` inside.
+
+
+Outline and placement
+=====================
+
+========================== ===============================================
+Item                       Value
+========================== ===============================================
+die                        4,807.20 x 2,484.72 um
+core                       (5.28, 7.56) to (4,801.92, 2,477.16) um
+orientation                as drawn (R0), pin edge north
+signal routing             Metal1 to TopMetal1, all blocked over the block
+supply                     TopMetal2 straps, blocked elsewhere
+========================== ===============================================
+
+The abstract (``str_top.lef``) blocks every layer from Metal1 to TopMetal2
+over the block, so no chip wire can cross it. The controller sits
+against the north edge, where the pins reach the die boundary. Keep the
+block as drawn, because the pin order below is the controller's.
+
+
+Pins
+====
+
+The 146 signal pins lie on Metal4, 0.3 by 1.0 um, along the north edge
+between x = 2,071.68 and 2,889.60 um, centred on the spine. Pins within a
+group are 4.8 um apart and groups about 20 um apart. From west to east the
+groups are scan control and chain inputs, resets, the sample bus,
+``scan_clk``, ``clk_n`` and ``clk_w``, ``clk_sys``, the report bus, mode
+select and the chain outputs. ``clk_n`` and ``clk_w`` straddle the spine's
+centre line, next to the clock switch.
+
+The pin order with every pin's position is in ``str_top_pins.csv`` of the
+hand-off, and as a table in ``interface.rst`` (Top ports).
+``scripts/pin_order.tcl`` writes the file from the pins that
+``flow/str_top/pins.tcl`` places, and stops if a pin of the layout lies
+anywhere else, so the file and the GDS always agree.
+
+
+Power
+=====
+
+The supply pins are the top's TopMetal2 straps, which run east to west
+across the core and end at x = 5.28 um and 4,801.92 um. VDD and VSS
+alternate every 50 um.
+
+===== ====== ======================================= ======================
+Net   Width  Centres (y)                             Ends
+===== ====== ======================================= ======================
+VDD   10 um  132.56 um and every 100 um to 2,432.56  east and west edge
+VSS   10 um  82.56 um and every 100 um to 2,382.56   east and west edge
+VDD   5 um   22.0 um, split under the spine           east and west edge
+VSS   5 um   14.0 um, split under the spine           east and west edge
+VSS   10 um  1,150.0 um, between the lane rows        inside the block
+===== ====== ======================================= ======================
+
+No layer lies above TopMetal2, so the chip grid joins the 48 full-width
+straps at the east and west edges, in TopMetal2 at the same heights.
+
+The 3% static IR drop per rail of the specification is spent inside the
+block: 2.0% in each lane and 1.0% in the top, each counted from its own
+level's supply pins. None of it is left for the chip grid, which must bring
+the supply to the TopMetal2 straps within its own budget.
+
+=========== ======== ========================== ===================
+Level       Limit    Static drop at sign-off    Run
+=========== ======== ========================== ===================
+lane        2.0%     0.36% (4.27 mV)            ``lane_11``
+top         1.0%     0.15% (1.77 mV)            ``top_06``
+=========== ======== ========================== ===================
+
+The drops are at the workload's power at the typical corner, 141.75 mW for
+the whole block (about 118 mA per rail at 1.20 V).
+
 
 Clocks
 ======
 
 ``clk_w`` (115.2 MHz) and ``clk_n`` (28.8 MHz) come from the two ADC chains
 and are asynchronous to each other and to ``clk_sys`` (50 MHz).
-``scan_clk`` (25 MHz) is used only in shift. Both ``clk_w`` and ``clk_n``
-must run whenever ``sys_narrow`` differs from ``sys_narrow_ack``, because
-the switch's enables fall on their own clocks. A mode change with one
-source stopped waits until it runs again.
+``scan_clk`` (25 MHz) runs only in shift. Both ``clk_w`` and ``clk_n`` must
+run whenever ``sys_narrow`` differs from ``sys_narrow_ack``, because each
+switch enable falls on its own clock. A mode change with one source stopped
+waits until that source runs again.
 
-The block's sample clock ``clk_dsp`` is made inside and is not a port. The
-controller launches ``smp_*`` on ``clk_w`` in wide mode and on ``clk_n`` in
-narrow mode, and tells the block which one on ``sys_smp_narrow``. The
-sample bus budget (``interface.rst``, Top ports) counts from the mean
-arrival of ``clk_dsp`` at the capture registers, and the insertion delay of
-that clock is within 0.3 ns in the two modes, so one latency figure serves
-both.
+``clk_dsp`` is not a port. The clock switch makes it from ``clk_w`` in wide
+mode and from ``clk_n`` in narrow mode, and the controller launches
+``smp_*`` on the same source. A sample-bus bit must reach its pin no
+earlier than 0.3 ns and no later than 3.5 ns (wide) or 13.9 ns (narrow)
+after the ``clk_dsp`` edge at the sample-bus capture registers. The
+controller therefore needs the latency from an edge at the ``clk_w`` or
+``clk_n`` pin to those registers. The timing models of the top carry no
+arcs for ``smp_*``, since they cannot relate a check to a clock made inside
+the block, so the controller budgets the sample bus from this table.
 
-Mode change
-===========
+clk_dsp latency (provisional)
+-----------------------------
 
-The controller's sequence for a change is:
+.. note::
 
-1. Set ``sys_narrow`` to the new mode. Starts are refused from then on,
-   with event reports of reason 2.
-2. Stop the running packets as usual, or let them end.
-3. Wait for ``sys_narrow_ack`` to equal ``sys_narrow``.
-4. Launch ``smp_*`` on the new clock and set ``sys_smp_narrow`` to the new
-   mode. The input opens about three ``clk_dsp`` cycles later.
+   These figures are those of run ``checks_02`` (lane run 11 and top run 6,
+   with the SPEF of both levels' sign-off). They stand until the sign-off
+   timing of the final run replaces them, and the typical corner was not
+   measured.
 
-Reports keep flowing on ``clk_sys`` throughout.
+====== ======== ======= ================================== ======================
+Mode   Source   Corner  Sample-bus capture registers (33)  Whole ``clk_dsp`` tree
+====== ======== ======= ================================== ======================
+wide   clk_w    slow    4.233 to 4.243 ns, mean 4.241 ns   3.688 to 4.437 ns
+narrow clk_n    slow    4.235 to 4.246 ns, mean 4.243 ns   3.690 to 4.439 ns
+wide   clk_w    typical not measured                       not measured
+narrow clk_n    typical not measured                       not measured
+wide   clk_w    fast    1.820 to 1.827 ns, mean 1.825 ns   1.562 to 1.903 ns
+narrow clk_n    fast    1.820 to 1.827 ns, mean 1.825 ns   1.562 to 1.903 ns
+====== ======== ======= ================================== ======================
+
+The latency counts from the source pin and includes the switch (0.571 ns at
+the slow corner). The two modes differ by 0.002 ns at most, within the
+specification's 0.3 ns, so one figure per corner serves both.
+
+
+Port budgets
+============
+
+Every delay counts from the mean arrival of its clock at the block's port
+registers, and is met in sign-off timing with a ``sg13g2_buf_4`` driving
+each input and 10 fF on each output.
+
+============================================ ======== ============ =================
+Ports                                        Clock    Modes        Delay outside
+============================================ ======== ============ =================
+``smp_valid``, ``smp_data``                  clk_dsp  wide         input 0.3 to 3.5 ns
+``smp_valid``, ``smp_data``                  clk_dsp  narrow       input 0.3 to 13.9 ns
+``rpt_ready``, ``sys_narrow``,               clk_sys  wide, narrow input 0.2 to 9.0 ns
+``sys_smp_narrow``
+``rpt_valid``, ``rpt_data``,                 clk_sys  wide, narrow output 0.2 to 9.0 ns
+``sys_narrow_ack``
+every data input and ``scan_in``             scan_clk shift        input 0.3 to 10.0 ns
+every data output and ``scan_out``           scan_clk shift        output 0.2 to 10.0 ns
+============================================ ======== ============ =================
+
+Outside shift the resets, ``scan_in`` and ``scan_out`` are asynchronous to
+every clock. They are bounded to 8 ns inside the block and have no hold
+check. ``scan_mode`` and ``scan_en`` are static in each mode.
+
 
 Resets
 ======
 
-Both resets are asynchronous and must be held for at least 250 ns.
-``rst_sys_n`` returns the block to wide mode. ``rst_dsp_n`` clears every
-slot and the report FIFO but keeps the mode. In test mode (``scan_mode``
-high) the internal reset synchronizers are bypassed.
+Both resets are asynchronous in assertion and released inside the block by
+a synchronizer on each clock.
 
-Reports
-=======
+============= ======== ==========================================================
+Reset         Minimum  Effect
+============= ======== ==========================================================
+``rst_sys_n`` 250 ns   everything, back to wide mode with every slot idle
+``rst_dsp_n`` 250 ns   slots, steering, decoder and report FIFO; the mode is kept
+============= ======== ==========================================================
 
-The report bus is a plain valid/ready interface on ``clk_sys``. Reports are
-never stalled inside the lanes: when the path is full they are dropped and
-counted, and the count arrives in the lane's next report. Reports of
-different slots may arrive in any order. The controller should sort them by
+The minimums are counted in cycles of ``clk_n`` and ``clk_sys``, so the
+clocks must run during a reset. At power-up both resets are held low
+together. Later either can be asserted alone, at any time, and no order is
+needed between them. ``rst_dsp_n`` during a mode change lets the change
+complete with the sample side held in reset. After release the
+sample bus is ignored for three ``clk_dsp`` cycles and ``rpt_valid`` stays
+low for three ``clk_sys`` cycles. After ``rst_sys_n`` the input opens once
+``sys_smp_narrow`` is low, within 16 ``clk_sys`` cycles. Reports still in
+the FIFO are lost in either reset.
+
+
+Mode change
+===========
+
+The controller changes mode in three steps:
+
+1. Set ``sys_narrow`` to the new mode. Within one ``clk_sys`` and four
+   ``clk_dsp`` cycles every start is refused with an event report of reason
+   2. Samples and stops still pass.
+2. Stop the running packets, or let them end, and wait for
+   ``sys_narrow_ack`` to equal ``sys_narrow``. The block then has closed its
+   sample input and switched ``clk_dsp``.
+3. Move the ``smp_*`` launch to the new clock and set ``sys_smp_narrow`` to
+   the new mode. The input opens within one ``clk_sys`` and four
+   ``clk_dsp`` cycles.
+
+If ``sys_narrow`` returns to ``sys_narrow_ack`` before step 2 ends, nothing
+changes. Reports keep flowing on ``clk_sys`` throughout. Reports of
+different slots may arrive in any order, so the controller sorts them by
 the slot field.
 
-Pin order
-=========
 
-The north-edge pin order is set in ``flow/str_top/pins.tcl`` and is part of
-the hand-off. ``clk_w`` and ``clk_n`` sit on adjacent pins beside the clock
-switch.
+Scan
+====
 
-Outline and clock latency
-=========================
+Every flip-flop except the clock switch's two enable registers is on one
+of 18 chains. ``scan_in[k]`` feeds chain ``k`` and ``scan_out[k]`` ends it.
 
-The block is 4,807.20 by 2,484.72 um, with its core from (5.28, 7.56) to
-(4,801.92, 2,477.16) um. It routes up to TopMetal1 and brings its supply
-on TopMetal2. At the slow corner ``clk_dsp`` reaches its sinks 3.69 to
-4.44 ns after an edge at the ``clk_w`` or ``clk_n`` pin, and 1.56 to 1.90 ns
-at the fast corner (run ``checks_02``). The sample-bus capture registers see
-it at 4.24 ns (slow) in both modes.
+=========== ============================================================ ============
+Chains      Registers                                                    Flip-flops
+=========== ============================================================ ============
+0 to 15     lane ``i`` on chains ``4i`` to ``4i+3``                      964 or 965
+16          top ``clk_dsp`` registers, with the switch's ``clk_w`` and   1,820
+            ``clk_n`` synchronizers
+17          top ``clk_sys`` registers                                    171
+=========== ============================================================ ============
 
-The mode SDCs create ``clk_dsp`` on the switch output and also stop the
-source clock there. OpenSTA then gives ``clk_dsp`` no source latency
-(warning 1062), so a report of ``clk_dsp`` latency from these SDCs starts at
-the switch output, 0.57 ns after the pin at the slow corner. Timing between
-registers and the port budgets are not affected, since both ends move
-together.
+Shift runs with ``scan_mode`` and ``scan_en`` high and ``scan_clk`` at
+25 MHz. ``scan_clk`` reaches every chain through the clock switch's test
+mux and the ``clk_sys`` test mux. We hold ``clk_w``, ``clk_n`` and
+``clk_sys`` low and both resets high while shifting. In test mode every
+reset synchronizer's output follows its reset port, so shifting through a
+synchronizer never resets the logic behind it, and the resets act directly.
+Clock gates take ``scan_en`` on their test enable.
+
 
 Hand-off views
 ==============
 
-``make handoff`` collects, in ``build/handoff``, the top's GDS, netlist and
-SPEF, its LEF and its Liberty at the slow, typical and fast corners (each
-written in a session of its own), the three mode SDCs, and the same views
-of the lane. The pin order is in ``flow/str_top/pins.tcl``, and the
-switchover test in ``scripts/switchover``.
+``make handoff`` writes the views into ``build/handoff`` after ``make
+signoff``. It builds nothing, takes every netlist and SPEF from the whole
+sign-off run of its level, and stops when a view is missing or differs from
+the file that sign-off read. The folder's README lists each file with its
+source, the sign-off verdicts and the commit, and ``SHA256SUMS`` each
+file's checksum.
+
+======================= =================================== ============================= =========================
+View                    Files                               Made by                       Run in force
+======================= =================================== ============================= =========================
+top layout              ``str_top.gds``, lanes and SRAMs    top flow                      ``top_06``
+                        merged
+top netlists            ``str_top.pg.v`` (LVS),             top sign-off                  ``top_06``
+                        ``str_top.v`` (timing)
+top parasitics          ``str_top_slow.spef``, ``_typ``,    top sign-off                  ``top_06``
+                        ``_fast``
+top abstract and models ``str_top.lef``,                    ``make handoff``, one session ``top_06``
+                        ``str_top_MODE_CORNER.lib``         a mode and corner
+lane layout, netlists,  ``str_lane/``                       lane flow and sign-off        ``lane_11``
+parasitics
+lane abstract and       ``str_lane/str_lane.lef``,          ``make lane-abstract``, one   ``lane_11``
+models                  ``str_lane_CORNER.lib``             session a corner
+constraints             ``constraints/``, both levels,      the checkout                  signed off with
+                        three modes and the common SDCs                                   ``lane_11``, ``top_06``
+pin order               ``str_top_pins.csv``                ``scripts/pin_order.tcl``     ``top_06``
+switchover test         ``switchover/``                     ``scripts/switchover`` with   ``switchover_02``,
+                                                            the RTL and ``tests/cases``   ``checks_02``
+======================= =================================== ============================= =========================
+
+Both netlists of each level hold the antenna diodes (539 in the top, 136 in
+a lane) and no fill cells, which have no devices. The kit needs no tap
+cells. The flow's own ``6_final.v`` lacks the antenna diodes and is not
+handed over. The mode SDCs source their level's common SDC from the same
+folder, and the common SDCs source ``/opt/signoff/sdc.tcl`` of the sign-off
+installation for ``at_mean_arrival``, which is not part of the hand-off.
+
+The switchover test runs from ``switchover/`` on the RTL
+(``scripts/switchover/run.sh``) or on the netlists, top first
+(``scripts/switchover/run.sh --out build/netlist ../str_top.v
+../str_lane/str_lane.v``).
+
+
+Not checked
+===========
+
+- The design is not signed off. The top's sign-off is open on ``gatesim``,
+  and the skew within a lane misses (0.744 ns against 0.6 ns). Both stand
+  in ``signoff/pending``.
+- The top's timing models have no arcs for ``smp_*``, and no model was
+  compared with flat timing of the two levels.
+- ``clk_dsp`` latency at the typical corner.
+- Capture in test mode. Only shift is timed and simulated.
+- The kit's extra DRC rules, at both levels.
+- Dynamic IR drop and electromigration. The drops above are static, and
+  sign-off feeds the grid over the whole length of the supply pins. A feed
+  at the east and west ends alone was not analysed.
+- The switchover test on the netlists runs without gate delays.

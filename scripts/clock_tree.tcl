@@ -17,17 +17,13 @@ if {$level eq "top"} {
 # Insertion and skew are figures of the tree itself, so the OCV derates are taken off
 unset_timing_derate
 
-# The mode SDCs stop the source clock at the switch output, where OpenSTA then drops
-# clk_dsp's source latency (warning 1062). A copy of clk_dsp from a second clock on
-# the port, which no stop names, carries the whole latency from the port to each sink.
+# clk_dsp from its source port
+# A stop on the switch output itself would leave clk_dsp without its source latency
+# (OpenSTA warning 1062), and every figure below would then be short by that much.
 if {$level eq "top"} {
     set root [get_property [get_clocks clk_dsp] sources]
-    create_clock -add -name port_$port -period [get_property [get_clocks $port] period] [get_ports $port]
-    create_generated_clock -add -name port_clk_dsp -combinational -source [get_ports $port] \
-        -master_clock port_$port $root
-    set_propagated_clock [get_clocks {port_* port_clk_dsp}]
     set root_arrival [get_property $root arrival_max_rise]
-    if {!($root_arrival > 0)} {
+    if {![string is double -strict $root_arrival] || !($root_arrival > 0)} {
         error "the switch output [get_full_name $root] shows no latency from $port"
     }
     puts [format "switch output %s: %.3f ns from %s" [get_full_name $root] $root_arrival $port]
@@ -58,6 +54,22 @@ foreach pin [all_registers -clock_pins -clock [get_clocks clk_dsp]] {
 if {![dict size $sinks]} {
     error "clk_dsp reaches no register"
 }
+
+# The source clock must end at the switch output's loads. The search does not carry it past
+# the clk_dsp definition, but the clock network does, and that second clock on every sink is
+# what chip integration would see.
+if {$level eq "top"} {
+    set doubled {}
+    foreach pin [all_registers -clock_pins -clock [get_clocks $port]] {
+        if {[dict exists $sinks [get_full_name $pin]]} {
+            lappend doubled [get_full_name $pin]
+        }
+    }
+    if {[llength $doubled]} {
+        error "$port also reaches [llength $doubled] clk_dsp sinks, among them [lindex $doubled 0]"
+    }
+}
+
 puts "sinks counted ($mode, $corner), clk_dsp from port $port:"
 dict for {key count} $kinds {
     lassign $key group kind

@@ -1,0 +1,336 @@
+#!/usr/bin/env python3
+"""Copy the hand-off views of str_top and str_lane, check them against sign-off, write the README.
+
+Run from the project's root by make handoff, after the top's LEF, Liberty and pin order
+have been written into the folder.
+"""
+
+import argparse
+import datetime
+import hashlib
+import json
+import re
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
+MODES = ("wide", "narrow", "shift")
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def cell_counts(netlist):
+    """Instances of antenna diodes, fill and tap cells in a Verilog netlist."""
+    counts = {"antenna": 0, "fill": 0, "tap": 0, "decap": 0}
+    pattern = re.compile(r"^\s*(sg13g2_\w+)\s+\S+\s*\(")
+    with open(netlist) as stream:
+        for line in stream:
+            match = pattern.match(line)
+            if match:
+                master = match.group(1)
+                for kind in counts:
+                    if kind in master:
+                        counts[kind] += 1
+    return counts
+
+
+def layout_counts(def_file):
+    """The same kinds of cell among the COMPONENTS of a DEF."""
+    counts = {"antenna": 0, "fill": 0, "tap": 0, "decap": 0}
+    inside = False
+    with open(def_file) as stream:
+        for line in stream:
+            if line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside and line.lstrip().startswith("- "):
+                master = line.split()[2]
+                for kind in counts:
+                    if kind in master:
+                        counts[kind] += 1
+    return counts
+
+
+def ports_without_arcs(liberty):
+    """Signal pins of a timing model that carry no timing group."""
+    text = Path(liberty).read_text()
+    missing = []
+    for chunk in re.split(r'\n\s*pin\("', text)[1:]:
+        name = chunk.split('"')[0]
+        body = chunk.split("\n    pin(")[0]
+        if name in ("VDD", "VSS"):
+            continue
+        if "timing()" not in body:
+            missing.append(name)
+    return missing
+
+
+def bus_names(ports):
+    """scan_in[0] ... scan_in[17] as scan_in[*], for a short list."""
+    names = []
+    for port in ports:
+        name = re.sub(r"\[\d+\]$", "[*]", port)
+        if name not in names:
+            names.append(name)
+    return names
+
+
+def table(heads, rows):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(heads, *rows)]
+    rule = " ".join("=" * width for width in widths)
+    line = lambda cells: " ".join(str(cell).ljust(width) for cell, width in zip(cells, widths)).rstrip()
+    return "\n".join([rule, line(heads), rule] + [line(row) for row in rows] + [rule])
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("out", type=Path, help="hand-off folder")
+    parser.add_argument("--build", type=Path, default=Path("build"))
+    args = parser.parse_args()
+
+    out = args.out
+    lane_results = args.build / "str_lane/results/ihp-sg13g2/str_lane/base"
+    top_results = args.build / "str_top/results/ihp-sg13g2/str_top/base"
+    lane_signoff = args.build / "signoff/str_lane"
+    top_signoff = args.build / "signoff/str_top"
+    design = json.loads(Path("designs/str_top.json").read_text())
+
+    # Sign-off verdicts and the files each run read
+    reports = {}
+    for level, folder in (("str_lane", lane_signoff), ("str_top", top_signoff)):
+        report_file = folder / "report.json"
+        if not report_file.is_file():
+            sys.exit(f"handoff: {report_file} is missing, so {level} has no whole sign-off run to hand over")
+        reports[level] = json.loads(report_file.read_text())
+        if reports[level].get("not_run"):
+            sys.exit(f"handoff: {level}'s sign-off run left checks out: {reports[level]['not_run']}")
+
+    # Hand-off file, source, contents
+    views = [
+        ("str_top.gds", top_results / "6_final.gds", "top layout, lanes and SRAM macros merged"),
+        ("str_top.pg.v", top_signoff / "layout/final.pg.v", "top netlist with supply pins, for LVS"),
+        ("str_top.v", top_signoff / "layout/final.v", "top netlist, for timing with the SPEF"),
+    ]
+    views += [(f"str_top_{short}.spef", top_signoff / f"parasitics/{corner}.spef",
+               f"top parasitics, {corner}") for short, corner in CORNERS.items()]
+    views += [
+        ("str_lane/str_lane.gds", lane_results / "6_final.gds", "lane layout, SRAM macros merged"),
+        ("str_lane/str_lane.pg.v", lane_signoff / "layout/final.pg.v", "lane netlist with supply pins, for LVS"),
+        ("str_lane/str_lane.v", lane_signoff / "layout/final.v", "lane netlist, for timing with the SPEF"),
+        ("str_lane/str_lane.lef", lane_results / "str_lane.lef", "lane abstract, as the top was built and signed off with"),
+    ]
+    views += [(f"str_lane/str_lane_{short}.lib", lane_results / f"str_lane_{short}.lib",
+               f"lane timing model, {corner}") for short, corner in CORNERS.items()]
+    views += [(f"str_lane/str_lane_{short}.spef", lane_signoff / f"parasitics/{corner}.spef",
+               f"lane parasitics, {corner}") for short, corner in CORNERS.items()]
+    for level in ("str_top", "str_lane"):
+        views.append((f"constraints/{level}_common.sdc", Path(f"constraints/{level}_common.sdc"),
+                      f"{level} boundary, derates and crossings, sourced by each mode"))
+        views += [(f"constraints/{level}_{mode}.sdc", Path(f"constraints/{level}_{mode}.sdc"),
+                   f"{level} constraints, {mode} mode") for mode in MODES]
+
+    # Switchover test with the RTL and the cases it reads, as the checkout holds them
+    switchover = sorted(path for path in Path("scripts/switchover").rglob("*") if path.is_file())
+    cases = sorted(path for path in Path("tests/cases").rglob("*") if path.is_file())
+    for path in switchover + [Path("designs/str_top.json")] + [Path(name) for name in design["files"]] + cases:
+        views.append((f"switchover/{path}", path, "switchover test"))
+
+    missing = [str(source) for _, source, _ in views if not source.is_file()]
+    if missing:
+        sys.exit("handoff: missing " + ", ".join(missing))
+
+    for name, source, _ in views:
+        target = out / name
+        target.parent.mkdir(parents=True, exist_ok=True)
+        shutil.copyfile(source, target)
+        shutil.copymode(source, target)
+
+    # Every copied file that a sign-off run read must be the file it read
+    signed = {}
+    for level, report in reports.items():
+        for path, digest in report["inputs"].items():
+            signed.setdefault(path, []).append((level, digest))
+    differ = []
+    checked = 0
+    for name, source, _ in views:
+        key = str(source.relative_to(args.build.parent)) if source.is_relative_to(args.build.parent) else str(source)
+        for level, digest in signed.get(key, []):
+            checked += 1
+            if sha256(out / name) != digest:
+                differ.append(f"{key} (read by {level}'s sign-off)")
+    # The top's views below are written from the top database, which sign-off read as well
+    top_db = top_results / "6_final.odb"
+    for level, digest in signed.get(str(top_db.relative_to(args.build.parent)), []):
+        checked += 1
+        if sha256(top_db) != digest:
+            differ.append(f"{top_db} (read by {level}'s sign-off)")
+    if differ:
+        sys.exit("handoff: these files are not the ones sign-off read: " + "; ".join(differ))
+    if checked == 0:
+        sys.exit("handoff: no hand-off file is among the sign-off runs' inputs, so none could be checked")
+
+    # Views written before this script
+    written = [("str_top.lef", "top abstract, every layer over the block blocked")]
+    written += [(f"str_top_{mode}_{short}.lib", f"top timing model, {mode} mode, {corner}")
+                for mode in MODES for short, corner in CORNERS.items()]
+    written += [("str_top_pins.csv", "north-edge pin order, west to east")]
+    absent = [name for name, _ in written if not (out / name).is_file()]
+    if absent:
+        sys.exit("handoff: not written: " + ", ".join(absent))
+
+    # Netlists against the layout. Antenna diodes and decap cells hold devices, so the LVS
+    # netlist must have every one that the layout has.
+    netlist_rows = []
+    flow_short = False
+    for level, results, folder in (("str_top", top_results, ""), ("str_lane", lane_results, "str_lane/")):
+        layout = layout_counts(results / "6_final.def")
+        flow = cell_counts(results / "6_final.v")
+        flow_short |= flow["antenna"] < layout["antenna"]
+        for name in (f"{folder}{level}.pg.v", f"{folder}{level}.v"):
+            counts = cell_counts(out / name)
+            for kind in ("antenna", "decap"):
+                if counts[kind] != layout[kind]:
+                    sys.exit(f"handoff: {name} has {counts[kind]} {kind} cells and the layout {layout[kind]}")
+            netlist_rows.append([f"``{name}``", counts["antenna"], counts["fill"], counts["decap"], counts["tap"]])
+        netlist_rows.append([f"{level} layout (DEF)", layout["antenna"], layout["fill"], layout["decap"], layout["tap"]])
+        netlist_rows.append([f"{level} flow ``6_final.v``", flow["antenna"], flow["fill"], flow["decap"], flow["tap"]])
+    flow_note = ("The flow's own ``6_final.v`` leaves the antenna diodes out, so it is not handed over."
+                 if flow_short else "")
+
+    # Capacitance scale of each corner's SPEF
+    scales = []
+    for short, corner in CORNERS.items():
+        with open(out / f"str_top_{short}.spef") as stream:
+            unit = next((line.split()[1:] for line in stream if line.startswith("*C_UNIT")), None)
+        if unit is None:
+            sys.exit(f"handoff: str_top_{short}.spef has no C_UNIT line")
+        scales.append(f"{' '.join(unit)} ({short})")
+
+    # Ports that the top's models leave without arcs
+    arc_rows = []
+    for mode in MODES:
+        missing_arcs = ports_without_arcs(out / f"str_top_{mode}_slow.lib")
+        arc_rows.append([mode, ", ".join(f"``{name}``" for name in bus_names(missing_arcs)) or "none"])
+
+    git = ["git", "--no-optional-locks"]
+    commit = subprocess.run(git + ["rev-parse", "--short", "HEAD"], capture_output=True, text=True)
+    changed = subprocess.run(git + ["status", "--porcelain", "--untracked-files=no"], capture_output=True, text=True)
+    if commit.returncode:
+        source_line = "a tree outside git"
+    else:
+        source_line = f"commit ``{commit.stdout.strip()}``" + (" with uncommitted changes" if changed.stdout.strip() else "")
+    stamp = lambda path: datetime.datetime.fromtimestamp(path.stat().st_mtime, datetime.UTC).strftime("%Y-%m-%d %H:%M UTC")
+
+    view_rows = [[f"``{name}``", what, f"``{source}``"] for name, source, what in views
+                 if not name.startswith("switchover/")]
+    view_rows += [[f"``{name}``", what, "written by ``make handoff``"] for name, what in written]
+    view_rows.append(["``switchover/``", "switchover test", f"``scripts/switchover`` ({len(switchover)} files), "
+                      f"``designs/str_top.json``, the {len(design['files'])} RTL files it lists and ``tests/cases``"])
+
+    verdict_rows = [[level, reports[level]["verdict"], stamp(folder / "report.json")]
+                    for level, folder in (("str_lane", lane_signoff), ("str_top", top_signoff))]
+
+    readme = f"""\
+======================
+Ventotene-STR hand-off
+======================
+
+These are the views of the ``str_top`` block for chip integration, with the
+lane ``str_lane`` that it places four times. The folder is written by ``make
+handoff`` (``scripts/handoff/collect.py``) from {source_line}, and is
+replaced whole on each run.
+
+The layouts are the final databases of both levels. Every netlist and SPEF
+comes from the whole sign-off run of its level. Each file below that a
+sign-off run read (GDS, database, lane views, mode SDCs and RTL) was checked
+to be byte for byte the file it read, {checked} comparisons in all.
+``SHA256SUMS`` lists every file of the folder.
+
+{table(["Level", "Sign-off", "Report written"], verdict_rows)}
+
+Only ``PASS`` is signed off. The open items stand in the project's
+``signoff/pending``.
+
+Views
+=====
+
+{table(["File", "Contents", "Source"], view_rows)}
+
+Netlists
+========
+
+The ``.pg.v`` netlists have the supply pins and go with the GDS for LVS. The
+``.v`` netlists have the same cells without supply pins, and their net names
+are those of the SPEF. The table counts the antenna diodes, fill, decap and
+tap cells in each netlist, in the layout and in the flow's own netlist. Fill
+cells hold no device, so they are left out of the netlists. The kit needs no
+tap cells. {flow_note}
+
+{table(["Netlist", "Antenna diodes", "Fill", "Decap", "Tap"], netlist_rows)}
+
+Timing views
+============
+
+Each ``str_top`` Liberty file is written in a session of its own, with one
+mode SDC, the cells of one corner and that corner's SPEF, and with no
+driving cell at the ports, since the SoC's timing adds its own drivers. The
+SPEF files of the three corners come from one extraction a level, scaled
+by their ``C_UNIT`` line: {", ".join(scales)}.
+
+The table lists the ports that carry no arc in each mode's model. The
+sample bus is captured on ``clk_dsp``, which the block makes from ``clk_w``
+or ``clk_n`` in its clock switch, and the timing model cannot relate a check
+to a clock made inside the block. The SoC times the sample bus from the port
+budgets and the ``clk_dsp`` latency given in the integration notes. Outside
+shift the scan ports are static or bounded by ``set_max_delay`` alone, and
+``scan_clk`` runs only in shift. In shift the source clocks reach only the
+switch gates and test muxes.
+
+{table(["Mode", "Ports without arcs"], arc_rows)}
+
+The common SDCs source ``/opt/signoff/sdc.tcl`` of the sign-off installation,
+whose ``at_mean_arrival`` puts the port delays against the mean clock arrival
+at the port registers. That file is not part of the hand-off.
+
+Pins
+====
+
+``str_top_pins.csv`` gives every signal pin of the north edge, west to east,
+with its direction, centre, layer, size and group. ``scripts/pin_order.tcl``
+writes it from the pins that ``flow/str_top/pins.tcl`` places on the final
+top database, and fails if a pin of the layout lies elsewhere.
+
+Switchover test
+===============
+
+The test runs in Icarus from ``switchover/``, on the RTL or on the netlists.
+Its output goes to ``build/`` inside that folder::
+
+    cd switchover
+    scripts/switchover/run.sh
+    scripts/switchover/run.sh --out build/netlist ../str_top.v ../str_lane/str_lane.v
+
+The kit is read from ``$PDK_ROOT`` (``/opt/pdk`` if unset). Notes on the
+script's options stand in ``switchover/scripts/switchover``.
+"""
+    (out / "README.rst").write_text(readme)
+
+    sums = []
+    for path in sorted(out.rglob("*")):
+        if path.is_file() and path.name != "SHA256SUMS":
+            sums.append(f"{sha256(path)}  {path.relative_to(out)}")
+    (out / "SHA256SUMS").write_text("\n".join(sums) + "\n")
+    print(f"handoff: {len(views) + len(written)} views in {out}, {checked} checked against sign-off")
+
+
+if __name__ == "__main__":
+    main()
