@@ -45,7 +45,7 @@ help:
 	@echo "make scan-shift      shift through every chain on the final netlists"
 	@echo "make switchover, make four-state   the Icarus simulations (NETLIST=... for a netlist)"
 	@echo "make signoff         every level from a clean build to GDS, then signoff and the scripts above"
-	@echo "make handoff         the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in build/handoff"
+	@echo "make handoff         after make signoff: GDS, netlists, SPEF, LEF, Liberty, SDC, pin order and the switchover test in build/handoff"
 
 
 # RTL ------------------------------------------------------------------------

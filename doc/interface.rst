@@ -45,6 +45,40 @@ Port               Dir   Bits Timing                                        Use
 that it states on ``sys_smp_narrow`` and reads ``sys_narrow_ack`` to learn
 which clock the block samples on.
 
+Pin order
+---------
+
+Every port is on the north edge, in the baseband controller's order from
+west to east. The table is written by ``scripts/pin_order.tcl`` from the
+routed top, where ``flow/str_top/pins.tcl`` placed the pins, and the
+hand-off carries the same order as ``str_top_pins.csv``.
+
+Every pin is on Metal4, 0.3 by 1.0 um, with its outer edge on the north
+edge at y = 2484.720 um. x is the pin centre from the west edge of the die.
+
+========== =================================== ====== ==================== =============================
+Order      Port                                Dir    x (um)               Group
+========== =================================== ====== ==================== =============================
+1          ``scan_mode``                       input  2071.680             scan control and chain inputs
+2          ``scan_en``                         input  2076.480             scan control and chain inputs
+3 to 20    ``scan_in[0]`` to ``scan_in[17]``   input  2081.280 to 2162.880 scan control and chain inputs
+21         ``rst_sys_n``                       input  2183.040             resets
+22         ``rst_dsp_n``                       input  2187.840             resets
+23         ``smp_valid``                       input  2208.000             sample bus
+24 to 55   ``smp_data[0]`` to ``smp_data[31]`` input  2212.800 to 2361.600 sample bus
+56         ``scan_clk``                        input  2381.280             scan clock
+57         ``clk_n``                           input  2401.440             source clocks
+58         ``clk_w``                           input  2406.240             source clocks
+59         ``clk_sys``                         input  2426.400             fabric clock
+60         ``rpt_ready``                       input  2446.080             report bus
+61         ``rpt_valid``                       output 2450.880             report bus
+62 to 125  ``rpt_data[0]`` to ``rpt_data[63]`` output 2455.680 to 2758.080 report bus
+126        ``sys_narrow``                      input  2778.240             mode select
+127        ``sys_smp_narrow``                  input  2783.040             mode select
+128        ``sys_narrow_ack``                  output 2787.840             mode select
+129 to 146 ``scan_out[0]`` to ``scan_out[17]`` output 2808.000 to 2889.600 chain outputs
+========== =================================== ====== ==================== =============================
+
 
 Sample bus
 ==========
