@@ -563,6 +563,15 @@ So after the tree the flow finds each branch's root, the highest tree cell
 that drives that branch alone, and puts delay cells ahead of the early roots
 until every branch's mean arrival is within about 0.04 ns of the latest.
 
+A clock gate sees the clock near the root of its branch, about 1.6 ns
+before the registers, so its enable has that much less time than a
+register's input. Since the gates stay open in reset, ``rst_n`` is one of
+their enables, and its port budget counts from the registers' clock. The
+flow therefore gives each gate's ``rst_n`` input a buffer of its own on the
+port net, off the reset tree that reaches every flop, and drives any enable
+wire longer than 50 um from a strong buffer beside the enable logic (run
+``lane_13``).
+
 The SRAM inputs ask for 0.85 ns of hold at the slow corner at the slews the
 lane gives them (1.05 ns at the sharpest), against 0.4 ns of clock-to-output
 from their registers. Each macro's clock pin is taken from its own branch
