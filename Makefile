@@ -36,6 +36,7 @@ help:
 	@echo "make lane-route      detailed routing"
 	@echo "make lane            the lane to GDS"
 	@echo "make ci              what CI runs"
+	@echo "make mutant-proofs   equivalence proofs of the surviving mutants, caught mutants as controls"
 	@echo "make lane-signoff    the lane's whole signoff run"
 	@echo "make str_top         the top to GDS, on the lane's views"
 	@echo "make str_top-signoff the top's whole signoff run"
@@ -236,6 +237,11 @@ include scripts/scan.mk
 signoff-function:
 	signoff run signoff/str_lane.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/str_lane.function
 	signoff run signoff/str_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/str_top.function
+
+# Equivalence proofs of the surviving mutants, with caught mutants as controls
+.PHONY: mutant-proofs
+mutant-proofs:
+	MUTANTS_WORK=$(BUILD)/mutants scripts/mutants/run.sh
 
 .PHONY: ci
 ci:

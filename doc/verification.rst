@@ -182,38 +182,83 @@ top   29 of 30 (2 proved, 2 set    16 of 20
 lane  30 of 30 (1 proved)          17 of 20
 ===== ============================ ================
 
-Top 100 is now caught by the ``reset_dsp`` run. Every survivor left changes
-nothing that an input sequence can show at the ports, by the reasoning
-given, so they stay listed rather than excluded.
+Top 100 is now caught by the ``reset_dsp`` run. The eight survivors left
+change nothing that an input sequence can show at the ports. Four of them
+are proved so by ``make mutant-proofs`` (``scripts/mutants/run.sh``), and
+four rest on the reasoning in the table alone, so they stay listed rather
+than excluded.
 
-========= ===================================================== ==================================================
-Level, id Mutant                                                Why no port shows it
-========= ===================================================== ==================================================
-top 6     scheduler ``raised[1]`` stuck at 1                    slot 0 would win whenever both slots wait, but a
-                                                                served slot raises its next request only after
-                                                                five settle cycles from its update, and by then
-                                                                the scheduler, idle from the same update, has
-                                                                granted the other slot. Two requests therefore
-                                                                wait together only when raised in the same
-                                                                cycle, where slot 0 goes first in both
-top 93    loop filter ``stage[2]`` stuck at 1 (``time_sum``)    its inputs are the service snapshot, fixed from
-                                                                grant to the loop's end, so the value read from
-                                                                ``stage[3]`` on is the same
-top 97    loop filter ``stage[0]`` inverted (``rate_advance``)  as top 93
-top 94    ``read_valid`` of a ring never reset                  the first edge in reset clears it, and its only
-                                                                reader is clock-gated for the whole reset
-top 103   FFT ``loading`` never falls                           points only come during a load, and every pass
-                                                                start sets ``loading`` again
-lane 92   FFT peak ``pair_valid`` never reset                   a stale value is overwritten by the peak clear
-                                                                before the last stage
-lane 93   scheduler's capture condition inverted for            ``peak_bin`` then follows the best bin through
-          ``peak_bin``                                          the on-time pass and misses only the
-                                                                ``pass_done`` edge, but the best bin is final a
-                                                                cycle earlier and is read only in the early and
-                                                                late passes
-lane 95   loop filter ``start`` inverted (``sum``)              the divider reads the sum only later, when it
-                                                                holds the right value
-========= ===================================================== ==================================================
+A proof reads the unit that holds the mutant twice, as committed and with
+the mutant applied as a patch (``scripts/mutants/NAME.patch``). The mutant
+side uses the gold side's registers, except the ones that the mutant
+changes, and the proof shows by induction that every shared register loads
+the same value on both sides, that the unit's outputs agree from the first
+reset on, and that the few invariants written in the unit's check hold. If
+all of that holds in every cycle, the mutant unit follows the gold one
+register for register. ABC checks the base case to 40 cycles
+(``bmc3``) and the induction step to 10 (``ind``). Clock gates become
+register enables, the SRAM macros are cut out with their pins compared and
+their read data shared, scan is off, every register starts at zero, and
+``rst_n`` is taken at clock edges, which ``reset_sync`` guarantees because
+it releases only on the second edge. ``engine_unit`` (scheduler and loop
+filter) passes the new timing on only while ``done`` is high, because
+``str_slot_state`` reads it only under ``update``. Every run also proves
+three caught mutants different (lane 1, 27 and 30, found in cycles 37, 1
+and 8), so the proof is seen to fail where it must.
+
+========= ======================================= ======================================== ==================
+Level, id Mutant                                  Why no port shows it                     Backed by
+========= ======================================= ======================================== ==================
+top 6     scheduler ``raised[1]`` stuck at 1      slot 0 would win whenever both slots     reasoning only
+                                                  wait, but a served slot raises its next
+                                                  request only after five settle cycles
+                                                  from its update, and by then the
+                                                  scheduler, idle from the same update,
+                                                  has granted the other slot. Two
+                                                  requests therefore wait together only
+                                                  when raised in the same cycle, where
+                                                  slot 0 goes first in both
+top 93    loop filter ``stage[2]`` stuck at 1     the sum is right from ``stage[3]`` on,   proved,
+          (``time_sum``)                          because its inputs hold from grant to    ``engine_unit``
+                                                  the loop's end, and ``start_sum`` and
+                                                  the slots read it only then
+top 97    loop filter ``stage[0]`` inverted       the value loaded a cycle late is the     proved,
+          (``rate_advance``)                      same, because ``rate`` and ``sf`` hold   ``engine_unit``
+                                                  for the whole loop, and only
+                                                  ``stage[2]`` reads it
+top 94    ``read_valid`` of a ring never reset    the first edge in reset loads it from    reasoning only
+                                                  ``ring_reading``, held at 0. The
+                                                  resampler's clock now runs in reset, so
+                                                  before that edge a stale word may enter
+                                                  its ``buffer[0]``, but a pass start
+                                                  clears ``tail`` and ``count`` and the
+                                                  pass's first word overwrites it before
+                                                  a tap is emitted from it
+top 103   FFT ``loading`` never falls             points only come during a load, since    reasoning only
+                                                  the resampler emits exactly 2^(7+SF)
+                                                  samples a pass and the front clock
+                                                  stops at the last one, and every pass
+                                                  start sets ``loading`` again
+lane 92   FFT peak ``pair_valid`` never reset     the engine clock runs in reset and loads proved,
+                                                  it from ``energy_valid``, which is held  ``fft_unit``
+                                                  at 0, and until that edge its readers
+                                                  are held in reset
+lane 93   scheduler's capture condition inverted  ``peak_bin`` then follows the best bin   reasoning only
+          for ``peak_bin``                        through the on-time pass and misses only
+                                                  the ``pass_done`` edge, but the best bin
+                                                  is final a cycle earlier and is read
+                                                  only in the early and late passes
+lane 95   loop filter ``start`` inverted          the sum loads every cycle but the start  proved,
+          (``sum``)                               cycle and is right from ``prepare[1]``   ``engine_unit``
+                                                  on, when the divider first reads it,
+                                                  because the energies hold while the
+                                                  scheduler waits in ``UPDATE``
+========= ======================================= ======================================== ==================
+
+The other four need more of the lane than these units hold (the slot
+states' request timing, the front end's point count, or the FFT's peak
+search at ``pass_done``). No proof of them has been run, so they rest on
+their reasoning.
 
 Checks outside the testbench
 ============================
