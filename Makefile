@@ -44,6 +44,7 @@ help:
 	@echo "make clock-tree      clk_dsp insertion, skew and wide against narrow insertion (lane-clock-tree: the lane alone)"
 	@echo "make lane-utilization, make channel-widths   floorplan figures of the routed levels"
 	@echo "make scan-shift      shift through every chain on the final netlists"
+	@echo "make antenna-strict  the strict antenna deck on the routed top's GDS (antenna-strict-bad: small layouts that it must fail)"
 	@echo "make switchover, make four-state   the Icarus simulations (NETLIST=... for a netlist)"
 	@echo "make signoff         every level from a clean build to GDS, then signoff and the scripts above"
 	@echo "make handoff         after make signoff: GDS, netlists, SPEF, LEF, Liberty, SDC, pin order and the switchover test in build/handoff"

@@ -122,7 +122,7 @@ fails, stands in ``signoff/pending``.
      - medium
      - Each lane clock gate (FFT engine, front end, both slots) is held open while ``rst_n`` is low, so every register behind it sees clock edges in reset. Silicon clears these registers by their asynchronous resets either way (specification, Resets).
      - ``reset_start`` and ``reset_cross`` runs from random initial values (seeds 8 and 16), gatesim of the top
-     - passes on RTL, and ``reset_start`` fails on the lane RTL before the fix. Gatesim not yet rerun on netlists with the fix
+     - passes on RTL, and ``reset_start`` fails on the lane RTL before the fix. Gatesim of both levels passes on the netlists built from the fixed RTL, every run from every random start (lane run 14, top run 7)
 
 Lesser points taken into the plan: a skid buffer for the registered valid
 and ready across the lane boundary, with the grant held for both words of a

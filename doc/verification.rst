@@ -288,3 +288,60 @@ Target                    What it checks                                     Rec
 
 Each was seen to fail on a bad input, as its record says. A target that a
 script misses stands in ``signoff/pending`` with its figure.
+
+
+Antennas across the lane edge
+=============================
+
+The lane's abstract carries no antenna values, so neither the top's router
+nor sign-off's antenna check sees the gate behind a lane input or the wire
+that a lane output drives. The top's flow places an ``sg13g2_antennanp``
+beside each lane input and beside each gate that a lane drives, and ``make
+antenna-strict`` checks the result in the routed top's GDS (cell
+``str_top``), where the lanes' own layout is present.
+
+The kit's antenna deck would pass most of these nets anyway. It takes any
+diffusion on a gate's net as a protection diode and then holds the net to
+Ant.e (a ratio of 20,000), even when that diffusion is a driver that only a
+higher metal reaches, which protects nothing while the lower layers are
+etched. ``scripts/antenna/strict.sh`` therefore writes a copy of the kit's
+deck into its output folder (``build/antenna_strict``) with four edits.
+Every net is held to Ant.b (200), a layer's area counts only while no
+diffusion is joined to the gate through the layers up to it, and the rule
+values are still read from the kit. The script fails when an edit leaves
+the deck unchanged, so that a new kit cannot quietly turn it back into the
+plain deck. It then runs KLayout on the GDS and counts the report's items
+by rule category.
+
+An Ant.b item whose cumulative ratio is at most 220 is listed but does not
+fail, because a ratio up to 220 against the limit of 200 may stand. Every
+other item fails, and so does a run that gives no verdict (a missing tool
+or file, a KLayout error, a time-out after two hours, or a report that
+cannot be parsed or lacks the Ant.b categories up to TopMetal2). Note that
+one inverter input over the limit gives 12 items, one for each of its two
+gate shapes at every cumulative step from Metal2 to TopMetal2. ``make
+antenna-strict`` has not been run on the routed top yet.
+
+``make antenna-strict-bad`` builds three small layouts from kit cells at
+run time (``scripts/antenna/bad_input.py``) and runs the script on them. An
+``sg13g2_inv_1`` has 0.24 um2 of gate, so 400 um of 0.2 um wide Metal2 on
+its input gives a ratio of about 330, and 252 um one of about 210. The
+target passes only when the strict deck fails the bad layout, the kit's
+deck fails fewer of its items, and the strict deck passes the control and
+lists the third layout without failing it. Its run (KLayout 0.30.8, 11 s
+for the whole target) gave these results:
+
+================= ============================================= ======================= =======================
+Layout            Nets                                          Strict deck             Kit's deck
+================= ============================================= ======================= =======================
+antenna_bad       an inverter input on 400 um of Metal2, its    24 items, 24 failing,   12 items, 12 failing,
+                  driver joined only through Metal3, and the    largest ratio 331.8     largest ratio 331.6
+                  same wire without a driver
+antenna_control   the two nets above, each with an              no items                not run
+                  ``sg13g2_antennanp`` on its Metal2 wire
+antenna_allowance an inverter input on 252 um of Metal2, its    12 items, none failing, not run
+                  driver joined only through Metal3             ratio 209.4
+================= ============================================= ======================= =======================
+
+The kit's deck failed only the net without a driver and passed the one
+whose driver is joined through Metal3.

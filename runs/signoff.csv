@@ -2,31 +2,31 @@ name,figure,value
 str_lane,bench_cycles,550583
 str_lane,bench_loop_cycles,19006
 str_lane,bench_symbols_per_mcycle,604.8
-str_lane,cell_area_um2,613133
+str_lane,cell_area_um2,609268
 str_lane,core_area_um2,2.3625e+06
 str_lane,die_area_um2,2.43555e+06
 str_lane,excepted_endpoints,0
 str_lane,exceptions,1
-str_lane,hold_slack_ns,0.04331
+str_lane,hold_slack_ns,0.096389
 str_lane,period_ns,8.68056
-str_lane,power_mw,33.0139
-str_lane,setup_slack_ns,1.25778
-str_lane,synth_cells,39310
-str_lane,timed_endpoints,25122
-str_lane,wire_length_um,1.9189e+06
+str_lane,power_mw,33.3122
+str_lane,setup_slack_ns,1.13439
+str_lane,synth_cells,39220
+str_lane,timed_endpoints,25059
+str_lane,wire_length_um,1.92066e+06
 str_top,bench_cycles,550583
 str_top,bench_loop_cycles,19006
 str_top,bench_symbols_per_mcycle,604.8
-str_top,cell_area_um2,229565
+str_top,cell_area_um2,227350
 str_top,core_area_um2,1.18397e+07
 str_top,die_area_um2,1.19445e+07
-str_top,excepted_endpoints,1074
+str_top,excepted_endpoints,1078
 str_top,exceptions,24
-str_top,hold_slack_ns,0.051822
+str_top,hold_slack_ns,0.095808
 str_top,max_delays_ns,8
 str_top,period_ns,8.68056
-str_top,power_mw,141.75
-str_top,setup_slack_ns,0.823584
+str_top,power_mw,142.802
+str_top,setup_slack_ns,0.240357
 str_top,synth_cells,5354
-str_top,timed_endpoints,14232
-str_top,wire_length_um,958936
+str_top,timed_endpoints,14234
+str_top,wire_length_um,956149

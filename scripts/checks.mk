@@ -84,3 +84,43 @@ switchover-netlist:
 
 four-state-netlist:
 	taskset -c $(CHECK_CPUS) scripts/four_state/run.sh --out $(BUILD)/four_state_netlist $(NETLIST_PAIR)
+
+# Antennas in the routed top's GDS with a stricter copy of the kit's deck. The lane's abstract
+# carries no antenna values, so a net across a lane's edge shows only in the GDS.
+ANTENNA_CPUS ?= $(CHECK_CPUS)
+ANTENNA_GDS ?= $(STR_TOP_RESULTS)/6_final.gds
+ANTENNA_STRICT = CPUS=$(ANTENNA_CPUS) scripts/antenna/strict.sh
+
+.PHONY: antenna-strict antenna-strict-bad
+antenna-strict:
+	$(ANTENNA_STRICT) --out $(BUILD)/antenna_strict $(ANTENNA_GDS) str_top
+
+# Small layouts from kit cells, written at run time. The strict deck must fail on an inverter's
+# input that its driver joins only through Metal3 and on one without a driver, where the kit's
+# deck fails only the second. It must pass both with a diode, and list a ratio of about 210
+# without failing it.
+ANTENNA_BAD := $(BUILD)/antenna_bad
+antenna-strict-bad:
+	rm -rf $(ANTENNA_BAD)
+	mkdir -p $(ANTENNA_BAD)
+	taskset -c $(ANTENNA_CPUS) klayout -b -rd out=$(ANTENNA_BAD) -r scripts/antenna/bad_input.py
+	status=0; \
+	$(ANTENNA_STRICT) --out $(ANTENNA_BAD)/strict $(ANTENNA_BAD)/antenna_bad.gds antenna_bad \
+	    | tee $(ANTENNA_BAD)/strict.txt || status=$$?; \
+	[ $$status = 1 ] || { echo "antenna-strict-bad: status $$status from the strict deck, not 1"; exit 1; }
+	status=0; \
+	$(ANTENNA_STRICT) --plain --out $(ANTENNA_BAD)/plain $(ANTENNA_BAD)/antenna_bad.gds antenna_bad \
+	    | tee $(ANTENNA_BAD)/plain.txt || status=$$?; \
+	[ $$status -le 1 ] || { echo "antenna-strict-bad: no verdict from the kit's deck"; exit 1; }
+	$(ANTENNA_STRICT) --out $(ANTENNA_BAD)/control $(ANTENNA_BAD)/antenna_control.gds antenna_control
+	$(ANTENNA_STRICT) --out $(ANTENNA_BAD)/allowance $(ANTENNA_BAD)/antenna_allowance.gds antenna_allowance \
+	    | tee $(ANTENNA_BAD)/allowance.txt
+	strict=$$(awk '/^FAIL strict deck: / {print $$6}' $(ANTENNA_BAD)/strict.txt); \
+	plain=$$(awk '/^(PASS|FAIL) plain deck: / {print $$6}' $(ANTENNA_BAD)/plain.txt); \
+	listed=$$(awk '/^PASS strict deck: / {print $$4}' $(ANTENNA_BAD)/allowance.txt); \
+	echo "antenna-strict-bad: $$strict failing items with the strict deck, $$plain with the kit's deck," \
+	    "$$listed listed within the allowance"; \
+	[[ $$strict =~ ^[0-9]+$$ && $$plain =~ ^[0-9]+$$ && $$listed =~ ^[0-9]+$$ ]] \
+	    || { echo "antenna-strict-bad: a verdict line is missing"; exit 1; }; \
+	((plain < strict && listed > 0)) || { echo "antenna-strict-bad: the strict deck shows nothing more"; exit 1; }; \
+	echo "antenna-strict-bad: the strict deck failed the bad layout and passed the control, as it must"
