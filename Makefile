@@ -46,6 +46,8 @@ help:
 	@echo "make scan-shift      shift through every chain on the final netlists"
 	@echo "make antenna-strict  the strict antenna deck on the routed top's GDS (antenna-strict-bad: small layouts that it must fail)"
 	@echo "make switchover, make four-state   the Icarus simulations (NETLIST=... for a netlist)"
+	@echo "make switchover-sdf  the switchover simulation on both final netlists with SDF, slow and fast"
+	@echo "                     (switchover-sdf-late: a late switch enable, which must fail)"
 	@echo "make signoff         every level from a clean build to GDS, then signoff and the scripts above"
 	@echo "make handoff         after make signoff: GDS, netlists, SPEF, LEF, Liberty, SDC, pin order and the switchover test in build/handoff"
 
@@ -287,7 +289,7 @@ lane-signoff: lane
 # and the top's sign-off, which reads the lane's verdict, follows both.
 # Each step runs even when one before it fails, and the target fails if any did.
 SIGNOFF_CHECKS := lane-utilization channel-widths flat-timing lane-clock-tree clock-tree scan-shift \
-    switchover four-state switchover-netlist four-state-netlist
+    switchover four-state switchover-sdf four-state-netlist
 
 .PHONY: signoff
 signoff:

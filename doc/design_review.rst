@@ -54,9 +54,9 @@ fails, stands in ``signoff/pending``.
    * - R6
      - The 4.34 ns minimum phase leaves 0.3 ps against the half period of ``clk_w``, so a timed netlist shows duty distortion as short phases.
      - medium
-     - The switchover simulation is zero-delay on RTL and netlist. Duty distortion is held by pulse-width timing and matched cells.
-     - switchover simulation, pulse-width slack in sign-off timing
-     - met: shortest phase 4.3403 ns on RTL and on the final netlists, pulse-width slack met in sign-off (``top_06``)
+     - The switchover simulation judges the phases that the switch makes. On RTL and on the netlist without delays every phase must be at least 4.34 ns. With extracted delays a shorter phase passes only where it equals ``clk_w``'s own phase at the same point, since duty distortion is held by pulse-width timing and matched cells.
+     - switchover simulation on RTL and with SDF at slow and fast, ``switchover-sdf-late`` (a late enable, which must fail), pulse-width slack in sign-off timing
+     - met: shortest phase 4.3403 ns on RTL, and with delays no phase shorter than ``clk_w``'s own (low phase 4.2706 ns at the switch output, slow corner, run ``switchover_03_sdf``), pulse-width slack met in sign-off (``top_08``). The late enable gives 2.08 ns phases and fails
    * - R7
      - Case analysis on the switch's enables removes the clock-gating checks on its gates, so a late enable makes a runt that timing never reports.
      - medium

@@ -366,7 +366,10 @@ runt from the sequence shows as a short phase. ``clk_w``'s own half period
 is 4.3403 ns, only 0.3 ps above the target, so duty-cycle distortion in the
 cells of the clock path is a timing matter. It is held by the pulse-width
 checks of sign-off timing and kept small by building both source paths from
-the same cells.
+the same cells. With extracted delays the switch output's low phase in wide
+mode is 4.2706 ns at the slow corner, because the OR and the test mux fall
+more slowly than they rise, so the simulation with SDF fails a short phase
+only where it differs from ``clk_w``'s own phase at the same point.
 
 
 Resets

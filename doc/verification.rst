@@ -140,11 +140,13 @@ always ends after the change, so mode control's hold of the sample side is
 exercised by ``reset_change``, where the change waits for running packets.
 
 The minimum ``clk_dsp`` phase is checked by the switchover simulation
-(``scripts/switchover``), which may observe the switch output inside the
-block, and the four-state reset check is ``scripts/four_state``. Both run
-on the RTL or on a netlist pair, the top's netlist and the lane's, in which
-every flip-flop output is given 100 ps so that registers behind a clock
-tree sample correctly (run ``switchover_02_netlist``).
+(``scripts/switchover``), which may observe the switch output and each
+lane's ``clk_dsp`` pin inside the block, and the four-state reset check is
+``scripts/four_state``. Both run on the RTL or on a netlist pair, the top's
+netlist and the lane's, in which every flip-flop output is given 100 ps so
+that registers behind a clock tree sample correctly (run
+``switchover_02_netlist``). The switchover simulation also runs on the
+final netlists with their extracted delays (below).
 
 A run that needs timing-dependent outcomes (resets, refusals, drops) checks
 them from the interface rules: no report lost or repeated outside a reset,
@@ -276,6 +278,8 @@ Target                    What it checks                                     Rec
                           reports draining: no ``clk_dsp`` phase under       ``switchover_02``
                           4.34 ns, no report lost or repeated (R4, R6),
                           on RTL and on the netlists (``-netlist``)
+``make switchover-sdf``   the same on the sign-off netlists with SDF from    ``switchover_03_sdf``
+                          their extraction, slow and fast
 ``make four-state``       no control output unknown after reset (Icarus)     ``switchover_02``
 ``make flat-timing``      both levels linked flat in sta, every mode, slow   ``checks_01``
                           and fast
@@ -289,6 +293,99 @@ Target                    What it checks                                     Rec
 Each was seen to fail on a bad input, as its record says. A target that a
 script misses stands in ``signoff/pending`` with its figure.
 
+Switchover with extracted delays
+--------------------------------
+
+The netlist run without delays shows a runt that the switching sequence
+makes, but not one that the switch's own delays make, such as an enable
+that reaches its gate after the other source's gate has opened. ``make
+switchover-sdf`` therefore runs the switchover simulation on the netlists
+of both levels' sign-off folders (``build/signoff/str_top`` and
+``build/signoff/str_lane``) with their extracted delays, and ``make
+signoff`` runs it in place of the netlist run without delays. It takes
+about 15 minutes on three cores (run ``switchover_03_sdf``).
+
+For each corner, sta links the top with its four lanes, reads both levels'
+SPEF and the wide mode's SDC (``scripts/sta_levels.tcl``) and writes one
+SDF. Delays do not depend on the mode. Icarus then runs the eight ``clk_n``
+phases of the RTL run at the slow corner (1.08 V, 125 C) and at the fast
+corner (1.32 V, -40 C), 16 runs in all, with ``-gspecify``,
+``-ginterconnect`` and the SRAM models with their specify blocks. The cell
+models are copied with a resolution of 1 ps.
+
+Icarus needs the netlists and the SDF in another form, which
+``scripts/switchover/icarus_sdf.py`` writes into the run's folder. Icarus
+splits an SDF instance path at every dot, even an escaped one, so escaped
+names such as ``u_clock_switch.u_gate_w.u_cell`` are spelled with
+``_x2e_`` in both copies. It also finds every SDF instance by a linear
+search of its scope, which takes about 20 minutes for a flat lane, so the
+copies hold each module's cells in groups of 100. Each group is a module
+whose ports are the nets its cells use, and it is annotated from its own
+file. Nets, lane instances and cell names stay as they are.
+
+Before the first change the FIFO is filled with event reports alone, four
+refused starts on every slot, rather than by the ``busy_race`` case and one
+round of refused starts, because one timed run with the case (phase 6,
+slow) had not finished after 70 minutes when it was stopped. The mode
+changes, the drain and the 36 expected reports are as in the RTL run, and
+``--case busy_race`` plays the case instead.
+
+Each run checks the phases at the switch output and at each lane's
+``clk_dsp`` pin. With delays every ``clk_w`` phase differs from the half
+period by the duty-cycle distortion of the cells on its way, which
+pulse-width timing holds. A timed run therefore takes the last phases
+before the first mode change as ``clk_w``'s own at each point, and a phase
+under 4.34 ns fails unless it equals ``clk_w``'s own phase of the same level
+to within 1 ps. A run also fails on any message of the SDF annotation, a
+missing result line, or 30 minutes without an end.
+
+Icarus does not apply all of the SDF:
+
+====================================== ===================================================
+Left out or changed                    Effect on the run
+====================================== ===================================================
+timing checks (setup, hold, recovery,  not written to the copies, since Icarus runs none,
+width)                                 so a violation never makes an unknown; sign-off
+                                       timing holds them
+conditional delays (``COND``)          Icarus cannot parse sta's conditions, so each arc
+                                       keeps its unconditional delay, the largest over
+                                       its conditions
+bit index in an ``IOPATH``             an SRAM's 64 read-data paths become one with the
+                                       largest delay, which Icarus applies by the edge of
+                                       bit 0
+wires across a group or lane boundary  annotated from the load's group port to the load
+                                       with the whole wire's delay, so a lane's
+                                       ``clk_dsp`` pin carries the waveform of the top's
+                                       driving buffer and the wire's delay lands at the
+                                       lane's first buffers (rise and fall differ by at
+                                       most 1.3 ps at the slow corner)
+wires into top ports and antenna       left out, since no cell sees them
+diodes
+slew and pulse shape                   every arc has one delay per edge, rounded to 1 ps,
+                                       and a pulse shorter than a cell's delay vanishes
+                                       there rather than passing on as a runt
+====================================== ===================================================
+
+``make switchover-sdf-late`` is the input that must fail. It runs phase 6
+at the slow corner with the wire into the wide gate's enable set to 200 ns,
+so both gates pass their clocks into the OR for a while, and it passes only
+when that run fails on short phases at the switch output.
+
+Run ``switchover_03_sdf`` on the databases of a clean ``make signoff``
+passed all 272 checks with 36 of 36 reports in each run:
+
+============================ ==================== ====================
+Shortest phase               Slow                 Fast
+============================ ==================== ====================
+switch output                4.2706 ns            4.3089 ns
+lane ``clk_dsp`` pins        4.2879 to 4.2896 ns  4.3070 to 4.3083 ns
+============================ ==================== ====================
+
+Each is ``clk_w``'s own low phase at that point, and no shorter phase
+occurred during either change. At the slow corner the switch output's low
+phase is 70 ps under 4.34 ns, because the OR and the test mux fall more
+slowly than they rise. With the late enable the run failed with low phases
+of 2.08 ns at the switch output and 2.10 ns at the lane pins.
 
 Antennas across the lane edge
 =============================
@@ -319,8 +416,9 @@ other item fails, and so does a run that gives no verdict (a missing tool
 or file, a KLayout error, a time-out after two hours, or a report that
 cannot be parsed or lacks the Ant.b categories up to TopMetal2). Note that
 one inverter input over the limit gives 12 items, one for each of its two
-gate shapes at every cumulative step from Metal2 to TopMetal2. ``make
-antenna-strict`` has not been run on the routed top yet.
+gate shapes at every cumulative step from Metal2 to TopMetal2. On the
+routed top of the clean ``make signoff`` the deck found no item in 22
+minutes on one thread (run ``antenna_01_strict_deck``).
 
 ``make antenna-strict-bad`` builds three small layouts from kit cells at
 run time (``scripts/antenna/bad_input.py``) and runs the script on them. An

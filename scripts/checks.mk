@@ -75,7 +75,8 @@ lane-utilization:
 channel-widths:
 	DESIGN_DB=$(TOP_DB) FIGURE=channel_widths $(CHECK_OPENROAD) scripts/floorplan_figures.tcl
 
-# The switchover and four-state simulations on the final netlists, the top's with four copies of the lane's
+# The switchover and four-state simulations on the final netlists without delays, the top's with four
+# copies of the lane's
 NETLIST_PAIR ?= $(STR_TOP_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.v
 
 .PHONY: switchover-netlist four-state-netlist
@@ -84,6 +85,25 @@ switchover-netlist:
 
 four-state-netlist:
 	taskset -c $(CHECK_CPUS) scripts/four_state/run.sh --out $(BUILD)/four_state_netlist $(NETLIST_PAIR)
+
+# The switchover simulation on the sign-off netlists of both levels, with SDF written from their
+# extraction, slow and fast
+SWITCHOVER_SDF = scripts/switchover/run.sh --sdf --jobs 3 --top-signoff $(TOP_SIGNOFF) --lane-signoff $(LANE_SIGNOFF)
+
+.PHONY: switchover-sdf switchover-sdf-late
+switchover-sdf:
+	taskset -c $(CHECK_CPUS) $(SWITCHOVER_SDF) --out $(BUILD)/switchover_sdf
+
+# The same with the switch's wide enable 200 ns late at its gate, which must give short phases
+# in phase 6. The target passes only when that run fails on them.
+switchover-sdf-late:
+	if taskset -c $(CHECK_CPUS) $(SWITCHOVER_SDF) --late-enable 200 --corners slow --phase-list 6 \
+	    --out $(BUILD)/switchover_sdf_late; then \
+	    echo "switchover-sdf-late: the run with a late enable passed"; exit 1; \
+	fi
+	grep -E '^(FAIL|ERROR at)' $(BUILD)/switchover_sdf_late/slow/phase_6.log
+	grep -q '^FAIL min_phase: ' $(BUILD)/switchover_sdf_late/slow/phase_6.log
+	echo "switchover-sdf-late: failed on short phases, as it must"
 
 # Antennas in the routed top's GDS with a stricter copy of the kit's deck. The lane's abstract
 # carries no antenna values, so a net across a lane's edge shows only in the GDS.

@@ -154,66 +154,82 @@ module switchover_tb;
         end
     endtask
 
-    // clk_dsp phase monitor
-    logic    changing;
-    logic    monitor_armed;
-    logic    seen_edge;
-    int      unknown_count;
-    int      short_count;
-    int      phase_count;
-    realtime last_edge;
-    realtime min_phase;
-    realtime min_phase_time;
-    realtime change_min_phase;
-    realtime change_max_phase;
+    // clk_dsp phase monitors, at the switch output and at each lane's clock pin
+    logic changing;
+    logic monitor_armed;
+    logic settling;
+    logic timed;
 
     initial begin
         monitor_armed = 1'b0;
-        seen_edge = 1'b0;
-        unknown_count = 0;
-        short_count = 0;
-        phase_count = 0;
-        last_edge = 0.0;
-        min_phase = 1.0e9;
-        min_phase_time = 0.0;
-        change_min_phase = 1.0e9;
-        change_max_phase = 0.0;
+        settling = 1'b1;
+        timed = $test$plusargs("timed");
     end
 
-    always @(clk_dsp) begin
-        if (monitor_armed) begin
-            if ($isunknown(clk_dsp)) begin
-                unknown_count++;
-                if (unknown_count <= 5) begin
-                    $display("ERROR at %0.3f ns: clk_dsp is %b", $realtime, clk_dsp);
-                end
-                seen_edge = 1'b0;
-            end else begin
-                if (seen_edge) begin
-                    phase_count++;
-                    if ($realtime - last_edge < min_phase) begin
-                        min_phase = $realtime - last_edge;
-                        min_phase_time = $realtime;
-                    end
-                    if (changing && $realtime - last_edge < change_min_phase) begin
-                        change_min_phase = $realtime - last_edge;
-                    end
-                    if (changing && $realtime - last_edge > change_max_phase) begin
-                        change_max_phase = $realtime - last_edge;
-                    end
-                    if ($realtime - last_edge < MIN_PHASE_NS) begin
-                        short_count++;
-                        if (short_count <= 5) begin
-                            $display("ERROR at %0.3f ns: clk_dsp %s phase of %0.4f ns", $realtime,
-                                     clk_dsp ? "low" : "high", $realtime - last_edge);
-                        end
-                    end
-                end
-                seen_edge = 1'b1;
-                last_edge = $realtime;
-            end
+`ifdef LANE_INSTANCES
+    wire lane0_clock = dut.u_lane0.clk_dsp;
+    wire lane1_clock = dut.u_lane1.clk_dsp;
+    wire lane2_clock = dut.u_lane2.clk_dsp;
+    wire lane3_clock = dut.u_lane3.clk_dsp;
+`else
+    // Yosys flattens the RTL
+    wire lane0_clock = dut.\u_lane0.clk_dsp ;
+    wire lane1_clock = dut.\u_lane1.clk_dsp ;
+    wire lane2_clock = dut.\u_lane2.clk_dsp ;
+    wire lane3_clock = dut.\u_lane3.clk_dsp ;
+`endif
+
+    phase_monitor #(.NAME("clk_dsp"), .MIN_PHASE_NS(MIN_PHASE_NS)) u_switch_phases (
+        .clock    (clk_dsp),
+        .armed    (monitor_armed),
+        .changing (changing),
+        .settling (settling),
+        .timed    (timed)
+    );
+
+    phase_monitor #(.NAME("u_lane0.clk_dsp"), .MIN_PHASE_NS(MIN_PHASE_NS)) u_lane0_phases (
+        .clock    (lane0_clock),
+        .armed    (monitor_armed),
+        .changing (changing),
+        .settling (settling),
+        .timed    (timed)
+    );
+
+    phase_monitor #(.NAME("u_lane1.clk_dsp"), .MIN_PHASE_NS(MIN_PHASE_NS)) u_lane1_phases (
+        .clock    (lane1_clock),
+        .armed    (monitor_armed),
+        .changing (changing),
+        .settling (settling),
+        .timed    (timed)
+    );
+
+    phase_monitor #(.NAME("u_lane2.clk_dsp"), .MIN_PHASE_NS(MIN_PHASE_NS)) u_lane2_phases (
+        .clock    (lane2_clock),
+        .armed    (monitor_armed),
+        .changing (changing),
+        .settling (settling),
+        .timed    (timed)
+    );
+
+    phase_monitor #(.NAME("u_lane3.clk_dsp"), .MIN_PHASE_NS(MIN_PHASE_NS)) u_lane3_phases (
+        .clock    (lane3_clock),
+        .armed    (monitor_armed),
+        .changing (changing),
+        .settling (settling),
+        .timed    (timed)
+    );
+
+    // Timed netlist, one SDF for each group of cells
+    string sdf_prefix;
+
+`ifdef SDF_ANNOTATIONS
+    initial begin
+        if ($value$plusargs("sdf=%s", sdf_prefix)) begin
+`include "sdf_annotate.svh"
+            $display("SDF annotated from %s_*.sdf at %0.3f ns", sdf_prefix, $realtime);
         end
     end
+`endif
 
     // Sample bus, driven on the falling edge of the launch clock
     logic launch_narrow;
@@ -273,6 +289,7 @@ module switchover_tb;
         symbol_reports = 0;
         event_reports = 0;
         stray_reports = 0;
+        case_reports = 0;
         for (int slot = 0; slot < 8; slot++) begin
             for (int reason = 0; reason < 4; reason++) begin
                 expected_events[slot][reason] = 0;
@@ -399,6 +416,7 @@ module switchover_tb;
         idle_cycles(40);
 
         @(negedge clk_sys);
+        settling = 1'b0;
         sys_narrow = narrow;
         ready_every = 4;
         changing = 1'b1;
@@ -449,7 +467,9 @@ module switchover_tb;
         sys_smp_narrow = 1'b0;
         $display("clk_w %0.6f ns, clk_n %0.6f ns, clk_sys %0.1f ns, phase %0d of %0d (clk_n +%0.3f ns, clk_sys +%0.3f ns)",
                  clk_w_period, CLK_N_PERIOD, CLK_SYS_PERIOD, phase, phases, clk_n_start - clk_w_start, clk_sys_start);
-        load_case();
+        if (case_run != "none") begin
+            load_case();
+        end
 
         #(RESET_NS);
         rst_sys_n = 1'b1;
@@ -461,13 +481,22 @@ module switchover_tb;
         idle_cycles(8);
 
         // Reports wait in the FIFO with rpt_ready low. The case's last services run for a few
-        // thousand cycles after its last beat, and their slots stay busy until then.
-        play_case();
-        idle_cycles(8000);
+        // thousand cycles after its last beat, and their slots stay busy until then. Without a
+        // case, three more rounds of event reports take the place of its symbol reports.
+        if (case_run != "none") begin
+            play_case();
+            idle_cycles(8000);
+        end else begin
+            for (int round = 0; round < 3; round++) begin
+                for (int slot = 0; slot < 8; slot++) begin
+                    busy_event(3'(slot));
+                end
+            end
+        end
         for (int slot = 0; slot < 8; slot++) begin
             busy_event(3'(slot));
         end
-        idle_cycles(4000);
+        idle_cycles(case_run != "none" ? 4000 : 400);
 
         change_mode(1'b1, 3'd0, 3'd1);
         busy_event(3'd2);
@@ -486,6 +515,16 @@ module switchover_tb;
         end
         finish_run();
     end
+
+    task automatic judge_point(input string point, input int unknowns, input logic met, input string summary);
+        string suffix;
+        suffix = "";
+        if (point != "switch") begin
+            suffix = {"_", point};
+        end
+        check(unknowns == 0, {"clk_dsp_known", suffix}, $sformatf("%0d unknown values after reset", unknowns));
+        check(met, {"min_phase", suffix}, summary);
+    endtask
 
     task automatic finish_run();
         int missing_events;
@@ -514,14 +553,19 @@ module switchover_tb;
               $sformatf("%0d received, %0d missing, %0d extra", event_reports, missing_events, extra_events));
         check(sys_narrow_ack === sys_narrow, "ack_final",
               $sformatf("sys_narrow %b, sys_narrow_ack %b", sys_narrow, sys_narrow_ack));
-        check(unknown_count == 0, "clk_dsp_known", $sformatf("%0d unknown values after reset", unknown_count));
-        check(phase_count > 1000 && short_count == 0, "min_phase",
-              $sformatf("%0d phases, %0d under %0.2f ns, shortest %0.4f ns at %0.3f ns, during the changes %0.4f to %0.4f ns",
-                        phase_count, short_count, MIN_PHASE_NS, min_phase, min_phase_time, change_min_phase,
-                        change_max_phase));
+        judge_point("switch", u_switch_phases.unknown_count, u_switch_phases.met(), u_switch_phases.summary());
+        judge_point("lane0", u_lane0_phases.unknown_count, u_lane0_phases.met(), u_lane0_phases.summary());
+        judge_point("lane1", u_lane1_phases.unknown_count, u_lane1_phases.met(), u_lane1_phases.summary());
+        judge_point("lane2", u_lane2_phases.unknown_count, u_lane2_phases.met(), u_lane2_phases.summary());
+        judge_point("lane3", u_lane3_phases.unknown_count, u_lane3_phases.met(), u_lane3_phases.summary());
 
         $display("REPORTS expected %0d received %0d", expected_total, symbol_reports + event_reports);
-        $display("FIGURE switch_min_phase_ns %0.4f", min_phase);
+        $display("FIGURE min_phase_ns clk_dsp %0.4f", u_switch_phases.min_phase);
+        $display("FIGURE min_phase_ns u_lane0.clk_dsp %0.4f", u_lane0_phases.min_phase);
+        $display("FIGURE min_phase_ns u_lane1.clk_dsp %0.4f", u_lane1_phases.min_phase);
+        $display("FIGURE min_phase_ns u_lane2.clk_dsp %0.4f", u_lane2_phases.min_phase);
+        $display("FIGURE min_phase_ns u_lane3.clk_dsp %0.4f", u_lane3_phases.min_phase);
+        $display("FIGURE switch_min_phase_ns %0.4f", u_switch_phases.min_phase);
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
     endtask
