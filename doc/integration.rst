@@ -74,12 +74,12 @@ the supply to the TopMetal2 straps within its own budget.
 =========== ======== ========================== ===================
 Level       Limit    Static drop at sign-off    Run
 =========== ======== ========================== ===================
-lane        2.0%     0.36% (4.27 mV)            ``lane_11``
-top         1.0%     0.15% (1.77 mV)            ``top_06``
+lane        2.0%     0.39% (4.63 mV)            ``lane_14``
+top         1.0%     0.16% (1.95 mV)            ``top_08``
 =========== ======== ========================== ===================
 
-The drops are at the workload's power at the typical corner, 141.75 mW for
-the whole block (about 118 mA per rail at 1.20 V).
+The drops are at the workload's power at the typical corner, 142.80 mW for
+the whole block (about 119 mA per rail at 1.20 V).
 
 
 Clocks
@@ -102,29 +102,31 @@ controller therefore needs the latency from an edge at the ``clk_w`` or
 arcs for ``smp_*``, since they cannot relate a check to a clock made inside
 the block, so the controller budgets the sample bus from this table.
 
-clk_dsp latency (provisional)
------------------------------
+clk_dsp latency
+---------------
 
-.. note::
+The figures below come from sign-off's own timing graph of the clean ``make
+signoff`` (top run 8 on lane run 14, commit ``f608db8``), whose SDCs carry
+``clk_dsp``'s source latency from the ``clk_w`` and ``clk_n`` ports. The
+mean is sign-off's mean ``clk_dsp`` arrival at the top's registers, the
+range that of the 33 sample-bus capture registers from the project's clock
+script on the same SPEF (run ``checks_03``), which measures only the slow
+and fast corners.
 
-   These figures are those of run ``checks_02`` (lane run 11 and top run 6,
-   with the SPEF of both levels' sign-off). They stand until the sign-off
-   timing of the final run replaces them, and the typical corner was not
-   measured.
+====== ======== ======= ============================ ===================== ======================
+Mode   Source   Corner  Sample-bus capture registers Mean, sign-off        Whole ``clk_dsp`` tree
+====== ======== ======= ============================ ===================== ======================
+wide   clk_w    slow    4.298 to 4.308 ns            4.308 ns              3.813 to 4.434 ns
+narrow clk_n    slow    4.278 to 4.288 ns            4.288 ns              3.793 to 4.414 ns
+wide   clk_w    typical not measured                 2.712 ns              not measured
+narrow clk_n    typical not measured                 2.701 ns              not measured
+wide   clk_w    fast    1.843 to 1.849 ns            1.835 ns              1.619 to 1.896 ns
+narrow clk_n    fast    1.836 to 1.842 ns            1.828 ns              1.613 to 1.890 ns
+====== ======== ======= ============================ ===================== ======================
 
-====== ======== ======= ================================== ======================
-Mode   Source   Corner  Sample-bus capture registers (33)  Whole ``clk_dsp`` tree
-====== ======== ======= ================================== ======================
-wide   clk_w    slow    4.233 to 4.243 ns, mean 4.241 ns   3.688 to 4.437 ns
-narrow clk_n    slow    4.235 to 4.246 ns, mean 4.243 ns   3.690 to 4.439 ns
-wide   clk_w    typical not measured                       not measured
-narrow clk_n    typical not measured                       not measured
-wide   clk_w    fast    1.820 to 1.827 ns, mean 1.825 ns   1.562 to 1.903 ns
-narrow clk_n    fast    1.820 to 1.827 ns, mean 1.825 ns   1.562 to 1.903 ns
-====== ======== ======= ================================== ======================
-
-The latency counts from the source pin and includes the switch (0.571 ns at
-the slow corner). The two modes differ by 0.002 ns at most, within the
+The latency counts from the source pin and includes the switch (0.596 ns
+from ``clk_w`` and 0.576 ns from ``clk_n`` at the slow corner). The two
+modes differ by 0.020 ns at most at the capture registers, within the
 specification's 0.3 ns, so one figure per corner serves both.
 
 
@@ -235,31 +237,34 @@ file's checksum.
 ======================= =================================== ============================= =========================
 View                    Files                               Made by                       Run in force
 ======================= =================================== ============================= =========================
-top layout              ``str_top.gds``, lanes and SRAMs    top flow                      ``top_06``
+top layout              ``str_top.gds``, lanes and SRAMs    top flow                      ``top_08``
                         merged
-top netlists            ``str_top.pg.v`` (LVS),             top sign-off                  ``top_06``
+top netlists            ``str_top.pg.v`` (LVS),             top sign-off                  ``top_08``
                         ``str_top.v`` (timing)
-top parasitics          ``str_top_slow.spef``, ``_typ``,    top sign-off                  ``top_06``
+top parasitics          ``str_top_slow.spef``, ``_typ``,    top sign-off                  ``top_08``
                         ``_fast``
-top abstract and models ``str_top.lef``,                    ``make handoff``, one session ``top_06``
+top abstract and models ``str_top.lef``,                    ``make handoff``, one session ``top_08``
                         ``str_top_MODE_CORNER.lib``         a mode and corner
-lane layout, netlists,  ``str_lane/``                       lane flow and sign-off        ``lane_11``
+lane layout, netlists,  ``str_lane/``                       lane flow and sign-off        ``lane_14``
 parasitics
-lane abstract and       ``str_lane/str_lane.lef``,          ``make lane-abstract``, one   ``lane_11``
+lane abstract and       ``str_lane/str_lane.lef``,          ``make lane-abstract``, one   ``lane_14``
 models                  ``str_lane_CORNER.lib``             session a corner
 constraints             ``constraints/``, both levels,      the checkout                  signed off with
-                        three modes and the common SDCs                                   ``lane_11``, ``top_06``
-pin order               ``str_top_pins.csv``                ``scripts/pin_order.tcl``     ``top_06``
-switchover test         ``switchover/``                     ``scripts/switchover`` with   ``switchover_02``,
-                                                            the RTL and ``tests/cases``   ``checks_02``
+                        three modes and the common SDCs                                   ``lane_14``, ``top_08``
+pin order               ``str_top_pins.csv``                ``scripts/pin_order.tcl``     ``top_08``
+switchover test         ``switchover/``                     ``scripts/switchover`` with   ``switchover_03_sdf``,
+                                                            the RTL and ``tests/cases``   ``checks_03``
 ======================= =================================== ============================= =========================
 
-Both netlists of each level hold the antenna diodes (539 in the top, 136 in
+Both netlists of each level hold the antenna diodes (536 in the top, 197 in
 a lane) and no fill cells, which have no devices. The kit needs no tap
 cells. The flow's own ``6_final.v`` lacks the antenna diodes and is not
 handed over. The mode SDCs source their level's common SDC from the same
 folder, and the common SDCs source ``/opt/signoff/sdc.tcl`` of the sign-off
 installation for ``at_mean_arrival``, which is not part of the hand-off.
+``constraints/resolved/`` therefore also holds the SDCs as sign-off wrote
+them for each level, mode and corner, with every port delay on its reference
+pin, which read without it.
 
 The switchover test runs from ``switchover/`` on the RTL
 (``scripts/switchover/run.sh``) or on the netlists, top first
@@ -270,15 +275,15 @@ The switchover test runs from ``switchover/`` on the RTL
 Not checked
 ===========
 
-- The design is not signed off. The top's sign-off is open on ``gatesim``,
-  and the skew within a lane misses (0.744 ns against 0.6 ns). Both stand
-  in ``signoff/pending``.
 - The top's timing models have no arcs for ``smp_*``, and no model was
   compared with flat timing of the two levels.
-- ``clk_dsp`` latency at the typical corner.
+- ``clk_dsp`` latency at the typical corner per register. Sign-off's mean
+  arrival is given above.
 - Capture in test mode. Only shift is timed and simulated.
 - The kit's extra DRC rules, at both levels.
 - Dynamic IR drop and electromigration. The drops above are static, and
   sign-off feeds the grid over the whole length of the supply pins. A feed
   at the east and west ends alone was not analysed.
-- The switchover test on the netlists runs without gate delays.
+- The hand-off's switchover test runs on the netlists without gate delays.
+  The project runs it with SDF from sign-off's extraction (``make
+  switchover-sdf``, run ``switchover_03_sdf``), which needs the checkout.

@@ -33,14 +33,19 @@ Run                              RTL         Stage reached WNS (ns)         TNS 
 `lane_10_hold_after_extraction`_ retimed, 13 GDS, timing   +0.580 (signoff) 0   -0.005 (fast) 0                          router 0, not run      core 2,208.48 x 1,069.74 um, 51.3% routed
 `lane_11_signed_off_but_rtl`_    retimed, 13 GDS, sign-off +1.258 (signoff) 0   +0.043 (fast) 0                          router 0, deck clean   core 2,208.48 x 1,069.74 um, 51.4% routed
 `lane_12_branch_balance_trial`_  retimed, 13 route (trial) +1.177 (RCX)     0   +0.100 (fast) 0                          router 0, not run      skew 0.520 ns against 0.746, scratch only
+`lane_13_gate_enable_paths`_     gates open  GDS, timing   -0.298 (signoff) n/a +0.092 (fast) 0                          router 0, not run      core 2,208.48 x 1,069.74 um, stopped in sign-off
+`lane_14_clean_rebuild`_         gates open  GDS, sign-off +1.134 (signoff) 0   +0.096 (fast) 0                          router 0, deck clean   core 2,208.48 x 1,069.74 um, 51.2% routed
+`top_07_clean_run_flat_hold`_    top         GDS, sign-off +0.272 (signoff) 0   +0.102 (fast) 0                          router 0, deck clean   top die 4,807.20 x 2,484.72 um, flat hold -0.024
+`top_08_sample_hold_repair`_     top         GDS, sign-off +0.240 (signoff) 0   +0.096 (fast) 0                          router 0, deck clean   top die 4,807.20 x 2,484.72 um, 85.0% routed
 ================================ =========== ============= ================ === ============= ========================== ====================== ==============================================
 
-The lane in force is that of lane run 11, routed and judged by sign-off: the
-outline of run 6, the tree hook of run 7, the scan chains of run 8 and the
-fast-corner hold repair of run 10. It has 31,038 cells at synthesis without
-ABC's buffers, and 40,367 cells after routing. The top in force is top run 6,
-on run 11's views. Rows marked signoff give sign-off's extracted figures; the
-other rows give placed timing, or the stage named.
+The lane in force is that of lane run 14, built from a clean checkout by
+``make signoff`` and judged by sign-off: the outline of run 6, the tree hook
+of run 7 with run 13's gate-enable buffers, the scan chains of run 8 and the
+wire model and branch balance that run 12 tried. It has 30,953 cells at
+synthesis without ABC's buffers, and 40,127 cells after routing. The top in
+force is top run 8, on run 14's views. Rows marked signoff give sign-off's
+extracted figures; the other rows give placed timing, or the stage named.
 
 From top run 3 on, the top uses the lane's own views. Its rows give the flow's
 figures after the tree (run 3), the slow corner at global routing in wide mode
@@ -66,12 +71,20 @@ lanes and the FIFO.
 .. _lane_10_hold_after_extraction: lane_10_hold_after_extraction.rst
 .. _lane_11_signed_off_but_rtl: lane_11_signed_off_but_rtl.rst
 .. _lane_12_branch_balance_trial: lane_12_branch_balance_trial.rst
+.. _lane_13_gate_enable_paths: lane_13_gate_enable_paths.rst
+.. _lane_14_clean_rebuild: lane_14_clean_rebuild.rst
+.. _top_07_clean_run_flat_hold: top_07_clean_run_flat_hold.rst
+.. _top_08_sample_hold_repair: top_08_sample_hold_repair.rst
 
 Records of the project's own checks, which judge the routed levels rather
 than build them: `checks_01_flat_timing_and_clock_tree`_,
-`scan_shift_01_every_chain`_, `switchover_01`_ and `switchover_02_netlist`_.
+`scan_shift_01_every_chain`_, `switchover_01`_, `switchover_02_netlist`_,
+`switchover_03_sdf`_, `antenna_01_strict_deck`_ and `checks_03_clean_signoff`_.
 
 .. _checks_01_flat_timing_and_clock_tree: checks_01_flat_timing_and_clock_tree.rst
 .. _scan_shift_01_every_chain: scan_shift_01_every_chain.rst
 .. _switchover_01: switchover_01.rst
 .. _switchover_02_netlist: switchover_02_netlist.rst
+.. _switchover_03_sdf: switchover_03_sdf.rst
+.. _antenna_01_strict_deck: antenna_01_strict_deck.rst
+.. _checks_03_clean_signoff: checks_03_clean_signoff.rst

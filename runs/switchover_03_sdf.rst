@@ -129,3 +129,21 @@ simulated with delays. Timing checks, conditional delays and the wires into ante
 diodes and top ports are left out, as the test plan says. Only the
 switchover scenario was run, with the wide mode's port conditions at both
 corners, and no typical corner.
+
+On the final databases
+======================
+
+The same target on the databases of the clean ``make signoff`` at
+``f608db8`` (lane run 14, top run 8), run from commit ``6306272`` with
+``TOP_SIGNOFF`` and ``LANE_SIGNOFF`` pointing at that run's sign-off
+folders, took 16 min 43 s on three cores and passed: 272 checks over 16
+runs, 36 of 36 reports in every run, and no phase shorter than ``clk_w``'s
+own at any point.
+
+=================================== ============ ============
+Shortest ``clk_dsp`` phase          Slow         Fast
+=================================== ============ ============
+switch output                       4.2706 ns    4.3099 ns
+``u_lane0`` and ``u_lane1`` pins    4.2895 ns    4.3083 ns
+``u_lane2`` and ``u_lane3`` pins    4.2889 ns    4.3081 ns
+=================================== ============ ============

@@ -137,6 +137,13 @@ def main():
                       f"{level} boundary, derates and crossings, sourced by each mode"))
         views += [(f"constraints/{level}_{mode}.sdc", Path(f"constraints/{level}_{mode}.sdc"),
                    f"{level} constraints, {mode} mode") for mode in MODES]
+        # The same constraints as sign-off resolved them, port delays on their reference pins,
+        # so that they read without the sign-off installation
+        level_signoff = top_signoff if level == "str_top" else lane_signoff
+        views += [(f"constraints/resolved/{level}_{mode}_{short}.sdc",
+                   level_signoff / f"timing/{mode}/{corner}/effective.sdc",
+                   f"{level} constraints, {mode} mode, {corner}, as sign-off resolved them")
+                  for mode in MODES for short, corner in CORNERS.items()]
 
     # Switchover test with the RTL and the cases it reads, as the checkout holds them
     switchover = sorted(path for path in Path("scripts/switchover").rglob("*") if path.is_file())
@@ -299,7 +306,9 @@ switch gates and test muxes.
 
 The common SDCs source ``/opt/signoff/sdc.tcl`` of the sign-off installation,
 whose ``at_mean_arrival`` puts the port delays against the mean clock arrival
-at the port registers. That file is not part of the hand-off.
+at the port registers. That file is not part of the hand-off. The SDCs in
+``constraints/resolved`` are those that sign-off wrote for each mode and
+corner, with every port delay on its reference pin, and read without it.
 
 Pins
 ====
