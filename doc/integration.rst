@@ -232,7 +232,9 @@ signoff``. It builds nothing, takes every netlist and SPEF from the whole
 sign-off run of its level, and stops when a view is missing or differs from
 the file that sign-off read. The folder's README lists each file with its
 source, the sign-off verdicts and the commit, and ``SHA256SUMS`` each
-file's checksum.
+file's checksum. On the databases of the clean ``make signoff`` (lane run
+14, top run 8) it wrote 154 files (334 MB) in 1.5 minutes from commit
+``250da97``, after 91 comparisons with the files that sign-off read.
 
 ======================= =================================== ============================= =========================
 View                    Files                               Made by                       Run in force

@@ -19,6 +19,12 @@ minutes beside the top's build.
    PASS  gatesim      20 of 20 items passed, 987 s
    SIGNOFF PASS str_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
+.. image:: lane_14_routed.png
+   :width: 640
+
+The routed lane (``flow/common/picture.tcl`` on ``6_final.odb``): the four
+SRAMs in the corners, registers and logic between them.
+
 The gates' reset paths that failed run 13 now pass. The worst setup
 endpoint at the slow corner is a register path in the FFT engine (+1.134 ns).
 
