@@ -167,15 +167,26 @@ Word   Bits     Field
 Event report (kind 1)
 ---------------------
 
+An event report tells the controller that a start was refused, which
+start it was, and how many later refusals could not be queued.
+
 ====== ======== ================================================================
 Word   Bits     Field
 ====== ======== ================================================================
 0      [31:30]  kind, 1
-0      [29:27]  slot number
+0      [29:27]  slot number of the refused start
 0      [26:25]  reason: 1 slot busy, 2 mode change requested
-0      [24:0]   0
+0      [24:20]  channel of the refused start
+0      [19:18]  SF code of the refused start
+0      [17:14]  refusals dropped after this one because the event queue was
+                full, saturating at 15
+0      [13:0]   0
 1      [31:0]   0
 ====== ======== ================================================================
+
+The channel and SF code are the ones in beat 0 of the refused start packet
+(payload ``[20:16]`` and ``[15:14]``). Release 1.0 sets word 0 ``[24:0]``
+to 0 and gives no report at all for a refusal that finds the queue full.
 
 Order
 -----
@@ -185,8 +196,41 @@ the order the lane queued them. The order between lanes, and between a
 lane and the event reports, is free: it follows the merge's round robin and
 the lanes' timing. An event report leaves after every report that was already in the report
 FIFO when its start beat was decoded. Its order against reports still in a
-lane or in the merge is free. The top queues up to eight event reports, and
-a refusal that finds the queue full gives none.
+lane or in the merge is free. Event reports leave in the order of their
+refusals.
+
+The top queues up to eight event reports (``clk_dsp``, sample side). A
+refusal that finds the queue full gives no report of its own. It is
+counted instead in the newest queued report, the one of the last refusal
+that was queued, whose count saturates at 15. That report is never at the
+head of a full queue, so it always leaves after every drop that it
+counts. For example, with the event queue empty, the FIFO full and
+``rpt_ready`` held low throughout, eleven refusals give eight reports, and
+the eighth carries a count of 3, even if no refusal follows once the reports
+drain.
+
+Where a refusal meets a queue operation in one ``clk_dsp`` cycle, the
+outcome is exact:
+
+=============================================== ==============================================
+Case                                            Outcome
+=============================================== ==============================================
+refusal, queue not full                         queued with a count of 0
+refusal, queue full                             newest entry's count plus 1, up to 15
+refusal, queue full, head popped in that cycle  dropped and counted as above, since fullness
+                                                is judged before the pop, which leaves seven
+                                                entries
+refusal and pop, queue neither full nor empty   both take effect
+refusal into an empty queue                     the report can be granted from the next cycle
+two refusals in one cycle, or in adjacent ones  cannot happen, because a start takes three
+                                                beats
+``rst_dsp_n`` or ``rst_sys_n`` asserted         queue emptied with its counts, and a refusal
+                                                in that cycle is lost
+=============================================== ==============================================
+
+A reset of the sample side therefore loses the drops counted in queued
+reports together with those reports, as it loses every report not yet
+read.
 
 
 Mode select
@@ -197,7 +241,8 @@ force, both on ``clk_sys``. After ``rst_sys_n`` the block is in wide mode
 with ``sys_narrow_ack`` low.
 
 1. The controller changes ``sys_narrow``. Within one ``clk_sys`` cycle and
-   four ``clk_dsp`` cycles, every start is refused with an event report of reason 2.
+   four ``clk_dsp`` cycles, every start is refused with an event report of reason 2,
+   or counted in the newest queued report while eight are queued.
    Samples and stops still pass.
 2. Once every slot is idle, the block closes its sample input, switches
    ``clk_dsp`` and changes ``sys_narrow_ack`` to equal ``sys_narrow``.
@@ -277,6 +322,7 @@ Case                                                Outcome
 sample beat for a channel that two slots take       both slots receive the sample in the same cycle
 start to a slot whose busy bit is set               refused, event report reason 1
 start while a mode change is requested              refused, event report reason 2
+refused start while eight event reports are queued  no report, counted in the newest queued one
 start and stop for one slot in consecutive packets  the stop finds the slot busy and stops it
 configuration beat while the input is closed        ignored, an unfinished packet stays unfinished
 reports from four lanes ready in one cycle          one at a time, round robin; order free
