@@ -102,7 +102,11 @@ static IR drop               0.15%           0.17%
 utilization                  85.0%           85.0%
 ============================ =============== ===============
 
-The worst setup path of run 7 is the recovery check from the sample side's
-reset synchronizer to the report FIFO's read-pointer synchronizers, through
-a chain of ``buf_1`` cells that placement repair built (slews up to
-0.99 ns). It is met by 0.272 ns.
+The worst setup path of run 7 runs from the event queue's
+``u_report_merge.u_events.read_index[0]`` through the merge's round robin
+and grant to ``u_report_merge.word_data[29]``, met by 0.272 ns
+(``sta.tsv`` of sign-off's wide mode at the slow corner). Sign-off's
+``setup.rpt`` lists the recovery checks from the sample side's reset
+synchronizer first, through a chain of ``buf_1`` cells that placement repair
+built (slews up to 0.99 ns), but those have more slack. This paragraph first
+named the recovery check as the worst path, which was wrong.

@@ -31,8 +31,13 @@ cell area                                      226,830 um2   227,350 um2
 placed cells                                   10,202        10,231
 ============================================== ============= =============
 
-The worst setup path is still the recovery check from the sample side's
-reset synchronizer, now to a report-merge skid register, through the same
-``buf_1`` chain, and it is met but not improved. The hold delay on the 33
+The worst setup paths run from the event queue's
+``u_report_merge.u_events.read_index[0]`` through the merge's round robin
+and grant to ``u_report_merge.word_data``: bits 29, 18, 9, 6 and 22 at
++0.2404, +0.2760, +0.3052, +0.4362 and +0.4428 ns (``sta.tsv`` of sign-off's
+wide mode at the slow corner). The recovery checks from the sample side's
+reset synchronizer, through the ``buf_1`` chain, start at +1.865 ns. They
+come first in sign-off's ``setup.rpt``, and this record first named them as
+the worst path, which was wrong. The hold delay on the 33
 sample-bus inputs costs no setup that matters, since those paths keep
 3.27 ns of slack at the slow corner (``smp_valid``).
