@@ -96,11 +96,12 @@ waits until that source runs again.
 mode and from ``clk_n`` in narrow mode, and the controller launches
 ``smp_*`` on the same source. A sample-bus bit must reach its pin no
 earlier than 0.3 ns and no later than 3.5 ns (wide) or 13.9 ns (narrow)
-after the ``clk_dsp`` edge at the sample-bus capture registers. The
-controller therefore needs the latency from an edge at the ``clk_w`` or
-``clk_n`` pin to those registers. The timing models of the top carry no
-arcs for ``smp_*``, since they cannot relate a check to a clock made inside
-the block, so the controller budgets the sample bus from this table.
+after the ``clk_dsp`` edge at the sample-bus capture registers, and that
+edge follows the edge at the ``clk_w`` or ``clk_n`` pin by the latency
+below. The top's timing models state the same requirement as a setup and a
+hold arc on each ``smp_*`` pin against ``clk_w`` (wide) or ``clk_n``
+(narrow), so the SoC's timing checks the sample bus from the models
+(Hand-off views, Sample bus in the timing models).
 
 clk_dsp latency
 ---------------
@@ -234,7 +235,9 @@ the file that sign-off read. The folder's README lists each file with its
 source, the sign-off verdicts and the commit, and ``SHA256SUMS`` each
 file's checksum. On the databases of the clean ``make signoff`` (lane run
 14, top run 8) it wrote 154 files (334 MB) in 1.5 minutes from commit
-``250da97``, after 91 comparisons with the files that sign-off read.
+``250da97``, after 91 comparisons with the files that sign-off read. With
+the sample-bus arcs, run ``views_01`` wrote the same views and six more logs
+(160 files) into a scratch folder in 2.6 minutes.
 
 ======================= =================================== ============================= =========================
 View                    Files                               Made by                       Run in force
@@ -245,8 +248,9 @@ top netlists            ``str_top.pg.v`` (LVS),             top sign-off        
                         ``str_top.v`` (timing)
 top parasitics          ``str_top_slow.spef``, ``_typ``,    top sign-off                  ``top_08``
                         ``_fast``
-top abstract and models ``str_top.lef``,                    ``make handoff``, one session ``top_08``
-                        ``str_top_MODE_CORNER.lib``         a mode and corner
+top abstract and models ``str_top.lef``,                    ``make handoff``, one session ``top_08``,
+                        ``str_top_MODE_CORNER.lib``         a mode and corner, and one    ``views_01``
+                                                            for the sample-bus arcs
 lane layout, netlists,  ``str_lane/``                       lane flow and sign-off        ``lane_14``
 parasitics
 lane abstract and       ``str_lane/str_lane.lef``,          ``make lane-abstract``, one   ``lane_14``
@@ -273,12 +277,71 @@ The switchover test runs from ``switchover/`` on the RTL
 (``scripts/switchover/run.sh --out build/netlist ../str_top.v
 ../str_lane/str_lane.v``).
 
+Sample bus in the timing models
+-------------------------------
+
+``write_timing_model`` writes each model from one mode SDC, the cells of one
+corner and that corner's SPEF. It puts a check on the pins of its capture
+clock, and the sample bus is captured on ``clk_dsp``, which is generated at
+the clock switch's output, so it writes no arc for ``smp_*`` in wide and
+narrow mode. Moved to a clock on the ``clk_w`` port, ``clk_dsp`` does get
+arcs, but the tool times its models without the SDC's derates, and those
+arcs came out 0.24 to 0.26 ns optimistic against flat timing in wide mode
+at the slow corner. The sample-bus arcs therefore come from sign-off timing itself.
+``scripts/handoff/smp_arcs.tcl`` reads the same database, SPEF and mode SDC
+in a session of its own, drivers and derates included, measures each pin's
+requirement and adds it to the model. ``make top-views`` runs both scripts
+for every mode and corner, and ``make handoff`` calls it.
+
+Each of the 33 pins gets a ``setup_rising`` and a ``hold_rising`` arc with a
+rise and a fall value, against ``clk_w`` in wide mode and ``clk_n`` in
+narrow mode. Setup is the late data delay less the early clock latency plus
+the register's setup time, and hold is the late clock latency plus the hold
+time less the early data delay. Both latencies count from the clock pin, so
+the switch and the ``clk_dsp`` tree are inside the arcs. The values are
+constant and hold for the slew that a ``sg13g2_buf_4`` gives at the clock
+and sample pins, as in sign-off. They leave out the driver's delay into the
+pin, which the SoC's timing adds from the pin capacitance of the model, and
+they leave out clock uncertainty, which the SoC applies on its own clock.
+In shift the bus is ``scan_clk`` data, and the model keeps the arcs that
+``write_timing_model`` writes against ``scan_clk``, without the derates.
+
+====== ======= ======== ==================== ==================
+Mode   Corner  Clock    Setup (ns)           Hold (ns)
+====== ======= ======== ==================== ==================
+wide   slow    clk_w    -3.046 to -2.835     3.469 to 3.634
+wide   typical clk_w    -1.933 to -1.811     2.205 to 2.300
+wide   fast    clk_w    -1.317 to -1.261     1.515 to 1.566
+narrow slow    clk_n    -3.029 to -2.818     3.449 to 3.614
+narrow typical clk_n    -1.923 to -1.801     2.194 to 2.289
+narrow fast    clk_n    -1.312 to -1.256     1.508 to 1.559
+====== ======= ======== ==================== ==================
+
+The figures are those of run ``views_01`` on top run 8. For example, in
+wide mode at the slow corner, with the specification's uncertainties of
+0.260 ns and 0.05 ns, every bit may change at its pin between 3.684 ns and
+11.255 ns after the ``clk_w`` edge at the ``clk_w`` pin.
+
+``make smp-arcs-check`` times the sample bus from the models in a small
+session (the model, a ``sg13g2_buf_4`` on each pin and the specified input
+delays) and compares each pin's setup and hold slack with flat timing of both
+levels' netlists and SPEF, for wide and narrow at slow and fast. The input
+delays count from the register that flat timing takes as the mean
+``clk_dsp`` arrival, which shares the ``clk_dsp`` trunk with the capture
+registers. Flat timing credits back the derate on that shared part (0.058 to
+0.060 ns at slow, 0.024 to 0.025 ns at fast), which a model cannot hold, so the models are
+that much pessimistic and the check compares them with flat slack less the
+credit. All 528 comparisons of run ``views_01`` agreed within 0.3 ps, and the
+check allows 10 ps. It fails on a pin or arc missing from a model and on an
+arc 0.2 ns off.
+
 
 Not checked
 ===========
 
-- The top's timing models have no arcs for ``smp_*``, and no model was
-  compared with flat timing of the two levels.
+- The sample-bus arcs at the typical corner, and every other arc of the
+  top's models, were not compared with flat timing. ``write_timing_model``
+  writes the other arcs without the SDC's 5% derates.
 - ``clk_dsp`` latency at the typical corner per register. Sign-off's mean
   arrival is given above.
 - Capture in test mode. Only shift is timed and simulated.

@@ -80,6 +80,8 @@ Records of the project's own checks, which judge the routed levels rather
 than build them: `checks_01_flat_timing_and_clock_tree`_,
 `scan_shift_01_every_chain`_, `switchover_01`_, `switchover_02_netlist`_,
 `switchover_03_sdf`_, `antenna_01_strict_deck`_ and `checks_03_clean_signoff`_.
+`views_01_sample_bus_arcs`_ adds the sample bus's arcs to the top's Liberty
+views and compares them with flat timing.
 
 .. _checks_01_flat_timing_and_clock_tree: checks_01_flat_timing_and_clock_tree.rst
 .. _scan_shift_01_every_chain: scan_shift_01_every_chain.rst
@@ -88,3 +90,4 @@ than build them: `checks_01_flat_timing_and_clock_tree`_,
 .. _switchover_03_sdf: switchover_03_sdf.rst
 .. _antenna_01_strict_deck: antenna_01_strict_deck.rst
 .. _checks_03_clean_signoff: checks_03_clean_signoff.rst
+.. _views_01_sample_bus_arcs: views_01_sample_bus_arcs.rst

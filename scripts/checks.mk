@@ -42,6 +42,32 @@ flat-timing:
 	done; done; \
 	exit $$status
 
+# The sample bus's arcs in the top's Liberty views against flat timing, wide and narrow at
+# slow and fast. SMP_VIEWS holds str_top_MODE_CORNER.lib (make handoff's folder by default).
+# The flat tables are kept in SMP_CHECK until a netlist or script changes, so give another
+# release's views a folder of their own.
+SMP_VIEWS ?= $(HANDOFF)
+SMP_CHECK ?= $(CHECKS)/smp_arcs
+SMP_FLAT := $(foreach mode,wide narrow,$(foreach corner,slow fast,$(SMP_CHECK)/flat_$(mode)_$(corner).tcl))
+
+$(SMP_FLAT): $(SMP_CHECK)/flat_%.tcl: scripts/handoff/smp_arcs_flat.tcl scripts/sta_levels.tcl $(TOP_NETLIST) $(LANE_NETLIST) \
+    constraints/str_top_common.sdc constraints/str_top_wide.sdc constraints/str_top_narrow.sdc
+	mkdir -p $(SMP_CHECK)
+	stem=$*; $(call check_levels,top,$${stem%_*},$${stem#*_}) FLAT_SLACKS=$@ \
+	    $(CHECK_STA) scripts/handoff/smp_arcs_flat.tcl > $(SMP_CHECK)/flat_$*.log 2>&1 || { tail -3 $(SMP_CHECK)/flat_$*.log; false; }
+	tail -1 $(SMP_CHECK)/flat_$*.log
+
+.PHONY: smp-arcs-check
+smp-arcs-check: $(SMP_FLAT)
+	status=0; \
+	for corner in slow fast; do for mode in wide narrow; do \
+	    log=$(SMP_CHECK)/check_$${mode}_$$corner.log; \
+	    MODE=$$mode CORNER=$$corner LIBERTY=$(SMP_VIEWS)/str_top_$${mode}_$$corner.lib FLAT_SLACKS=$(SMP_CHECK)/flat_$${mode}_$$corner.tcl \
+	        WORK=$(SMP_CHECK) $(CHECK_STA) scripts/handoff/smp_arcs_check.tcl > $$log 2>&1 || status=1; \
+	    grep -E '^(smp_arcs_check|Error)' $$log || { echo "smp-arcs-check: $$log has no verdict"; status=1; }; \
+	done; done; \
+	exit $$status
+
 clock-tree:
 	mkdir -p $(CHECKS)/clock_tree
 	status=0; \

@@ -17,6 +17,8 @@ from pathlib import Path
 
 CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 MODES = ("wide", "narrow", "shift")
+# The clock port that the controller launches the sample bus on
+SAMPLE_CLOCKS = {"wide": "clk_w", "narrow": "clk_n", "shift": "scan_clk"}
 
 
 def sha256(path):
@@ -72,6 +74,25 @@ def ports_without_arcs(liberty):
         if "timing()" not in body:
             missing.append(name)
     return missing
+
+
+def sample_arcs(liberty):
+    """Setup and hold values (ns) of each sample-bus pin by related pin: {pin: {(clock, type): [values]}}."""
+    text = Path(liberty).read_text()
+    arcs = {}
+    for chunk in re.split(r'\n\s*pin\("', text)[1:]:
+        name = chunk.split('"')[0]
+        if name != "smp_valid" and not name.startswith("smp_data["):
+            continue
+        body = chunk.split("\n    pin(")[0]
+        arcs[name] = {}
+        for group in body.split("timing()")[1:]:
+            related = re.search(r'related_pin\s*:\s*"([^"]+)"', group)
+            kind = re.search(r"timing_type\s*:\s*(\w+)", group)
+            values = [float(value) for value in re.findall(r'values\("([-\d.]+)"\)', group)]
+            if related and kind:
+                arcs[name][(related.group(1), kind.group(1))] = values
+    return arcs
 
 
 def bus_names(ports):
@@ -222,6 +243,23 @@ def main():
             sys.exit(f"handoff: str_top_{short}.spef has no C_UNIT line")
         scales.append(f"{' '.join(unit)} ({short})")
 
+    # The sample bus's checks in every model, against the clock that launches it in each mode
+    sample_rows = []
+    for mode, clock in SAMPLE_CLOCKS.items():
+        for short in CORNERS:
+            name = f"str_top_{mode}_{short}.lib"
+            arcs = sample_arcs(out / name)
+            if len(arcs) != 33:
+                sys.exit(f"handoff: {name} has {len(arcs)} sample-bus pins, not 33")
+            ranges = []
+            for kind in ("setup_rising", "hold_rising"):
+                lacking = [pin for pin, groups in arcs.items() if len(groups.get((clock, kind), [])) != 2]
+                if lacking:
+                    sys.exit(f"handoff: {name} has no {kind} arc against {clock} on {', '.join(lacking)}")
+                values = [value for groups in arcs.values() for value in groups[(clock, kind)]]
+                ranges.append(f"{min(values):.3f} to {max(values):.3f}")
+            sample_rows.append([mode, short, clock, *ranges])
+
     # Ports that the top's models leave without arcs
     arc_rows = []
     for mode in MODES:
@@ -293,14 +331,28 @@ driving cell at the ports, since the SoC's timing adds its own drivers. The
 SPEF files of the three corners come from one extraction a level, scaled
 by their ``C_UNIT`` line: {", ".join(scales)}.
 
-The table lists the ports that carry no arc in each mode's model. The
-sample bus is captured on ``clk_dsp``, which the block makes from ``clk_w``
-or ``clk_n`` in its clock switch, and the timing model cannot relate a check
-to a clock made inside the block. The SoC times the sample bus from the port
-budgets and the ``clk_dsp`` latency given in the integration notes. Outside
-shift the scan ports are static or bounded by ``set_max_delay`` alone, and
-``scan_clk`` runs only in shift. In shift the source clocks reach only the
-switch gates and test muxes.
+The sample bus is captured on ``clk_dsp``, which the block makes from
+``clk_w`` or ``clk_n`` in its clock switch. ``write_timing_model`` puts a
+check on the pins of its capture clock, so in wide and narrow mode it writes
+no arc for ``smp_valid`` and ``smp_data``. ``scripts/handoff/smp_arcs.tcl``
+adds them in a second session, from sign-off timing of the same database,
+SPEF and SDC, drivers and derates included. Each of the 33 pins gets a
+setup and a hold arc against ``clk_w`` in wide mode and ``clk_n`` in narrow
+mode, the ports that the controller launches the bus on. The arcs count
+from an edge at that pin, so ``clk_dsp``'s latency through the switch is
+inside them, and they leave out the driver's delay into the pin, which the
+SoC's timing adds from the pin capacitance. Their values are constant. In
+shift the bus is ``scan_clk`` data, and ``write_timing_model`` writes those
+arcs itself (the shift rows below). Note that ``write_timing_model`` times
+its own arcs without the SDC's 5% derates, while the sample bus's arcs in
+wide and narrow mode carry them.
+
+{table(["Mode", "Corner", "Clock", "Setup (ns)", "Hold (ns)"], sample_rows)}
+
+The next table lists the ports that carry no arc in each mode's model.
+Outside shift the scan ports are static or bounded by ``set_max_delay``
+alone, and ``scan_clk`` runs only in shift. In shift the source clocks reach
+only the switch gates and test muxes.
 
 {table(["Mode", "Ports without arcs"], arc_rows)}
 
