@@ -50,6 +50,8 @@ help:
 	@echo "                     (switchover-sdf-late: a late switch enable, which must fail)"
 	@echo "make signoff         every level from a clean build to GDS, then signoff and the scripts above"
 	@echo "make handoff         after make signoff: GDS, netlists, SPEF, LEF, Liberty, SDC, pin order and the switchover test in build/handoff"
+	@echo "make top-views       the top's Liberty views with the sample bus's arcs, into TOP_VIEWS (make handoff's folder)"
+	@echo "make smp-arcs-check  the sample bus's arcs in the top's views against flat timing, wide and narrow at slow and fast"
 
 
 # RTL ------------------------------------------------------------------------
@@ -236,6 +238,9 @@ include scripts/checks.mk
 # Scan shift through every chain
 include scripts/scan.mk
 
+# Release 1.1's ECO on the released top
+include flow/eco/eco.mk
+
 .PHONY: signoff-function
 signoff-function:
 	signoff run signoff/str_lane.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/str_lane.function
@@ -249,6 +254,7 @@ mutant-proofs:
 .PHONY: ci
 ci:
 	$(MAKE) --no-print-directory signoff-function
+	$(MAKE) --no-print-directory eco-function
 	$(MAKE) --no-print-directory lane-place
 	$(MAKE) --no-print-directory lane-early
 	$(MAKE) --no-print-directory str_top-early
@@ -270,14 +276,31 @@ handoff:
 	    > $(HANDOFF)/logs/pin_order.log || { tail -3 $(HANDOFF)/logs/pin_order.log; false; }
 	DESIGN_DB=$(HANDOFF_DB) LEF=$(HANDOFF)/str_top.lef $(HANDOFF_OPENROAD) scripts/handoff/top_lef.tcl \
 	    > $(HANDOFF)/logs/top_lef.log || { tail -3 $(HANDOFF)/logs/top_lef.log; false; }
-	for mode in wide narrow shift; do for corner in slow typ fast; do \
-	    log=$(HANDOFF)/logs/str_top_$${mode}_$$corner.log; \
-	    DESIGN_DB=$(HANDOFF_DB) MODE_SDC=constraints/str_top_$$mode.sdc CORNER=$$corner LANE_VIEWS=$(LANE_RESULTS) \
-	        SPEF=$$(ls $(BUILD)/signoff/str_top/parasitics/$${corner}_*.spef) LIBERTY=$(HANDOFF)/str_top_$${mode}_$$corner.lib \
-	        $(HANDOFF_OPENROAD) scripts/handoff/top_views.tcl > $$log || { tail -3 $$log; false; }; \
-	    tail -1 $$log; \
-	done; done
+	$(MAKE) --no-print-directory top-views TOP_VIEWS=$(HANDOFF)
 	$(PYTHON) scripts/handoff/collect.py $(HANDOFF) --build $(BUILD)
+
+# The top's Liberty views, one session a mode and corner, into TOP_VIEWS.
+# write_timing_model leaves the sample bus without arcs in wide and narrow mode, so
+# smp_arcs.tcl adds them from sign-off timing in a session of its own. In shift the
+# sample pins are scan_clk data, and write_timing_model writes their arcs itself.
+TOP_VIEWS ?= $(HANDOFF)
+HANDOFF_SPEF ?= $(BUILD)/signoff/str_top/parasitics
+
+.PHONY: top-views
+top-views:
+	mkdir -p $(TOP_VIEWS)/logs
+	for mode in wide narrow shift; do for corner in slow typ fast; do \
+	    view="DESIGN_DB=$(HANDOFF_DB) MODE_SDC=constraints/str_top_$$mode.sdc CORNER=$$corner LANE_VIEWS=$(LANE_RESULTS) \
+	        SPEF=$$(ls $(HANDOFF_SPEF)/$${corner}_*.spef) LIBERTY=$(TOP_VIEWS)/str_top_$${mode}_$$corner.lib"; \
+	    log=$(TOP_VIEWS)/logs/str_top_$${mode}_$$corner.log; \
+	    env $$view $(HANDOFF_OPENROAD) scripts/handoff/top_views.tcl > $$log || { tail -3 $$log; false; }; \
+	    tail -1 $$log; \
+	    if [ $$mode != shift ]; then \
+	        log=$(TOP_VIEWS)/logs/str_top_$${mode}_$${corner}_smp.log; \
+	        env $$view $(HANDOFF_OPENROAD) scripts/handoff/smp_arcs.tcl > $$log || { tail -3 $$log; false; }; \
+	        tail -1 $$log; \
+	    fi; \
+	done; done
 
 # The lane's whole sign-off run, into build/signoff/str_lane
 .PHONY: lane-signoff
