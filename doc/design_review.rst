@@ -132,3 +132,78 @@ running during a mode change; the lane clock pin at the middle of its inner
 edge; ``FFT_WIDTH`` set from the placed cell count; two energy units on the
 last FFT stage; reset release timed for recovery and removal, with only the
 raw port path bounded.
+
+
+Release 1.1 change
+==================
+
+The change that names the refused start in event reports (specification,
+Event queue and Release 1.1) was reviewed in the same way before its RTL was
+written, first as a plan (E1 to E4) and then as the specification and the
+planned RTL, worked cycle by cycle in small simulations of the queue and of
+the top (E5 to E9).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - E1
+     - ``rpt_ready`` is held low until the FIFO is full and eleven starts go to busy slots. Eight are queued and three dropped, and traffic then resumes with no further refusal. A count carried by the next push is never reported, and a later ``rst_dsp_n`` clears it silently.
+     - high
+     - A drop adds 1 to the count of the newest queued entry, up to 15. That entry is never the head of a full queue, so its report always leaves with the count.
+     - ``stop_start/queue_full`` (three drops, no later refusal), ``mode_change/refusing`` (20 drops, count 15)
+     - passes on the patched RTL, fails on the released RTL
+   * - E2
+     - Entries of 12 bits cannot hold slot, reason, channel, SF code and count, and a count read at pop time would include drops that came after the entry. The flop budget was 32 short, and a flop without a reset also takes a tie cell.
+     - medium
+     - 16-bit entries, the count written with the entry. About 103 new flops: 88 in the queue, 7 in the slot table's event output, 8 in the index copies.
+     - the ECO's ``cells_added`` goal, set from the budget and a trial before the first sign-off run
+     - 103 new flops in the patched synthesis
+   * - E3
+     - Every worst top setup endpoint (+0.240 ns, wide, slow) runs from ``read_index`` through the round robin and grant to ``word_data``. A copied synthesis cone of the new ``word_data[24:14]`` bits brings that logic in unrepaired, and the same logic once missed by 2.97 ns.
+     - high
+     - The released arbitration gates are kept. Each new bit adds one gate after its released last gate. The new queue logic reads copies of the indices, and the pop comes from one released net through one inverter.
+     - goal on wide setup at the slow corner (no worse than +0.240 ns), flat timing and the clock-tree script on the ECO database
+     - see the ECO run record
+   * - E4
+     - A ``[frozen]`` table that keeps only ports, pin order and outline and lists every changed cell under ``except`` fails, since names that match no change fail the check. A ``nets_rerouted`` goal counting only the changed nets is missed, because the router also moves neighbours and the ``clk_dsp`` trunk passes the queue.
+     - medium
+     - Keep ports, pins, pin order, outline and placement. List under ``except`` only the released cells that the patch removes, as a trial prints them. Bound cells added, removed, resized and moved (none), and nets rerouted from a trial route.
+     - the ECO's sign-off run, ``frozen`` and ``goals``
+     - see the ECO run record
+   * - E5
+     - The newest entry's index written as ``write_copy[2:0] - 1`` is 32 bits wide. When ``write_copy[2:0]`` is 0 it is out of range, so Yosys and Icarus drop the count's write while Verilator wraps to entry 7. The RTL bench passes and the netlist loses the count (eight pushes, then three drops, at that ring position).
+     - high
+     - A 3-bit index, ``write_copy[2:0] - 3'd1``, stated in the specification.
+     - a held case whose drops fall with the newest entry at ring position 7, on RTL and in gatesim
+     - RTL uses the 3-bit index
+   * - E6
+     - The ECO runs none of the flow's scan steps, so the 103 new flops would be plain flops on no chain, against the rule that every flop but the switch enables is on a chain.
+     - medium
+     - The ECO makes them scan flops and stitches them as one segment into the ``clk_dsp`` chain after ``u_slot_table.event_slot[0]``, through a link buffer, and writes the chain list for the scan shift test.
+     - scan shift through every chain on the ECO netlist (chain 16 of 1,923 flops)
+     - see the ECO run record
+   * - E7
+     - The example of eleven refusals giving eight reports holds only with the queue empty and ``rpt_ready`` held low throughout. If ``rpt_ready`` rises once the FIFO is full, eleven refusals give eleven reports of count 0.
+     - low
+     - The example states its conditions.
+     - ``stop_start/queue_full``
+     - fixed in the interface
+   * - E8
+     - Mode select says every start is refused with a report of reason 2, but with eight reports queued a refusal gives none (297 refusals gave 137 reports and 160 counts).
+     - low
+     - Step 1 names the count in the newest queued report.
+     - ``mode_change/refusing``
+     - fixed in the interface
+   * - E9
+     - The plan said no two pushes fall within three cycles. Back-to-back start packets give pushes exactly three cycles apart.
+     - low
+     - Two pushes are at least three cycles apart.
+     - ``reset_sys`` refusals after the reset, which are back to back
+     - fixed in the specification

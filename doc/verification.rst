@@ -167,6 +167,180 @@ after release is fetched (``interface.rst``, Resets). The testbench allows
 a change only on the edge before the one where ``rpt_valid`` rises.
 
 
+Release 1.1: event reports that name the refused start
+======================================================
+
+In release 1.1 an event report also carries the refused start's channel
+and SF code, and counts the refusals dropped after it because the event
+queue was full (``interface.rst``, Event report). The released testbench,
+model and cases stay as they are. Their changes are patches
+(``eco/tb.patch`` and ``eco/model.patch``), which ``make eco-sources``
+applies to a copy in ``build/eco/src`` together with the RTL patch. The
+patched generator writes the cases there, and the patched testbench reads
+them from ``build/eco/src/tests/cases``. ``signoff/str_top_eco.toml``
+runs it on the patched RTL.
+
+Every event report is now compared in full: slot, reason, channel, SF
+code and count, with bits ``[13:0]`` and word 1 at 0. The refusals of the
+case files are expected from the model, and those of the released cases
+keep their place and gain their start's fields. A refusal of one of the
+testbench's own starts must name the last start that the testbench sent to
+its slot, with a count of 0, because those refusals never meet a full
+queue.
+
+Queued or dropped
+-----------------
+
+Whether a refusal is queued or dropped depends on the event queue's
+occupancy, and so on when the merge pops it, which follows the round robin,
+the room in the FIFO and ``rpt_ready``. The model knows the outcome in two
+cases, and the generator keeps to them. Where reports flow, refusals are
+sparse, so every one is queued and reported with a count of 0. In a held
+segment the testbench keeps ``rpt_ready`` low from an empty report path
+until the segment's last beat has gone out. The FIFO's 128 pairs and its
+output register then take exactly 129 reports, nothing leaves the queue
+after that, and the model counts each later refusal in the newest queued
+entry, up to 15. The queued reports leave with their counts when
+``rpt_ready`` rises.
+
+Where the testbench's own refusals meet the merge at times that it cannot
+foresee, it keeps them in a list in the order they were sent and checks a
+rule that holds whatever the timing. A report must name the refusal that
+follows the ones that the previous report and its count cover, and a count
+of 15 may cover 15 or more. Once the reports have drained, the last
+report's count must reach the end of the list. Every refusal is therefore
+either reported, or counted in the report of the last refusal queued
+before it, in order and only once.
+
+New cases
+---------
+
+Channels 0 to 31 and SF codes 0 to 3 occur in the reports of every held
+segment that drains, and slots 0 to 7 in ``mode_change/refusing``.
+
+========================= ===================================================================
+Case                      What it checks
+========================= ===================================================================
+``stop_start/queue_full`` 140 refusals for slots 0 and 7, held. The FIFO takes 129, eight
+                          are queued and three dropped, and no refusal follows. After the
+                          drain the eighth queued report (slot 7, channel 31, SF code 3)
+                          must carry a count of 3.
+``stop_start``, pop sweep a refusal in the cycle where the merge pops a full queue (below)
+``mode_change/refusing``  157 refusals of reason 2 to every slot, held, while slots 2 and 5
+                          keep a change to narrow mode waiting. The eighth queued report
+                          (slot 0, channel 0, SF code 0) counts 20 drops, saturated at 15.
+``reset_dsp/burst`` and   ``rst_dsp_n`` alone right after the last beat of 143 held
+``after_burst``           refusals, the last six of them dropped. After release, beat 0 of a
+                          start for slot 1 goes out in the fourth ``clk_dsp`` cycle, the
+                          first one that the sample side takes, and 139 refusals follow it
+                          back to back, the first as early as a refusal can come. The eighth
+                          queued report counts 2 drops and nothing from before the reset.
+``reset_sys/burst``, then ``rst_sys_n`` alone right after the last beat of 141 held
+refusals after the reset  refusals, the last four dropped. Starts for slot 5, each with its
+                          own channel and SF code, go out back to back from the first
+                          ``clk_dsp`` cycle after release. The first one taken must begin
+                          after the three ignored cycles and within the 16 ``clk_sys``
+                          cycles in which the input opens, and every later one must be
+                          refused with its own fields.
+========================= ===================================================================
+
+Refusal against a pop
+---------------------
+
+The merge pops the queue in the cycle where a freed FIFO pair reaches
+``clk_dsp``, which cannot be seen at the ports. The pop sweep fills the
+report path and the queue with ``rpt_ready`` low and then runs 24 steps.
+Each step reads one report, so the merge pops the full queue once, and
+sends a refusal one ``clk_dsp`` cycle later than the step before, then a
+second refusal well after the pop. One of the two finds the queue full.
+Every step starts at the same phase of ``clk_w`` against ``clk_sys``,
+which repeats every 500 ``clk_w`` cycles (4,340 ns), and the rest of the
+block is idle, so the pop falls in the same cycle of each step. The first
+refusal must then be dropped up to some step and queued from the next one
+on, and the testbench fails if either outcome is missing, if the order
+breaks, or if a step reports both refusals or neither. Fullness is judged
+before a pop in the same cycle, so the last step that drops the first
+refusal is the one whose refusal met the pop.
+
+On the patched RTL the first refusal is dropped up to step 10 and queued
+from step 11 (``signoff run signoff/str_top_eco.toml --only design,bench
+--out build/signoff/eco_bench_v``). To confirm this, a copy of the
+patched queue that prints its pushes and pops was run once, in a one-off
+run that the project does not keep. Its pops in the 24 steps fall exactly
+4,340 ns apart, the first refusal is pushed from 10 cycles before the pop
+to 13 after it, and in step 10 it is pushed in the pop's own cycle and
+finds the queue full.
+
+Note that the testbench sees only the step where the outcome changes. A
+queue that judged fullness after the pop would move that step one earlier,
+which at the ports looks the same as a pop one cycle earlier. A
+behavioural queue written that way passed the sweep in a one-off run, with
+the change after step 9.
+
+Failure on the released RTL
+---------------------------
+
+``make eco-bench-released`` builds the patched testbench with the
+released RTL, as sign-off builds a testbench, with the kit's SRAM models
+and ``flow/eco/kit_cells.sv`` for the four kit cells. It runs
+``stop_start``, ``mode_change``, ``reset_dsp`` and ``reset_sys`` with
+``+error_limit=100000``, so that a run goes on past its usual 20 errors,
+and passes only when every run ends with ``BENCH FAIL`` and each new case
+has errors of its own. It fails when the testbench cannot be built or a
+run ends without a verdict. All four runs failed (322, 139, 143 and 19
+errors, logs in ``build/eco/released_bench``). These lines show the
+missing counts and fields:
+
+.. code-block:: text
+
+   ERROR at 1729443.100 ns in stop_start/queue_full: got 000000007a000000 (event slot 7 reason 1
+     channel 0 SF code 0 drops 0), expected 000000007bfcc000 (event slot 7 reason 1 channel 31
+     SF code 3 drops 3)
+   ERROR at 1748323.100 ns in stop_start/pop_sweep: got 0000000062000000 (event slot 4 reason 1
+     channel 0 SF code 0 drops 0), expected refusal 2 of 139, 0000000062100000 (event slot 4
+     reason 1 channel 1 SF code 0 drops 0)
+   ERROR at 2737723.100 ns in mode_change/refusing: got 0000000044000000 (event slot 0 reason 2
+     channel 0 SF code 0 drops 0), expected 000000004403c000 (event slot 0 reason 2 channel 0
+     SF code 0 drops 15)
+   ERROR at 1592063.100 ns in reset_dsp/after_burst: got 000000004a000000 (event slot 1 reason 1
+     channel 0 SF code 0 drops 0), expected 000000004bf08000 (event slot 1 reason 1 channel 31
+     SF code 0 drops 2)
+   ERROR at 1983683.100 ns in reset_sys/refusals_after_reset: got 000000006a000000 (event slot 5
+     reason 1 channel 0 SF code 0 drops 0), expected refusal 2 of 19, 000000006a140000 (event
+     slot 5 reason 1 channel 1 SF code 1 drops 0)
+
+The released cases fail there too, since their event reports now carry
+channels and SF codes. In one-off runs, behavioural queues that counted
+drops in the head entry, let the count wrap past 15, or never cleared a
+count each failed the held cases.
+
+Sign-off of the patched testbench
+---------------------------------
+
+=========================== ============ ======================================
+Item                        Figure       Run
+=========================== ============ ======================================
+bench, 12 runs              all pass     ``build/signoff/eco_bench_v``
+RTL simulation, all runs    31.8 s       ``build/signoff/eco_bench_v``
+lines covered               94.7 %       ``build/signoff/eco_cov_v``
+branches covered            92.1 %       ``build/signoff/eco_cov_v``
+mutants, all modules        29 of 30     ``build/signoff/eco_cov_v``
+mutants, control logic      16 of 20     ``build/signoff/eco_cov_v``
+=========================== ============ ======================================
+
+The release's runs took 30.0 s at its own sign-off
+(``build/signoff/str_top``). The four runs with new cases took 9.7 s
+against 8.4 s there, and the eight others, whose stimulus is unchanged,
+22.1 s against 21.5 s.
+
+Coverage counts 1,793 of 1,894 lines and 1,128 of 1,225 branches, and no
+line or branch of the new queue logic is left out. As in the release, two
+mutants are proved equivalent and two set aside, and the five survivors
+are the lane mutants top 6, 93, 94, 97 and 103 listed below. The one
+mutant drawn in the new logic (27, a constant bit of the drop count's
+increment) is caught by ``reset_dsp``.
+
+
 Surviving mutants
 =================
 
