@@ -305,6 +305,36 @@ the round trip through the registers on both sides of the boundary. The
 merge grants a source that holds a whole report, round robin over the four
 lanes and the top's own event reports, and holds the grant for both words.
 
+Event queue
+-----------
+
+A refused start leaves the slot table as an event with its slot, reason,
+channel and SF code, one cycle after its last beat. The event queue holds
+eight entries of 16 bits (slot, reason, channel, SF code and a 4-bit drop
+count) in a ring with 4-bit write and read indices. A push writes the
+entry with a count of 0. A push that finds the queue full writes nothing
+and adds 1 to the count of the newest entry, the one at ``write_index - 1``
+modulo 8, up to 15. The index is three bits wide, because a 32-bit ``- 1``
+indexes outside the ring when ``write_index`` is a multiple of 8, and
+simulators then disagree on the write.
+The merge pops the head when it grants the event source and writes the
+entry's fields into word 0 of the report.
+
+A full queue holds eight entries, so the newest one is never the head and
+its count is never read in the cycle it changes, even when the head is
+popped then. Fullness is judged before a pop in the same cycle. A push and a
+drop never meet, since there is one event a cycle, and two pushes are at
+least three cycles apart, since a start takes three beats. Both resets clear the indices, which empties the queue
+with its counts.
+
+In release 1.1 the new fields are kept apart from the released ones: the
+slot and reason stay in the released 5-bit entries, the start's fields
+(``entry_start``) and counts (``drop_count``) are new registers, and the
+full test, the newest-entry update and the head read of the new fields use
+copies of the two indices (``write_copy``, ``read_copy``). The released
+``not_empty``, round robin and grant logic keeps its loads, so the ECO
+leaves the merge's critical path as it was (Release 1.1).
+
 Report FIFO and output
 ----------------------
 
@@ -634,3 +664,48 @@ lane has four chains on its own scan ports. The top has one chain of
 (``scan_in[17]``). Lane ``i``'s chains use ``scan_in[4i+3:4i]``. No chain
 ends on a synchronizer's first stage. Clock gates take ``scan_en`` on their
 test enable. Scan shifts at 25 MHz.
+
+
+Release 1.1
+===========
+
+Release 1.1 adds the refused start's channel, SF code and drop count to the
+event report (``interface.rst``, Event report). Release 1.0 is signed off, so
+the change is made as an ECO on its routed top, and ``make signoff`` still
+rebuilds release 1.0 exactly. The released RTL, testbench, model and cases
+are not edited. The changes to them are patches in ``eco/``, which ``make
+eco-sources`` applies to a copy in ``build/eco/src``, where the patched model
+writes the cases. The lanes, their views, the ports, the pin order, the SDCs
+and every mode are those of release 1.0.
+
+The patched top is synthesized as the release was (``make eco-synth``), and
+so is the patched event queue alone. ``flow/eco/cones.py`` simulates the
+released final netlist and the patched one on the same random register
+values and finds the registers that are new (103) or whose next state
+changed (``word_data[24:14]``). The new queue registers take their cones from
+the queue synthesized alone, gate by gate, so they read only the slot
+table's new registers, ``event_valid`` and the queue's pop, and never the
+merge's arbitration nets. The pop is taken as the inverse of the released
+net that toggles ``read_index[0]``, through one new inverter. The slot
+table's seven new registers take the released ``command_channel`` and
+``command_data[51:50]`` nets as they are. A changed ``word_data`` bit keeps its
+released last gate, whose output now feeds an ``sg13g2_a21o_1`` that adds the
+pop and the head field bit, so the arbitration that selects it is unchanged.
+
+``flow/eco/eco.tcl`` then works on the released ``6_final.odb``:
+
+1. It creates the cells and registers, as scan flops with a tie cell where
+   the RTL has no reset, and ``read_copy`` and ``write_copy`` on the reset
+   net of ``read_index``.
+2. It places each new cell at the mean of the pins it connects to and
+   legalizes the new cells around the released ones, which are locked.
+3. It groups the new registers by place, eight to a new ``sg13g2_buf_16``
+   leaf on the nearest level-5 ``clk_dsp`` net with room, as the tree's own
+   leaves are.
+4. It stitches the new registers into the ``clk_dsp`` chain after
+   ``read_index[0]`` and writes the chain list for the scan shift test.
+5. It repairs slew, capacitance, fanout and hold on the new cells, routes
+   every net with a new or moved pin again (incremental global routing,
+   then detailed routing), and fills.
+
+``make eco-final`` writes the final report, netlist and GDS as the flow does.

@@ -226,6 +226,10 @@ Case                      What it checks
                           drain the eighth queued report (slot 7, channel 31, SF code 3)
                           must carry a count of 3.
 ``stop_start``, pop sweep a refusal in the cycle where the merge pops a full queue (below)
+``stop_start/ring_N``     eight held bursts back to back after the pop sweep, ``ring_1`` to
+                          ``ring_8``, for slots 1 to 7 and 0. In ``ring_N`` the slot is
+                          refused 137 + N times, so the eighth queued report counts N drops.
+                          The newest entry moves one ring position per burst (below).
 ``mode_change/refusing``  157 refusals of reason 2 to every slot, held, while slots 2 and 5
                           keep a change to narrow mode waiting. The eighth queued report
                           (slot 0, channel 0, SF code 0) counts 20 drops, saturated at 15.
@@ -264,7 +268,7 @@ refusal is the one whose refusal met the pop.
 
 On the patched RTL the first refusal is dropped up to step 10 and queued
 from step 11 (``signoff run signoff/str_top_eco.toml --only design,bench
---out build/signoff/eco_bench_v``). To confirm this, a copy of the
+--out build/signoff/eco_bench_w``). To confirm this, a copy of the
 patched queue that prints its pushes and pops was run once, in a one-off
 run that the project does not keep. Its pops in the 24 steps fall exactly
 4,340 ns apart, the first refusal is pushed from 10 cycles before the pop
@@ -277,6 +281,56 @@ which at the ports looks the same as a pop one cycle earlier. A
 behavioural queue written that way passed the sweep in a one-off run, with
 the change after step 9.
 
+Newest entry at every ring position
+-----------------------------------
+
+A drop is counted at ring index ``write_copy[2:0] - 1``, the newest entry
+(Event queue in the specification and plan). Before its first drop a held
+burst pushes 137 refusals, the 129 that go to the FIFO and the eight that
+stay queued, and 137 is one more than a multiple of eight. The newest entry
+of a burst is therefore at index P modulo 8, where P is the number of
+refusals pushed since the last reset before the burst.
+
+``queue_full`` counts its drops at index 2, ``refusing`` at 4 and
+``after_burst`` at 0. The counts of ``reset_dsp/burst`` and
+``reset_sys/burst`` are cleared by their resets and never read. The bursts
+``ring_1`` to ``ring_8`` follow the pop sweep with no refusal between them,
+so they count their drops at indices 4, 5, 6, 7, 0, 1, 2 and 3, and every
+position is covered by a case whose counts the model gives exactly. Index 7,
+where ``write_copy[2:0]`` is 0, falls in ``ring_4``. We read these indices
+from a copy of the patched queue that printed ``write_copy`` at each drop,
+in a one-off run. The pop sweep also drops a refusal in each of its 24
+steps, so its drops visit every index as well, but there the counts are
+checked only by the rule above.
+
+The design review's case for the 3-bit index is a 32-bit ``- 1``, which
+points outside the ring when ``write_copy[2:0]`` is 0. Verilator wraps it
+to 7, while Yosys and Icarus drop the write, so the netlist would lose the
+count. To see that fault under Verilator, we made a one-off copy of the
+patched queue that computes the index as
+``{1'b0, write_copy[2:0]} - 4'd1`` and writes the count only when the
+index is below 8. The testbench was built as ``make eco-bench-released``
+builds it, on the files of ``designs/str_top_eco.json`` with that copy in
+place of ``str_event_queue.sv``, and run from the repository root after
+``make eco-sources``:
+
+.. code-block:: text
+
+   bench +verilator+seed+1 +test=stop_start +error_limit=100000 +period_ns=8.680556
+
+``stop_start`` failed with 47 errors. The first 46 are in the pop sweep,
+from its step 4 on, and the last one is in ``ring_4``:
+
+.. code-block:: text
+
+   ERROR at 2842923.100 ns in stop_start/ring_4: got 0000000063b00000 (event slot 4 reason 1
+     channel 27 SF code 0 drops 0), expected 0000000063b10000 (event slot 4 reason 1 channel 27
+     SF code 0 drops 4)
+
+``mode_change``, ``reset_dsp`` and ``reset_sys`` passed on that copy. Note
+that without ``+error_limit`` the run stops at its 20th error, in the pop
+sweep.
+
 Failure on the released RTL
 ---------------------------
 
@@ -287,9 +341,10 @@ and ``flow/eco/kit_cells.sv`` for the four kit cells. It runs
 ``+error_limit=100000``, so that a run goes on past its usual 20 errors,
 and passes only when every run ends with ``BENCH FAIL`` and each new case
 has errors of its own. It fails when the testbench cannot be built or a
-run ends without a verdict. All four runs failed (322, 139, 143 and 19
-errors, logs in ``build/eco/released_bench``). These lines show the
-missing counts and fields:
+run ends without a verdict. All four runs failed (1,402, 139, 143 and 19
+errors, logs in ``build/eco/released_bench``), and each burst from
+``ring_1`` to ``ring_8`` has errors there. These lines show the missing
+counts and fields:
 
 .. code-block:: text
 
@@ -320,18 +375,23 @@ Sign-off of the patched testbench
 =========================== ============ ======================================
 Item                        Figure       Run
 =========================== ============ ======================================
-bench, 12 runs              all pass     ``build/signoff/eco_bench_v``
-RTL simulation, all runs    31.8 s       ``build/signoff/eco_bench_v``
-lines covered               94.7 %       ``build/signoff/eco_cov_v``
-branches covered            92.1 %       ``build/signoff/eco_cov_v``
-mutants, all modules        29 of 30     ``build/signoff/eco_cov_v``
-mutants, control logic      16 of 20     ``build/signoff/eco_cov_v``
+bench, 12 runs              all pass     ``build/signoff/eco_bench_w``
+RTL simulation, all runs    38.3 s       ``build/signoff/eco_bench_w``
+lines covered               94.7 %       ``build/signoff/eco_cov_w``
+branches covered            92.1 %       ``build/signoff/eco_cov_w``
+mutants, all modules        29 of 30     ``build/signoff/eco_cov_w``
+mutants, control logic      16 of 20     ``build/signoff/eco_cov_w``
 =========================== ============ ======================================
 
 The release's runs took 30.0 s at its own sign-off
-(``build/signoff/str_top``). The four runs with new cases took 9.7 s
-against 8.4 s there, and the eight others, whose stimulus is unchanged,
-22.1 s against 21.5 s.
+(``build/signoff/str_top``). The time of the patched testbench depends on
+the load of the machine. Over seven runs, with other simulations running
+beside them, it ranged from 31.2 to 38.3 s, and the same testbench without
+the ring bursts took 33.3 and 36.3 s in two runs alternated with two of
+those (35.1 and 35.8 s). The ring bursts lengthen ``stop_start`` from
+93,431 to 105,073 ``clk_sys`` cycles of simulated time, which is about
+0.3 s. On a loaded machine the margin to the 40 s that sign-off allows for
+all runs together is therefore small.
 
 Coverage counts 1,793 of 1,894 lines and 1,128 of 1,225 branches, and no
 line or branch of the new queue logic is left out. As in the release, two

@@ -66,7 +66,7 @@ diff -ru -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
  
      def write(self, folder):
          folder.mkdir(parents=True, exist_ok=True)
-@@ -315,6 +334,29 @@
+@@ -315,6 +334,33 @@
      top.pause()
  
  
@@ -85,6 +85,10 @@ diff -ru -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
 +    return [(slots[index % len(slots)], index % 32, (index // 32) % 4) for index in range(count)]
 +
 +
++# Held bursts in a row, one for each entry of the event queue's ring
++RING_BURSTS = model.EVENT_QUEUE_DEPTH
++
++
 +def held_burst(run, time, busy, refused, stops=True):
 +    """Starts for idle slots, then refusals, all back to back, and the stops last."""
 +    beats = start_packets(busy) + start_packets(refused)
@@ -96,7 +100,7 @@ diff -ru -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
  def workload():
      run = Run("workload", 11, "Eight packets of SF7 to SF10 in all slots, sustained to the end of the run.")
      run.segment("main", 0)
-@@ -395,6 +437,17 @@
+@@ -395,6 +441,33 @@
  
      again = run.channel(16, 20, 150000).packet(7, 8, 4, 10)
      run.stop_when_padded(again)
@@ -111,10 +115,26 @@ diff -ru -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
 +                     "eight wait in the event queue, and the last three refusals are dropped, so the eighth "
 +                     "queued report (slot 7, channel 31, SF code 3) carries a count of 3. No refusal "
 +                     "follows them.")
++
++    # Held bursts back to back, each one moving the newest queued entry one place around the ring
++    for number in range(1, RING_BURSTS + 1):
++        slot = number % 8
++        begin = 200000 + 10000 * number
++        run.segment(f"ring_{number}", begin, held=True, note="rpt_ready held low, then drained")
++        refused = fill_plan((slot,), model.HELD_REPORTS + 7) + [(slot, 31 - number, number % 4)]
++        refused += fill_plan((slot,), number)
++        held_burst(run, begin + 100, [(slot, number, 3 - number % 4)], refused)
++    run.notes.append(f"Segments ring_1 to ring_{RING_BURSTS} are held bursts for slots 1 to 7 and 0. In ring_N "
++                     f"the slot is refused {model.HELD_REPORTS + 8} + N times, so the eighth queued report "
++                     "(channel 31 - N, SF code N mod 4) counts N drops. Every burst passes "
++                     f"{model.HELD_REPORTS + 8} refusals through the event queue, one more than a multiple of "
++                     "eight, and nothing is refused between the bursts. The newest queued entry therefore moves "
++                     "one place around the ring from one burst to the next, and the eight bursts count their "
++                     "drops at each of its eight positions.")
      return run
  
  
-@@ -499,6 +552,17 @@
+@@ -499,6 +572,17 @@
      run.stop_when_padded(fifth)
      sixth = run.channel(11, 20, 170300).packet(7, 7, 8, 10)
      run.stop_when_padded(sixth)
@@ -132,7 +152,7 @@ diff -ru -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
      return run
  
  
-@@ -524,6 +588,24 @@
+@@ -524,6 +608,24 @@
      run.stop_when_padded(packet)
      packet = run.channel(1, 20, cut + 450).packet(0, 8, 5, 10)
      run.stop_when_padded(packet)
@@ -157,7 +177,7 @@ diff -ru -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
      return run
  
  
-@@ -543,6 +625,13 @@
+@@ -543,6 +645,13 @@
      run.stop_when_padded(packet)
      packet = run.channel(6, 20, 100150).packet(7, 8, 5, 10)
      run.stop_when_padded(packet)
@@ -171,7 +191,7 @@ diff -ru -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
      return run
  
  
-@@ -649,7 +738,15 @@
+@@ -649,7 +758,15 @@
  should therefore queue the expected reports of every segment it has sent
  before comparing. Reports are sorted into one queue per slot and one for
  event reports, as the test plan says. Outside backpressure the drop count
@@ -188,7 +208,7 @@ diff -ru -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
  
  In the packet tables, Symbols is the length of the transmitted packet and
  Reports the number of symbol reports expected for it. A packet is stopped
-@@ -702,6 +799,14 @@
+@@ -702,6 +819,16 @@
  lowers ``sys_narrow`` while reports still drain, waits for
  ``sys_narrow_ack`` to fall, lowers ``sys_smp_narrow`` and sends
  ``wide_again``.
@@ -200,10 +220,12 @@ diff -ru -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
 +    "stop_start": """
 +After ``queue_full`` has drained, the testbench sweeps refusals of its own
 +against the merge's pop of a full event queue, as the test plan describes.
++It then sends ``ring_1`` to ``ring_8``, each with ``rpt_ready`` held low
++and drained before the next.
  """,
      "reset_dsp": """
  The testbench holds ``rpt_ready`` low for the last 20,000 cycles of
-@@ -710,6 +815,11 @@
+@@ -710,6 +837,11 @@
  first ``clk_sys`` cycle after release (``rpt_valid`` must be low then) and
  sends the first beat of ``after`` in the first ``clk_dsp`` cycle after
  release.
@@ -215,7 +237,7 @@ diff -ru -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
  """,
      "reset_sys": """
  The testbench changes to narrow mode with the block idle and sends
-@@ -717,6 +827,11 @@
+@@ -717,6 +849,11 @@
  comes back in wide mode with ``sys_narrow_ack`` low, so the testbench
  lowers ``sys_narrow`` and ``sys_smp_narrow`` and sends ``wide``. After
  that both resets are asserted together for 250 ns, and ``after`` follows.
@@ -227,7 +249,7 @@ diff -ru -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
  """,
      "reset_change": """
  After the last beat of ``before`` the testbench raises ``sys_narrow``.
-@@ -842,7 +957,7 @@
+@@ -842,7 +979,7 @@
          for note in run.notes:
              text += [paragraph(note), ""]
          if run.name in RUN_RULES:

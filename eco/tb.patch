@@ -489,7 +489,7 @@ diff -ru a/tb/str_tb.sv b/tb/str_tb.sv
      // Runs
      task automatic run_workload();
          realtime span;
-@@ -1136,6 +1437,10 @@
+@@ -1136,6 +1437,15 @@
          ready_mode = READY_PATTERN;
          play_segment("stop_start", "main");
          drain("main");
@@ -497,10 +497,15 @@ diff -ru a/tb/str_tb.sv b/tb/str_tb.sv
 +        // Refusals against a full event queue, then against its pop
 +        play_segment_stalled("stop_start", "queue_full");
 +        pop_sweep();
++
++        // Held bursts in a row, which move the newest queued entry around the ring
++        for (int number = 1; number <= 8; number++) begin
++            play_segment_stalled("stop_start", $sformatf("ring_%0d", number));
++        end
      endtask
  
      task automatic run_config();
-@@ -1209,6 +1514,7 @@
+@@ -1209,6 +1519,7 @@
      localparam int CHANGE_GAP_CYCLES = 20;
  
      task automatic idle_changes();
@@ -508,7 +513,7 @@ diff -ru a/tb/str_tb.sv b/tb/str_tb.sv
          timed_change(1'b1, 1'b0);
          sys_cycles_wait(CHANGE_GAP_CYCLES);
          timed_change(1'b0, 1'b0);
-@@ -1247,6 +1553,14 @@
+@@ -1247,6 +1558,14 @@
          send_stop(PROBE_SLOT);
          launch_edge();
          drain("idle changes");
@@ -523,7 +528,7 @@ diff -ru a/tb/str_tb.sv b/tb/str_tb.sv
      endtask
  
      localparam longint HELD_CYCLES = 20000;
-@@ -1260,6 +1574,7 @@
+@@ -1260,6 +1579,7 @@
  
      task automatic read_reset_sweep();
          realtime asserted;
@@ -531,7 +536,7 @@ diff -ru a/tb/str_tb.sv b/tb/str_tb.sv
          pulse_reset(1'b0, 1'b1, 1'b0, '0);
          sys_cycles_wait(8);
          for (int offset = 0; offset < SWEEP_OFFSETS; offset++) begin
-@@ -1301,6 +1616,19 @@
+@@ -1301,6 +1621,19 @@
          drain("after");
  
          read_reset_sweep();
@@ -551,7 +556,7 @@ diff -ru a/tb/str_tb.sv b/tb/str_tb.sv
      endtask
  
      task automatic run_reset_sys();
-@@ -1336,6 +1664,14 @@
+@@ -1336,6 +1669,14 @@
          sys_cycles_wait(SYS_SETTLE_CYCLES);
          play_segment("reset_sys", "after");
          drain("after");
@@ -566,7 +571,7 @@ diff -ru a/tb/str_tb.sv b/tb/str_tb.sv
      endtask
  
      localparam int CHANGE_RESET_CYCLES = 1000;
-@@ -1418,6 +1754,7 @@
+@@ -1418,6 +1759,7 @@
          int busy_before;
          logic changed_early;
          realtime last_start_beat;
@@ -574,7 +579,7 @@ diff -ru a/tb/str_tb.sv b/tb/str_tb.sv
          accepted = 0;
          refused = 0;
          ignored = 0;
-@@ -1708,6 +2045,7 @@
+@@ -1708,6 +2050,7 @@
      task automatic change_sweep(input logic narrow, input logic system, input logic sample_side);
          int steps;
          realtime span;
@@ -582,7 +587,7 @@ diff -ru a/tb/str_tb.sv b/tb/str_tb.sv
          span = change_bound(narrow, 1'b0) + 3.0 * CLK_SYS_PERIOD + 4.0 * (narrow ? CLK_N_PERIOD : clk_w_period);
          steps = int'(span / clk_w_period) + 2;
          for (int step = 0; step < steps; step++) begin
-@@ -1749,6 +2087,7 @@
+@@ -1749,6 +2092,7 @@
  
      // Reports read back to back, with the resets falling in each clk_sys cycle of a fetch
      task automatic fetch_sweep(input logic system, input logic sample_side);
@@ -590,7 +595,7 @@ diff -ru a/tb/str_tb.sv b/tb/str_tb.sv
          for (int offset = 0; offset < FETCH_OFFSETS; offset++) begin
              ready_mode = READY_LOW;
              repeat (SWEEP_EVENTS + 1) begin
-@@ -1776,6 +2115,7 @@
+@@ -1776,6 +2120,7 @@
          realtime base;
          realtime latency;
          int steps;
