@@ -89,7 +89,7 @@ eco-final:
 
 # The whole ECO from the released top, each stage run when the content of its inputs
 # changes: the patched synthesis, then the cones, placement, routing, report and GDS
-ECO_SYNTH_IN = $(ECO_PATCHES) flow/eco/eco.mk flow/eco/event_queue.sdc flow/str_top/config.mk flow/common/ihp.mk \
+ECO_SYNTH_IN = $(ECO_PATCHES) flow/eco/event_queue.sdc flow/str_top/config.mk flow/common/ihp.mk \
     flow/common/post_synth.tcl flow/str_top/flow.sdc constraints/str_top_common.sdc constraints/str_top_wide.sdc \
     $(STR_TOP_RTL)
 ECO_ROUTE_IN = $(ECO)/synth.stamp flow/eco/cones.py flow/eco/eco.tcl $(RELEASE_TOP)/6_final.odb \
