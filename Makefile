@@ -263,10 +263,18 @@ ci:
 # Hand-off views of the block, into build/handoff, from the final databases of both levels
 # and their whole sign-off runs. It builds nothing, so it runs after make signoff, and it
 # fails when a view is missing or is not the file that sign-off read.
+# The defaults are release 1.0's. Another release of the top sets its database folder, its
+# sign-off folder, the folder of its RTL and cases, and its name (make eco-handoff).
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CPUS ?= $(FLOW_CPUS)
 HANDOFF_OPENROAD = taskset -c $(HANDOFF_CPUS) openroad -no_init -no_splash -threads 1 -exit
-HANDOFF_DB = $(STR_TOP_RESULTS)/6_final.odb
+HANDOFF_TOP ?= $(STR_TOP_RESULTS)
+HANDOFF_DB = $(HANDOFF_TOP)/6_final.odb
+HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/str_top
+HANDOFF_SOURCES ?= .
+HANDOFF_RELEASE ?= 1.0
+HANDOFF_COMMIT ?= HEAD
+HANDOFF_TARGET ?= handoff
 
 .PHONY: handoff
 handoff:
@@ -277,14 +285,16 @@ handoff:
 	DESIGN_DB=$(HANDOFF_DB) LEF=$(HANDOFF)/str_top.lef $(HANDOFF_OPENROAD) scripts/handoff/top_lef.tcl \
 	    > $(HANDOFF)/logs/top_lef.log || { tail -3 $(HANDOFF)/logs/top_lef.log; false; }
 	$(MAKE) --no-print-directory top-views TOP_VIEWS=$(HANDOFF)
-	$(PYTHON) scripts/handoff/collect.py $(HANDOFF) --build $(BUILD)
+	$(PYTHON) scripts/handoff/collect.py $(HANDOFF) --build $(BUILD) --top-results $(HANDOFF_TOP) \
+	    --top-signoff $(HANDOFF_TOP_SIGNOFF) --sources $(HANDOFF_SOURCES) --release $(HANDOFF_RELEASE) \
+	    --commit $(HANDOFF_COMMIT) --target $(HANDOFF_TARGET)
 
 # The top's Liberty views, one session a mode and corner, into TOP_VIEWS.
 # write_timing_model leaves the sample bus without arcs in wide and narrow mode, so
 # smp_arcs.tcl adds them from sign-off timing in a session of its own. In shift the
 # sample pins are scan_clk data, and write_timing_model writes their arcs itself.
 TOP_VIEWS ?= $(HANDOFF)
-HANDOFF_SPEF ?= $(BUILD)/signoff/str_top/parasitics
+HANDOFF_SPEF ?= $(HANDOFF_TOP_SIGNOFF)/parasitics
 
 .PHONY: top-views
 top-views:
@@ -307,7 +317,8 @@ top-views:
 lane-signoff: lane
 	taskset -c $(FLOW_CPUS) signoff run signoff/str_lane.toml
 
-# Every level from a clean build to GDS, then sign-off and the project's own checks.
+# Every level from a clean build to GDS, then sign-off and the project's own checks,
+# for release 1.0 and then for release 1.1's ECO on its top.
 # The lane's sign-off runs beside its views and the top's build, on the lane's cores,
 # and the top's sign-off, which reads the lane's verdict, follows both.
 # Each step runs even when one before it fails, and the target fails if any did.
@@ -327,7 +338,7 @@ signoff:
 	done; \
 	wait; \
 	if [ -f $(BUILD)/signoff.failed ]; then echo "make signoff: lane-signoff failed" >&2; status=1; fi; \
-	for step in str_top-signoff $(SIGNOFF_CHECKS); do \
+	for step in str_top-signoff $(SIGNOFF_CHECKS) $(ECO_SIGNOFF_STEPS); do \
 	    $(MAKE) --no-print-directory $$step || { echo "make signoff: $$step failed" >&2; status=1; }; \
 	done; \
 	exit $$status

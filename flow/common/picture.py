@@ -8,6 +8,7 @@ styles = {
     "flop": (3, 0xc8453c, 0xc8453c),
     "macro": (4, 0x4f6d8f, 0x9fb3c8),
     "pin": (5, 0x000000, 0x000000),
+    "new": (6, 0x7b2fbe, 0x7b2fbe),
 }
 
 layout = pya.Layout()
@@ -44,4 +45,9 @@ view.max_hier()
 view.zoom_fit()
 pixels = int(width)
 bounds = layout.top_cell().dbbox()
+# An optional window "x1,y1,x2,y2" in um shows one part of the die
+if "window" in globals() and window:
+    x1, y1, x2, y2 = (float(value) for value in window.split(","))
+    bounds = pya.DBox(x1, y1, x2, y2)
+    view.zoom_box(bounds)
 view.save_image(image, pixels, int(pixels * bounds.height() / bounds.width()) + 1)

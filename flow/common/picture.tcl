@@ -3,6 +3,16 @@ read_db $::env(DESIGN_DB)
 set block [ord::get_db_block]
 set out [open $::env(BOXES) w]
 
+# Cells named in NEW_CELLS, one a line, are drawn apart (an ECO's new cells)
+set new_cells [dict create]
+if {[info exists ::env(NEW_CELLS)]} {
+    set names [open $::env(NEW_CELLS)]
+    while {[gets $names name] >= 0} {
+        dict set new_cells $name 1
+    }
+    close $names
+}
+
 proc box_line {kind box} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     return [format "%s %.2f %.2f %.2f %.2f" $kind \
@@ -17,7 +27,9 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "NONE" || [$master isFiller]} {
         continue
     }
-    if {[$master isBlock]} {
+    if {[dict exists $new_cells [$inst getName]]} {
+        set kind new
+    } elseif {[$master isBlock]} {
         set kind macro
     } elseif {[$master isSequential]} {
         set kind flop

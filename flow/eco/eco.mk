@@ -100,6 +100,9 @@ eco:
 	@$(STAGE) $(ECO)/synth.stamp $(ECO_SYNTH_IN) -- $(MAKE) --no-print-directory eco-synth
 	@$(STAGE) $(ECO)/route.stamp $(ECO_ROUTE_IN) -- $(MAKE) --no-print-directory eco-route eco-final
 
+# What make signoff runs for release 1.1, after release 1.0
+ECO_SIGNOFF_STEPS = eco-signoff
+
 # Release 1.1's whole sign-off run, into build/signoff/str_top_eco
 eco-signoff: eco
 	taskset -c $(STR_TOP_CPUS) signoff run signoff/str_top_eco.toml
@@ -208,3 +211,12 @@ eco-switchover-bad:
 	grep -m 1 '^ERROR at .*: event report' $(ECO)/switchover_bad/phase_0.log
 	grep '^FAIL event_reports: ' $(ECO)/switchover_bad/phase_0.log
 	echo "eco-switchover-bad: failed on the event reports, as it must"
+
+# Release 1.1's hand-off views, into build/handoff_1_1: the ECO's top with its whole sign-off
+# run, release 1.0's lane, and the patched RTL and cases for the switchover test
+ECO_HANDOFF := $(BUILD)/handoff_1_1
+
+.PHONY: eco-handoff
+eco-handoff:
+	$(MAKE) --no-print-directory handoff HANDOFF=$(ECO_HANDOFF) HANDOFF_TOP=$(ECO_RESULTS) \
+	    HANDOFF_TOP_SIGNOFF=$(ECO_SIGNOFF) HANDOFF_SOURCES=$(ECO_SRC) HANDOFF_RELEASE=1.1 HANDOFF_TARGET=eco-handoff

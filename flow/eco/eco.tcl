@@ -658,6 +658,9 @@ set_thread_count $::env(NUM_CORES)
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1
 
 # Fill and supplies
+# The supply nets were dont_touch with the rest of the release, which global_connect
+# respects, so new cells and fill would be left off them.
+unset_dont_touch $released_nets
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
