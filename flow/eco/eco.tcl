@@ -654,13 +654,32 @@ foreach net [dict keys $touched] {
 puts "eco: $rerouted nets routed again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
+# Antennas
+# A rerouted net can break an antenna rule that it met before (command_data[51] reached
+# a ratio of 208 in the first whole run), so the routed nets are checked and repaired
+# with diodes as the flow does. Repair before detailed routing found nothing and left
+# a released clock buffer's pin without access (DRT-1231). The
+# released nets' dont_touch goes first, since repair skips such nets, and global_connect
+# would leave new cells and fill off the supply nets.
+unset_dont_touch $released_nets
+lock_release LOCKED
+
 set_thread_count $::env(NUM_CORES)
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1
+for {set round 0} {$round < 3 && [check_antennas -report_file $::env(REPORTS_DIR)/antenna_eco_$round.log] > 0} {incr round} {
+    repair_antennas -ratio_margin 10
+    detailed_placement -max_displacement {400 200}
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1
+}
+
+lock_release PLACED
+dict for {inst place} $released_places {
+    if {[$inst getLocation] ne $place} {
+        error "[$inst getName] moved in antenna repair"
+    }
+}
 
 # Fill and supplies
-# The supply nets were dont_touch with the rest of the release, which global_connect
-# respects, so new cells and fill would be left off them.
-unset_dont_touch $released_nets
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
