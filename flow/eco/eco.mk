@@ -58,8 +58,8 @@ ECO_UNIT_PORTS := push=event_valid pop=enable \
     $(foreach i,0 1 2 3 4,'push_channel[$(i)]=u_slot_table.event_channel[$(i)]')
 
 # The spine above the merge region, from the lanes' inner edges, holds under a third of its
-# rows in cells between y = 1,446 and 1,650 um, where the new queue cells are placed
-ECO_FENCE := 2254 1446 2553 1650
+# rows in cells between y = 1,446 and 1,750 um, where the new queue cells are placed
+ECO_FENCE := 2254 1446 2553 1750
 
 # Released gates on the merge's worst paths that are sized up in place (flow/eco/eco.tcl)
 ECO_RESIZE := _3277_ sg13g2_nand2_2 _5328_ sg13g2_nor3_2
@@ -163,6 +163,10 @@ ECO_DESIGN := DESIGN_JSON=designs/str_top_eco.json
 ECO_SWITCHOVER = taskset -c $(CHECK_CPUS) scripts/switchover/run.sh --release 1.1 --jobs 3
 ECO_CHECK_STEPS := eco-channel-widths eco-flat-timing eco-clock-tree eco-scan-shift eco-four-state \
     eco-four-state-netlist eco-switchover eco-switchover-netlist eco-switchover-sdf
+
+# make signoff runs them after the ECO's sign-off, except the netlist run without delays, which
+# the run with extracted delays replaces there as it does for release 1.0
+ECO_SIGNOFF_STEPS += $(filter-out eco-switchover-netlist,$(ECO_CHECK_STEPS))
 
 .PHONY: eco-checks $(ECO_CHECK_STEPS) eco-switchover-bad
 eco-checks:

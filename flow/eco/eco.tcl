@@ -32,8 +32,11 @@ proc released_inst {name} {
     return $inst
 }
 
-# Fill goes until the end
+# Fill goes until the end. Incremental global routing starts before any edit, since it
+# routes again only the nets that change after its start: started at the repair, it left
+# the 890 new nets of an earlier run without wires.
 remove_fillers
+global_route -start_incremental
 set released_nets [get_nets *]
 
 # The ECO's own objects
@@ -275,7 +278,8 @@ odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] 
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
 set fence [odb::dbGroup_create $region eco_fence]
 # The cells are laid out in the fence in the order the cones were copied, which keeps
-# each register's cone together, at half density, and then legalized. The global
+# each register's cone together, at a third of the row, and then legalized. At half
+# the row, detailed routing kept two violations through 20 iterations. The global
 # placer diverged on this fence.
 set gates [lmap pair $term_gates {lindex $pair 0}]
 set row_height [expr {round(3.78 * $dbu)}]
@@ -287,7 +291,7 @@ foreach inst $new_insts {
     }
     $fence addInst $inst
     set width [[$inst getMaster] getWidth]
-    if {$x + 2 * $width > $x1 * $dbu} {
+    if {$x + 3 * $width > $x1 * $dbu} {
         set x [expr {round($x0 * $dbu)}]
         incr y $row_height
         if {$y + $row_height > $y1 * $dbu} {
@@ -296,7 +300,7 @@ foreach inst $new_insts {
     }
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    incr x [expr {2 * $width}]
+    incr x [expr {3 * $width}]
 }
 
 lock_release LOCKED
@@ -593,7 +597,6 @@ foreach inst $released_insts {
     dict set masters $inst [[$inst getMaster] getName]
 }
 set_propagated_clock [all_clocks]
-global_route -start_incremental
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 40
 detailed_placement -max_displacement {400 200}
