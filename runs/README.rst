@@ -37,14 +37,16 @@ Run                              RTL         Stage reached WNS (ns)         TNS 
 `lane_14_clean_rebuild`_         gates open  GDS, sign-off +1.134 (signoff) 0   +0.096 (fast) 0                          router 0, deck clean   core 2,208.48 x 1,069.74 um, 51.2% routed
 `top_07_clean_run_flat_hold`_    top         GDS, sign-off +0.272 (signoff) 0   +0.102 (fast) 0                          router 0, deck clean   top die 4,807.20 x 2,484.72 um, flat hold -0.024
 `top_08_sample_hold_repair`_     top         GDS, sign-off +0.240 (signoff) 0   +0.096 (fast) 0                          router 0, deck clean   top die 4,807.20 x 2,484.72 um, 85.0% routed
+`eco_01_release_1_1`_            release 1.1 ECO, sign-off +0.055 (signoff) 0   +0.096 (fast) 0                          router 0, deck clean   top die 4,807.20 x 2,484.72 um, 890 cells added
 ================================ =========== ============= ================ === ============= ========================== ====================== ==============================================
 
 The lane in force is that of lane run 14, built from a clean checkout by
 ``make signoff`` and judged by sign-off: the outline of run 6, the tree hook
 of run 7 with run 13's gate-enable buffers, the scan chains of run 8 and the
 wire model and branch balance that run 12 tried. It has 30,953 cells at
-synthesis without ABC's buffers, and 40,127 cells after routing. The top in
-force is top run 8, on run 14's views. Rows marked signoff give sign-off's
+synthesis without ABC's buffers, and 40,127 cells after routing. The top of
+release 1.0 is top run 8, on run 14's views, and release 1.1's top is ECO
+run 1 on top run 8. Rows marked signoff give sign-off's
 extracted figures; the other rows give placed timing, or the stage named.
 
 From top run 3 on, the top uses the lane's own views. Its rows give the flow's
@@ -75,6 +77,7 @@ lanes and the FIFO.
 .. _lane_14_clean_rebuild: lane_14_clean_rebuild.rst
 .. _top_07_clean_run_flat_hold: top_07_clean_run_flat_hold.rst
 .. _top_08_sample_hold_repair: top_08_sample_hold_repair.rst
+.. _eco_01_release_1_1: eco_01_release_1_1.rst
 
 Records of the project's own checks, which judge the routed levels rather
 than build them: `checks_01_flat_timing_and_clock_tree`_,
