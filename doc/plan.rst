@@ -694,18 +694,31 @@ pop and the head field bit, so the arbitration that selects it is unchanged.
 
 ``flow/eco/eco.tcl`` then works on the released ``6_final.odb``:
 
-1. It creates the cells and registers, as scan flops with a tie cell where
+1. It removes the fill and starts incremental global routing before any
+   edit, so every net that changes is routed again.
+2. It creates the cells and registers, as scan flops with a tie cell where
    the RTL has no reset, and ``read_copy`` and ``write_copy`` on the reset
-   net of ``read_index``.
-2. It places each new cell at the mean of the pins it connects to and
-   legalizes the new cells around the released ones, which are locked.
-3. It groups the new registers by place, eight to a new ``sg13g2_buf_16``
-   leaf on the nearest level-5 ``clk_dsp`` net with room, as the tree's own
-   leaves are.
-4. It stitches the new registers into the ``clk_dsp`` chain after
-   ``read_index[0]`` and writes the chain list for the scan shift test.
-5. It repairs slew, capacitance, fanout and hold on the new cells, routes
-   every net with a new or moved pin again (incremental global routing,
-   then detailed routing), and fills.
+   net of ``read_index``. A released net that takes several new loads feeds
+   them through one new buffer.
+3. It places every new cell that reads a released net beside that net's
+   driver, each term gate beside its register, and the rest in a fence in
+   the spine just above the merge region (x 2,254 to 2,553 um, y 1,446 to
+   1,750 um, where the release fills under a third of the rows), in the
+   order of the cones, and legalizes them around the released cells, which
+   are locked.
+4. It groups the new registers by place, eight to a new ``sg13g2_buf_16``
+   leaf on the nearest level-5 ``clk_dsp`` net with room, except a branch
+   that clocks ``read_index``, whose launch would come later.
+5. It stitches the new registers into the ``clk_dsp`` chain after
+   ``u_slot_table.event_slot[0]`` through a link buffer, with a scan enable
+   buffer of their own, and writes the chain list for the scan shift test.
+6. It splits new nets over eight loads, repairs slew, capacitance, fanout,
+   setup and hold on the new cells with the released nets ``dont_touch``,
+   returns any released cell that repair resized to its master, and sizes
+   up two released gates on the merge's worst paths where the row beside
+   them is free.
+7. It routes every net with a new or moved pin again, repairs antennas with
+   diodes after detailed routing, fills, and checks that no released cell
+   moved.
 
 ``make eco-final`` writes the final report, netlist and GDS as the flow does.
