@@ -9,6 +9,40 @@ baseband controller. The block runs on the two ADC clocks and the fabric
 clock, and makes its sample clock ``clk_dsp`` inside.
 
 
+Release 1.1
+===========
+
+Release 1.1 changes the top only, as an ECO on release 1.0's routed top, so
+the outline, pins, pin order, lanes, SDCs and modes are those of release 1.0.
+An event report now names the refused start and counts the refusals that
+could not be queued (``interface.rst``, Event report). A block integrated
+as release 1.0 takes release 1.1 by swapping the top's GDS, netlists, SPEF
+and timing models. Release 1.1 is not signed off yet: its worst setup path
+at the slow corner in wide mode is a new ``drop_count`` path at +0.055 ns,
+against the ECO's goal of release 1.0's +0.240 ns (run ``eco_01``).
+
+The worst setup paths of release 1.0's top run from the event queue's
+``read_index[0]`` through the merge's round robin and grant to
+``word_data`` (``word_data[29]`` at +0.240 ns, run ``top_08``). In release
+1.1 the same path is at +0.492 ns. The reset recovery checks, which
+sign-off's ``setup.rpt`` lists first, start at +1.865 ns.
+
+=================== ============================================= =============================================
+Seen by             Release 1.0                                   Release 1.1
+=================== ============================================= =============================================
+firmware            event report word 0 ``[24:0]`` is 0           ``[24:20]`` channel, ``[19:18]`` SF code and
+                                                                  ``[17:14]`` drops of the refused start,
+                                                                  ``[13:0]`` 0
+firmware            a refusal against eight queued event reports  counted in the newest queued report, up to 15
+                    gives no report
+firmware            symbol reports, configuration packets, mode   unchanged
+                    change, resets
+SoC timing          ports, pins, outline, LEF, SDCs               unchanged
+SoC timing          top Liberty views                             new views of the ECO's top, with the sample
+                                                                  bus's arcs (also added to release 1.0's)
+SoC timing          top netlists, SPEF, GDS                       the ECO's, with 890 cells more and none moved
+=================== ============================================= =============================================
+
 Outline and placement
 =====================
 
@@ -237,7 +271,20 @@ file's checksum. On the databases of the clean ``make signoff`` (lane run
 14, top run 8) it wrote 154 files (334 MB) in 1.5 minutes from commit
 ``250da97``, after 91 comparisons with the files that sign-off read. With
 the sample-bus arcs, run ``views_01`` wrote the same views and six more logs
-(160 files) into a scratch folder in 2.6 minutes.
+(160 files) into a scratch folder in 2.6 minutes, and run ``handoff_02``
+wrote them into ``build/handoff`` in 3.0 minutes.
+
+Release 1.1 changes only the top, so ``make eco-handoff`` runs the same
+target on the ECO's database (``build/eco/flow/results/ihp-sg13g2/str_top/eco``)
+and its whole sign-off run (``build/signoff/str_top_eco``), with release
+1.0's lane, and writes the same views into ``build/handoff_1_1``. The
+switchover test there holds the patched RTL and cases from ``build/eco/src``
+and runs with ``--release 1.1``. Run ``handoff_02`` wrote 188 files
+(340 MB) in 3.1 minutes, after 52 comparisons with the files that the two
+sign-off runs read. The ECO's sign-off run ``eco_01`` missed two of the
+ECO's own goals, so that folder is not yet a signed-off release, and it
+must be written again after the next sign-off run of ``str_top_eco``. The
+top's LEF and pin order are the same files in both releases.
 
 ======================= =================================== ============================= =========================
 View                    Files                               Made by                       Run in force
@@ -261,6 +308,10 @@ pin order               ``str_top_pins.csv``                ``scripts/pin_order.
 switchover test         ``switchover/``                     ``scripts/switchover`` with   ``switchover_03_sdf``,
                                                             the RTL and ``tests/cases``   ``checks_03``
 ======================= =================================== ============================= =========================
+
+In release 1.1 the top's layout, netlists, parasitics, models and pin order
+come from ``eco_01`` and ``handoff_02``, and the lane's views and the
+constraints are those in the table.
 
 Both netlists of each level hold the antenna diodes (536 in the top, 197 in
 a lane) and no fill cells, which have no devices. The kit needs no tap
@@ -322,6 +373,13 @@ wide mode at the slow corner, with the specification's uncertainties of
 0.260 ns and 0.05 ns, every bit may change at its pin between 3.684 ns and
 11.255 ns after the ``clk_w`` edge at the ``clk_w`` pin.
 
+In release 1.1 (run ``handoff_02``) every arc moves by the same amount,
+because ``clk_dsp`` reaches the capture registers of the ECO's top about
+16 ps later at the slow corner. Setup is 15.4 ps lower and hold
+17.0 ps higher at slow, 12.4 and 13.7 ps at typical, and 9.5 and 10.5 ps at
+fast, in both modes. The wide window at the slow corner becomes 3.701 ns to
+11.271 ns.
+
 ``make smp-arcs-check`` times the sample bus from the models in a small
 session (the model, a ``sg13g2_buf_4`` on each pin and the specified input
 delays) and compares each pin's setup and hold slack with flat timing of both
@@ -332,8 +390,10 @@ registers. Flat timing credits back the derate on that shared part (0.058 to
 0.060 ns at slow, 0.024 to 0.025 ns at fast), which a model cannot hold, so the models are
 that much pessimistic and the check compares them with flat slack less the
 credit. All 528 comparisons of run ``views_01`` agreed within 0.3 ps, and the
-check allows 10 ps. It fails on a pin or arc missing from a model and on an
-arc 0.2 ns off.
+check allows 10 ps. On release 1.1's views, with the ECO's netlist and SPEF
+(``SMP_VIEWS=build/handoff_1_1``, ``TOP_SIGNOFF=build/signoff/str_top_eco``),
+all 528 agreed within 0.3 ps as well (run ``handoff_02``). The check fails
+on a pin or arc missing from a model and on an arc 0.2 ns off.
 
 
 Not checked

@@ -84,7 +84,8 @@ than build them: `checks_01_flat_timing_and_clock_tree`_,
 `scan_shift_01_every_chain`_, `switchover_01`_, `switchover_02_netlist`_,
 `switchover_03_sdf`_, `antenna_01_strict_deck`_ and `checks_03_clean_signoff`_.
 `views_01_sample_bus_arcs`_ adds the sample bus's arcs to the top's Liberty
-views and compares them with flat timing.
+views and compares them with flat timing, and `handoff_02_release_1_1`_
+writes the hand-off views of both releases.
 
 .. _checks_01_flat_timing_and_clock_tree: checks_01_flat_timing_and_clock_tree.rst
 .. _scan_shift_01_every_chain: scan_shift_01_every_chain.rst
@@ -94,3 +95,4 @@ views and compares them with flat timing.
 .. _antenna_01_strict_deck: antenna_01_strict_deck.rst
 .. _checks_03_clean_signoff: checks_03_clean_signoff.rst
 .. _views_01_sample_bus_arcs: views_01_sample_bus_arcs.rst
+.. _handoff_02_release_1_1: handoff_02_release_1_1.rst

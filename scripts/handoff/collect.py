@@ -13,6 +13,7 @@ import re
 import shutil
 import subprocess
 import sys
+import textwrap
 from pathlib import Path
 
 CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
@@ -105,6 +106,14 @@ def bus_names(ports):
     return names
 
 
+def local(path):
+    """A path under the checkout as sign-off records it, relative to the checkout."""
+    path = Path(path)
+    if path.is_absolute() and path.is_relative_to(Path.cwd()):
+        return path.relative_to(Path.cwd())
+    return path
+
+
 def table(heads, rows):
     widths = [max(len(str(cell)) for cell in column) for column in zip(heads, *rows)]
     rule = " ".join("=" * width for width in widths)
@@ -116,13 +125,21 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("out", type=Path, help="hand-off folder")
     parser.add_argument("--build", type=Path, default=Path("build"))
+    parser.add_argument("--top-results", type=Path, help="folder of the top's final database (default: release 1.0's)")
+    parser.add_argument("--top-signoff", type=Path, help="the top's whole sign-off run (default: build/signoff/str_top)")
+    parser.add_argument("--sources", type=Path, default=Path("."),
+                        help="folder holding the RTL and tests/cases of the release, for the switchover test")
+    parser.add_argument("--release", default="1.0")
+    parser.add_argument("--commit", default="HEAD", help="commit that the checkout's files are stated against")
+    parser.add_argument("--target", default="handoff", help="make target named in the README")
     args = parser.parse_args()
 
     out = args.out
     lane_results = args.build / "str_lane/results/ihp-sg13g2/str_lane/base"
-    top_results = args.build / "str_top/results/ihp-sg13g2/str_top/base"
+    top_results = local(args.top_results or args.build / "str_top/results/ihp-sg13g2/str_top/base")
     lane_signoff = args.build / "signoff/str_lane"
-    top_signoff = args.build / "signoff/str_top"
+    top_signoff = local(args.top_signoff or args.build / "signoff/str_top")
+    sources = local(args.sources)
     design = json.loads(Path("designs/str_top.json").read_text())
 
     # Sign-off verdicts and the files each run read
@@ -166,11 +183,16 @@ def main():
                    f"{level} constraints, {mode} mode, {corner}, as sign-off resolved them")
                   for mode in MODES for short, corner in CORNERS.items()]
 
-    # Switchover test with the RTL and the cases it reads, as the checkout holds them
+    # Switchover test from the checkout, with the release's RTL and cases from SOURCES. The design
+    # file's list names rtl/..., so a patched copy of the RTL takes the same places in the folder.
     switchover = sorted(path for path in Path("scripts/switchover").rglob("*") if path.is_file())
-    cases = sorted(path for path in Path("tests/cases").rglob("*") if path.is_file())
-    for path in switchover + [Path("designs/str_top.json")] + [Path(name) for name in design["files"]] + cases:
+    for path in switchover + [Path("designs/str_top.json")]:
         views.append((f"switchover/{path}", path, "switchover test"))
+    for name in design["files"]:
+        views.append((f"switchover/{name}", sources / name, "switchover test"))
+    cases = sorted(path for path in (sources / "tests/cases").rglob("*") if path.is_file())
+    for path in cases:
+        views.append((f"switchover/{path.relative_to(sources)}", path, "switchover test"))
 
     missing = [str(source) for _, source, _ in views if not source.is_file()]
     if missing:
@@ -266,41 +288,59 @@ def main():
         missing_arcs = ports_without_arcs(out / f"str_top_{mode}_slow.lib")
         arc_rows.append([mode, ", ".join(f"``{name}``" for name in bus_names(missing_arcs)) or "none"])
 
+    # Checkout files of the folder that differ from the stated commit
     git = ["git", "--no-optional-locks"]
-    commit = subprocess.run(git + ["rev-parse", "--short", "HEAD"], capture_output=True, text=True)
-    changed = subprocess.run(git + ["status", "--porcelain", "--untracked-files=no"], capture_output=True, text=True)
-    if commit.returncode:
+    commit = subprocess.run(git + ["rev-parse", "--short", args.commit], capture_output=True, text=True)
+    checkout = sorted({str(source) for _, source, _ in views if not source.is_relative_to(args.build)})
+    changed = subprocess.run(git + ["diff", "--name-only", commit.stdout.strip(), "--"] + checkout,
+                             capture_output=True, text=True)
+    if commit.returncode or changed.returncode:
         source_line = "a tree outside git"
+    elif changed.stdout.strip():
+        names = [f"``{name}``" for name in changed.stdout.split()]
+        names = names[0] if len(names) == 1 else ", ".join(names[:-1]) + " and " + names[-1]
+        source_line = f"commit ``{commit.stdout.strip()}`` with uncommitted changes to {names}"
     else:
-        source_line = f"commit ``{commit.stdout.strip()}``" + (" with uncommitted changes" if changed.stdout.strip() else "")
+        source_line = f"commit ``{commit.stdout.strip()}``"
     stamp = lambda path: datetime.datetime.fromtimestamp(path.stat().st_mtime, datetime.UTC).strftime("%Y-%m-%d %H:%M UTC")
 
     view_rows = [[f"``{name}``", what, f"``{source}``"] for name, source, what in views
                  if not name.startswith("switchover/")]
-    view_rows += [[f"``{name}``", what, "written by ``make handoff``"] for name, what in written]
-    view_rows.append(["``switchover/``", "switchover test", f"``scripts/switchover`` ({len(switchover)} files), "
-                      f"``designs/str_top.json``, the {len(design['files'])} RTL files it lists and ``tests/cases``"])
+    view_rows += [[f"``{name}``", what, f"written by ``make {args.target}``"] for name, what in written]
+    if sources == Path("."):
+        rtl_source = f"the {len(design['files'])} RTL files it lists and ``tests/cases``"
+    else:
+        rtl_source = f"the {len(design['files'])} RTL files it lists and ``tests/cases``, from ``{sources}``"
+    view_rows.append(["``switchover/``", "switchover test",
+                      f"``scripts/switchover`` ({len(switchover)} files), ``designs/str_top.json``, {rtl_source}"])
 
-    verdict_rows = [[level, reports[level]["verdict"], stamp(folder / "report.json")]
+    verdict_rows = [[level, f"``{folder}``", reports[level]["verdict"], stamp(folder / "report.json")]
                     for level, folder in (("str_lane", lane_signoff), ("str_top", top_signoff))]
+    release_option = "" if args.release == "1.0" else f" --release {args.release}"
+
+    # Opening paragraphs, filled since they carry paths and file names
+    fill = lambda text: textwrap.fill(" ".join(text.split()), width=76, break_long_words=False,
+                                      break_on_hyphens=False)
+    intro = "\n\n".join([
+        fill(f"""These are the views of release {args.release} of the ``str_top`` block for chip integration,
+                 with the lane ``str_lane`` that it places four times. The folder is written by ``make
+                 {args.target}`` (``scripts/handoff/collect.py``) from {source_line}, and is replaced whole
+                 on each run."""),
+        fill(f"""The top's layout is the final database in ``{top_results}``, and the lane's that in
+                 ``{lane_results}``. Every netlist and SPEF comes from the whole sign-off run of its level.
+                 Each file below that a sign-off run read (GDS, database, lane views, mode SDCs and RTL)
+                 was checked to be byte for byte the file it read, {checked} comparisons in all.
+                 ``SHA256SUMS`` lists every file of the folder."""),
+    ])
 
     readme = f"""\
 ======================
 Ventotene-STR hand-off
 ======================
 
-These are the views of the ``str_top`` block for chip integration, with the
-lane ``str_lane`` that it places four times. The folder is written by ``make
-handoff`` (``scripts/handoff/collect.py``) from {source_line}, and is
-replaced whole on each run.
+{intro}
 
-The layouts are the final databases of both levels. Every netlist and SPEF
-comes from the whole sign-off run of its level. Each file below that a
-sign-off run read (GDS, database, lane views, mode SDCs and RTL) was checked
-to be byte for byte the file it read, {checked} comparisons in all.
-``SHA256SUMS`` lists every file of the folder.
-
-{table(["Level", "Sign-off", "Report written"], verdict_rows)}
+{table(["Level", "Sign-off run", "Verdict", "Report written"], verdict_rows)}
 
 Only ``PASS`` is signed off. The open items stand in the project's
 ``signoff/pending``.
@@ -377,8 +417,8 @@ The test runs in Icarus from ``switchover/``, on the RTL or on the netlists.
 Its output goes to ``build/`` inside that folder::
 
     cd switchover
-    scripts/switchover/run.sh
-    scripts/switchover/run.sh --out build/netlist ../str_top.v ../str_lane/str_lane.v
+    scripts/switchover/run.sh{release_option}
+    scripts/switchover/run.sh{release_option} --out build/netlist ../str_top.v ../str_lane/str_lane.v
 
 The kit is read from ``$PDK_ROOT`` (``/opt/pdk`` if unset). Notes on the
 script's options stand in ``switchover/scripts/switchover``.
