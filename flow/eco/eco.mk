@@ -161,8 +161,9 @@ ECO_CHAINS := $(ECO_FLOW)/reports/ihp-sg13g2/str_top/eco/scan_chains.txt
 ECO_NETLIST_PAIR = $(ECO_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.v
 ECO_DESIGN := DESIGN_JSON=designs/str_top_eco.json
 ECO_SWITCHOVER = taskset -c $(CHECK_CPUS) scripts/switchover/run.sh --release 1.1 --jobs 3
-ECO_CHECK_STEPS := eco-channel-widths eco-flat-timing eco-clock-tree eco-scan-shift eco-four-state \
-    eco-four-state-netlist eco-switchover eco-switchover-netlist eco-switchover-sdf
+# Those that read the sign-off folder come first, since a new sign-off run empties it
+ECO_CHECK_STEPS := eco-flat-timing eco-clock-tree eco-switchover-sdf eco-channel-widths eco-scan-shift \
+    eco-four-state eco-four-state-netlist eco-switchover eco-switchover-netlist
 
 # make signoff runs them after the ECO's sign-off, except the netlist run without delays, which
 # the run with extracted delays replaces there as it does for release 1.0

@@ -45,7 +45,13 @@ else
     # Icarus rejects a variable index into a packed array inside always_comb (str_report_formatter),
     # so the RTL is read by Yosys and simulated as Yosys elaborates it. Its if statements become
     # multiplexers, which pass an unknown select on as X where the RTL would take the else branch.
-    files=$(python3 -c 'import json; print(" ".join(json.load(open("designs/str_top.json"))["files"]))')
+    # DESIGN_JSON names another design description, such as an ECO's patched RTL.
+    design_json=${DESIGN_JSON:-designs/str_top.json}
+    files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design_json") \
+        || fail "$design_json could not be read"
+    for file in $files; do
+        [[ -f $file ]] || fail "$file of $design_json does not exist"
+    done
     yosys -q -l "$OUT/yosys.log" -p "
         read_liberty -lib $KIT/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
         read_liberty -lib $KIT/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
@@ -56,7 +62,7 @@ else
         opt_clean
         write_verilog -noattr $OUT/str_top_rtl.v" || fail "yosys could not read the RTL ($OUT/yosys.log)"
     design=("$OUT/str_top_rtl.v")
-    echo "rtl: designs/str_top.json through yosys read_slang"
+    echo "rtl: $design_json through yosys read_slang"
 fi
 
 # Zero-delay flops race the clock tree in Icarus: a flop a few buffers further down the tree already

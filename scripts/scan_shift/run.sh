@@ -8,6 +8,7 @@ top=""
 lane_chains=""
 top_chains=""
 scan_mode=1
+OUT=""
 netlist=()
 while (($#)); do
     case "$1" in
@@ -16,6 +17,7 @@ while (($#)); do
         --top-chains) top_chains=$2; shift 2 ;;
         # 1 is the check, and 0 must fail
         --scan-mode) scan_mode=$2; shift 2 ;;
+        --out) OUT=$2; shift 2 ;;
         -*) echo "unknown option $1" >&2; exit 2 ;;
         *) netlist+=("$1"); shift ;;
     esac
@@ -35,7 +37,10 @@ done
 ((${#netlist[@]})) || fail "no netlist given"
 
 KIT=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
-OUT=build/scan_shift/$top
+OUT=${OUT:-build/scan_shift/$top}
+
+# The output folder is emptied first, so it must be a scratch folder
+[[ $OUT == build/?* && $OUT != *..* ]] || fail "--out $OUT is not a folder under build/"
 rm -rf "$OUT"
 mkdir -p "$OUT/inputs"
 

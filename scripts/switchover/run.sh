@@ -18,6 +18,8 @@ lane_signoff=build/signoff/str_lane
 corners="slow fast"
 case_run=""
 late_enable=""
+# event report fields of release 1.0 (0) or 1.1 (the refused start's channel and SF code)
+release=1.0
 # wall-clock limit of one simulation, in minutes
 limit=30
 while (($#)); do
@@ -29,6 +31,7 @@ while (($#)); do
         # a failing input: the switch's wide enable reaches its gate this many ns late
         --late-enable) late_enable=$2; shift 2 ;;
         --case) case_run=$2; shift 2 ;;
+        --release) release=$2; shift 2 ;;
         --clk-w-ns) clk_w_ns=$2; shift 2 ;;
         --phases) phases=$2; shift 2 ;;
         # some of the phase indices only, for a rerun
@@ -61,6 +64,7 @@ fi
 if [[ -n $late_enable ]] && ((!sdf)); then
     fail "--late-enable needs --sdf"
 fi
+[[ $release == 1.0 || $release == 1.1 ]] || fail "--release $release is neither 1.0 nor 1.1"
 
 # The output folder is emptied first, so it must be a scratch folder
 [[ $OUT == build/?* && $OUT != *..* ]] || fail "--out $OUT is not a folder under build/"
@@ -116,7 +120,13 @@ elif ((${#netlist[@]})); then
 else
     # Icarus rejects a variable index into a packed array inside always_comb (str_report_formatter),
     # so the RTL is read by Yosys and simulated as Yosys elaborates it, before any optimisation.
-    files=$(python3 -c 'import json; print(" ".join(json.load(open("designs/str_top.json"))["files"]))')
+    # DESIGN_JSON names another design description, such as an ECO's patched RTL.
+    design_json=${DESIGN_JSON:-designs/str_top.json}
+    files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design_json") \
+        || fail "$design_json could not be read"
+    for file in $files; do
+        [[ -f $file ]] || fail "$file of $design_json does not exist"
+    done
     yosys -q -l "$OUT/yosys.log" -p "
         read_liberty -lib $KIT/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
         read_liberty -lib $KIT/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
@@ -127,7 +137,7 @@ else
         opt_clean
         write_verilog -noattr $OUT/str_top_rtl.v" || fail "yosys could not read the RTL ($OUT/yosys.log)"
     design=("$OUT/str_top_rtl.v")
-    echo "rtl: designs/str_top.json through yosys read_slang"
+    echo "rtl: $design_json through yosys read_slang"
 fi
 
 # Zero-delay flops race the clock tree in Icarus: a flop a few buffers further down the tree already
@@ -195,7 +205,7 @@ fi
 
 # One simulation per clk_n phase, and with SDF one per corner and phase
 [[ -n $phase_list ]] || phase_list=$(seq 0 $((phases - 1)))
-common=(+phases="$phases" +clk_w_ns="$clk_w_ns")
+common=(+phases="$phases" +clk_w_ns="$clk_w_ns" +release="$release")
 [[ -z $case_run ]] || common+=(+case="$case_run")
 runs=()
 for phase in $phase_list; do

@@ -66,6 +66,8 @@ module switchover_tb;
     int    phase;
     int    phases;
     string case_run;
+    string release_name;
+    logic  start_fields;
     real   clk_w_start;
     real   clk_n_start;
     real   clk_sys_start;
@@ -85,6 +87,10 @@ module switchover_tb;
         if (!$value$plusargs("case=%s", case_run)) begin
             case_run = "busy_race";
         end
+        if (!$value$plusargs("release=%s", release_name)) begin
+            release_name = "1.0";
+        end
+        start_fields = release_name == "1.1";
         clk_w_start = 1.0;
         clk_n_start = clk_w_start + clk_w_period * phase / phases;
         clk_sys_start = 0.3 + CLK_SYS_PERIOD * phase / phases;
@@ -266,8 +272,8 @@ module switchover_tb;
         return {2'd1, index, payload};
     endfunction
 
-    task automatic send_start(input logic [2:0] slot, input logic [4:0] channel);
-        send_beat(config_beat(2'd0, {4'd1, slot, channel, 2'd0, 14'd0}));
+    task automatic send_start(input logic [2:0] slot, input logic [4:0] channel, input logic [1:0] sf_code);
+        send_beat(config_beat(2'd0, {4'd1, slot, channel, sf_code, 14'd0}));
         send_beat(config_beat(2'd1, {12'd64, 16'd0}));
         send_beat(config_beat(2'd2, {6'd0, 22'h200000}));
     endtask
@@ -278,6 +284,8 @@ module switchover_tb;
 
     // Expected reports
     logic [63:0] expected_symbols [$];
+    logic [11:0] expected_refusals [$];
+    int          refusal_count;
     int          expected_events [8][4];
     int          received_events [8][4];
     int          symbol_reports;
@@ -286,6 +294,7 @@ module switchover_tb;
     int          case_reports;
 
     initial begin
+        refusal_count = 0;
         symbol_reports = 0;
         event_reports = 0;
         stray_reports = 0;
@@ -298,13 +307,26 @@ module switchover_tb;
         end
     end
 
+    // Refused starts
+    // Each refused start carries a channel and SF code of its own, which release 1.1 reports.
+    // A refusal leaves no other trace, so release 1.0 runs as with fixed fields.
+    task automatic refused_start(input logic [2:0] slot, input logic [1:0] reason);
+        logic [4:0] channel;
+        logic [1:0] sf_code;
+        channel = 5'(31 - refusal_count);
+        sf_code = 2'(refusal_count / 3);
+        refusal_count++;
+        send_start(slot, channel, sf_code);
+        expected_events[slot][reason]++;
+        expected_refusals.push_back({slot, reason, channel, sf_code});
+    endtask
+
     // A start to a busy slot is refused with reason 1, so start, start again and stop leave
     // exactly one event report and an idle slot.
     task automatic busy_event(input logic [2:0] slot);
-        send_start(slot, 5'd31);
-        send_start(slot, 5'd31);
+        send_start(slot, 5'd31, 2'd0);
+        refused_start(slot, 2'd1);
         send_stop(slot);
-        expected_events[slot][1]++;
         idle_cycles(20);
     endtask
 
@@ -322,15 +344,29 @@ module switchover_tb;
         drained_in_change = 0;
     end
 
+    // Event reports leave in the order of their refusals, so each one is compared with the
+    // oldest refusal not yet reported. Refusals come at least 20 cycles apart, the merge serves
+    // the event queue at least every fifth grant, and at most 36 reports wait in the 128-report
+    // FIFO, so the queue never fills and every drop count is 0.
     task automatic take_report(input logic [63:0] report);
-        int found;
+        int          found;
+        logic [11:0] refusal;
+        logic [63:0] expected;
         if (report[31:30] == 2'd1) begin
             event_reports++;
-            if (report[24:0] != '0 || report[63:32] != '0) begin
+            if (expected_refusals.size() == 0) begin
                 stray_reports++;
-                $display("ERROR at %0.3f ns: malformed event report %h", $realtime, report);
+                $display("ERROR at %0.3f ns: event report %h with no refusal left to report", $realtime, report);
             end else begin
-                received_events[report[29:27]][report[26:25]]++;
+                refusal = expected_refusals.pop_front();
+                expected = {32'd0, 2'd1, refusal[11:7], start_fields ? refusal[6:0] : 7'd0, 4'd0, 14'd0};
+                if (report != expected) begin
+                    stray_reports++;
+                    $display("ERROR at %0.3f ns: event report %h, expected %h (slot %0d, reason %0d, channel %0d, SF code %0d, release %s)",
+                             $realtime, report, expected, refusal[11:9], refusal[8:7], refusal[6:2], refusal[1:0], release_name);
+                end else begin
+                    received_events[report[29:27]][report[26:25]]++;
+                end
             end
         end else begin
             symbol_reports++;
@@ -412,7 +448,7 @@ module switchover_tb;
 
         direction = narrow ? "narrow" : "wide";
 
-        send_start(holding_slot, 5'd30);
+        send_start(holding_slot, 5'd30, 2'd0);
         idle_cycles(40);
 
         @(negedge clk_sys);
@@ -426,8 +462,7 @@ module switchover_tb;
             @(negedge clk_sys);
         end
         idle_cycles(8);
-        send_start(refused_slot, 5'd29);
-        expected_events[refused_slot][2]++;
+        refused_start(refused_slot, 2'd2);
         idle_cycles(30);
         send_stop(holding_slot);
         launch_edge();
@@ -467,6 +502,7 @@ module switchover_tb;
         sys_smp_narrow = 1'b0;
         $display("clk_w %0.6f ns, clk_n %0.6f ns, clk_sys %0.1f ns, phase %0d of %0d (clk_n +%0.3f ns, clk_sys +%0.3f ns)",
                  clk_w_period, CLK_N_PERIOD, CLK_SYS_PERIOD, phase, phases, clk_n_start - clk_w_start, clk_sys_start);
+        $display("event reports of release %s", release_name);
         if (case_run != "none") begin
             load_case();
         end
