@@ -48,8 +48,8 @@ folder come first, because a new sign-off run empties it.
 Commands
 ========
 
-The ECO's database and sign-off folder were those of 19:10, the end of
-``signoff run signoff/str_top_eco.toml --record``::
+The database and the sign-off folder were those of the run of ``signoff run
+signoff/str_top_eco.toml --record`` in ``eco_01``, unchanged until the checks ended::
 
     $ make eco-checks CHECK_CPUS=12-14
     $ make eco-switchover-bad CHECK_CPUS=12-14
@@ -86,8 +86,8 @@ scan chain lengths                          963 in each lane chain,  963 in each
 four-state, RTL and netlists                3 passed each            3 passed each
 switchover, RTL                             144 passed, 4.3403 ns,   144 passed, 4.3403 ns,
                                             36 of 36 reports         36 of 36 reports
-switchover, netlists without delays         80 passed, 4.3403 ns,    @NETLIST@
-                                            36 of 36 (``checks_03``)
+switchover, netlists without delays         80 passed, 4.3403 ns,    144 passed, 4.3403 ns,
+                                            36 of 36 (``checks_03``) 36 of 36 reports
 switchover, extracted delays, shortest      4.2706 and 4.3099 ns,    4.2706 and 4.3099 ns,
 phase at the switch output, slow and fast   272 passed, 36 of 36     272 passed, 36 of 36
 shortest phase at the lane pins, slow       4.2889 to 4.2895 ns      4.2889 to 4.2896 ns
@@ -122,8 +122,8 @@ new leaves. At the fast corner the latest sink is a new register,
 The timed switchover gave the same handshake as release 1.0 at both
 corners: 720 or 740 ns to ``sys_narrow_ack`` for the change to narrow and
 2,160 or 2,180 ns for the change to wide, with 4 or 5 and 12 or 13 reports
-drained meanwhile. It took 21 min 24 s on three cores, and the netlist run
-without delays took @NETLIST_TIME@.
+drained meanwhile. It took 21 min 24 s on three cores, the netlist run without
+delays 55 min 19 s, and ``make eco-checks`` as a whole 1 h 35 min.
 
 Failing input
 =============
