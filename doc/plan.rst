@@ -703,9 +703,14 @@ pop and the head field bit, so the arbitration that selects it is unchanged.
 3. It places every new cell that reads a released net beside that net's
    driver, each term gate beside its register, and the rest in a fence in
    the spine just above the merge region (x 2,254 to 2,553 um, y 1,446 to
-   1,750 um, where the release fills under a third of the rows), in the
-   order of the cones, and legalizes them around the released cells, which
-   are locked.
+   1,750 um, where the release fills under a third of the rows), and
+   legalizes them around the released cells, which are locked. In the fence
+   each new register follows the cells of its own cone, and the cells fill
+   tiles of 60 um by four rows to a third of their length, tile after tile
+   back and forth from the fence's bottom edge. A cone and its register then
+   lie within a tile or two. Laid along whole rows of the fence, as in the
+   first recorded run, a cone spread over 300 um and its nets carried up to
+   115 fF.
 4. It groups the new registers by place, eight to a new ``sg13g2_buf_16``
    leaf on the nearest level-5 ``clk_dsp`` net with room, except a branch
    that clocks ``read_index``, whose launch would come later.

@@ -206,6 +206,21 @@ eco-switchover-netlist:
 eco-switchover-sdf:
 	$(ECO_SWITCHOVER) --sdf --top-signoff $(ECO_SIGNOFF) --lane-signoff $(LANE_SIGNOFF) --out $(ECO)/switchover_sdf
 
+# The timed switchover with the wide enable 200 ns late, which must fail on short phases in
+# phase 6, and the strict antenna deck on the ECO's GDS, as for release 1.0
+.PHONY: eco-switchover-sdf-late eco-antenna-strict
+eco-switchover-sdf-late:
+	if $(ECO_SWITCHOVER) --sdf --top-signoff $(ECO_SIGNOFF) --lane-signoff $(LANE_SIGNOFF) --late-enable 200 \
+	    --corners slow --phase-list 6 --out $(ECO)/switchover_sdf_late; then \
+	    echo "eco-switchover-sdf-late: the run with a late enable passed"; exit 1; \
+	fi
+	grep -E '^(FAIL|ERROR at)' $(ECO)/switchover_sdf_late/slow/phase_6.log
+	grep -q '^FAIL min_phase: ' $(ECO)/switchover_sdf_late/slow/phase_6.log
+	echo "eco-switchover-sdf-late: failed on short phases, as it must"
+
+eco-antenna-strict:
+	$(ANTENNA_STRICT) --out $(ECO)/antenna_strict $(ECO_RESULTS)/6_final.gds str_top
+
 # The patched RTL judged by release 1.0's event reports, whose fields are 0. Every event report
 # then differs, and the target passes only when the run fails on them.
 eco-switchover-bad:

@@ -277,31 +277,120 @@ $region setRegionType INCLUSIVE
 odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
 set fence [odb::dbGroup_create $region eco_fence]
-# The cells are laid out in the fence in the order the cones were copied, which keeps
-# each register's cone together, at a third of the row, and then legalized. At half
-# the row, detailed routing kept two violations through 20 iterations. The global
-# placer diverged on this fence.
+# Fence order: each new register follows the new cells of its fan-in cone, in the
+# order the cones were copied. Cells that feed only released registers come last.
 set gates [lmap pair $term_gates {lindex $pair 0}]
-set row_height [expr {round(3.78 * $dbu)}]
-set x [expr {round($x0 * $dbu)}]
-set y [expr {round(($y0 + 2) * $dbu)}]
+set fenced [dict create]
+set index 0
 foreach inst $new_insts {
-    if {[lsearch -exact $gates $inst] >= 0} {
+    if {[lsearch -exact $gates $inst] < 0} {
+        dict set fenced $inst $index
+    }
+    incr index
+}
+
+proc fanin_cone {inst} {
+    set cone {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set peer [$driver getInst]
+        if {[dict exists $::fenced $peer] && ![dict exists $::ordered $peer] && [lsearch -exact $::new_registers $peer] < 0} {
+            dict set ::ordered $peer 1
+            set cone [concat $cone [fanin_cone $peer]]
+            lappend cone $peer
+        }
+    }
+    return $cone
+}
+
+set cones {}
+foreach register $new_registers {
+    if {![dict exists $fenced $register]} {
         continue
     }
+    set ordered [dict create $register 1]
+    set first [dict get $fenced $register]
+    foreach inst [fanin_cone $register] {
+        if {[dict get $fenced $inst] < $first} {
+            set first [dict get $fenced $inst]
+        }
+    }
+    lappend cones [list $first $register]
+}
+set ordered [dict create]
+set fence_order {}
+foreach pair [lsort -integer -index 0 $cones] {
+    set register [lindex $pair 1]
+    dict set ordered $register 1
+    set fence_order [concat $fence_order [fanin_cone $register] [list $register]]
+    foreach iterm [$register getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+            set tie [[$net getFirstOutput] getInst]
+            if {[[$tie getMaster] getName] eq "sg13g2_tiehi" && ![dict exists $ordered $tie]} {
+                dict set ordered $tie 1
+                lappend fence_order $tie
+            }
+        }
+    }
+}
+foreach inst $new_insts {
+    if {[dict exists $fenced $inst] && ![dict exists $ordered $inst]} {
+        lappend fence_order $inst
+    }
+}
+
+# The cells fill tiles of 60 um by four rows to a third of their row length, and the
+# tiles run back and forth across the fence from its bottom edge, so that a cone and
+# its register end up within a tile or two. Laid out along whole rows of the fence,
+# the cones of an earlier run spread over 300 um and drove 60 to 115 fF wires. At half
+# the row, detailed routing kept two violations through 20 iterations. The global
+# placer diverged on this fence.
+set row_height [expr {round(3.78 * $dbu)}]
+set tile_width [expr {round(60 * $dbu)}]
+set tile_rows 4
+set tiles_across [expr {int(($x1 - $x0) * $dbu / $tile_width)}]
+proc tile_origin {tile} {
+    set band [expr {$tile / $::tiles_across}]
+    set column [expr {$tile % $::tiles_across}]
+    if {$band % 2} {
+        set column [expr {$::tiles_across - 1 - $column}]
+    }
+    list [expr {round($::x0 * $::dbu) + $column * $::tile_width}] \
+        [expr {round(($::y0 + 2) * $::dbu) + $band * $::tile_rows * $::row_height}]
+}
+set tile 0
+set row 0
+lassign [tile_origin $tile] tile_x tile_y
+set x $tile_x
+foreach inst $fence_order {
     $fence addInst $inst
     set width [[$inst getMaster] getWidth]
-    if {$x + 3 * $width > $x1 * $dbu} {
-        set x [expr {round($x0 * $dbu)}]
-        incr y $row_height
-        if {$y + $row_height > $y1 * $dbu} {
-            error "the new cells do not fit in the fence"
+    if {$x + 3 * $width > $tile_x + $tile_width} {
+        incr row
+        set x $tile_x
+        if {$row == $tile_rows} {
+            incr tile
+            set row 0
+            lassign [tile_origin $tile] tile_x tile_y
+            set x $tile_x
         }
+    }
+    set y [expr {$tile_y + $row * $row_height}]
+    if {$y + $row_height > $y1 * $dbu} {
+        error "the new cells do not fit in the fence"
     }
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     incr x [expr {3 * $width}]
 }
+puts "eco: [llength $fence_order] cells in [expr {$tile + 1}] tiles of the fence"
 
 lock_release LOCKED
 foreach pair $term_gates {
