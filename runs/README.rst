@@ -38,6 +38,7 @@ Run                              RTL         Stage reached WNS (ns)         TNS 
 `top_07_clean_run_flat_hold`_    top         GDS, sign-off +0.272 (signoff) 0   +0.102 (fast) 0                          router 0, deck clean   top die 4,807.20 x 2,484.72 um, flat hold -0.024
 `top_08_sample_hold_repair`_     top         GDS, sign-off +0.240 (signoff) 0   +0.096 (fast) 0                          router 0, deck clean   top die 4,807.20 x 2,484.72 um, 85.0% routed
 `eco_01_release_1_1`_            release 1.1 ECO, sign-off +0.055 (signoff) 0   +0.096 (fast) 0                          router 0, deck clean   top die 4,807.20 x 2,484.72 um, 890 cells added
+`eco_02_release_1_1_tiles`_      release 1.1 ECO, sign-off +0.578 (signoff) 0   +0.098 (fast) 0                          router 0, deck clean   top die 4,807.20 x 2,484.72 um, 890 cells added
 ================================ =========== ============= ================ === ============= ========================== ====================== ==============================================
 
 The lane in force is that of lane run 14, built from a clean checkout by
@@ -46,7 +47,7 @@ of run 7 with run 13's gate-enable buffers, the scan chains of run 8 and the
 wire model and branch balance that run 12 tried. It has 30,953 cells at
 synthesis without ABC's buffers, and 40,127 cells after routing. The top of
 release 1.0 is top run 8, on run 14's views, and release 1.1's top is ECO
-run 1 on top run 8. Rows marked signoff give sign-off's
+run 2 on top run 8. Rows marked signoff give sign-off's
 extracted figures; the other rows give placed timing, or the stage named.
 
 From top run 3 on, the top uses the lane's own views. Its rows give the flow's
@@ -78,6 +79,7 @@ lanes and the FIFO.
 .. _top_07_clean_run_flat_hold: top_07_clean_run_flat_hold.rst
 .. _top_08_sample_hold_repair: top_08_sample_hold_repair.rst
 .. _eco_01_release_1_1: eco_01_release_1_1.rst
+.. _eco_02_release_1_1_tiles: eco_02_release_1_1_tiles.rst
 
 Records of the project's own checks, which judge the routed levels rather
 than build them: `checks_01_flat_timing_and_clock_tree`_,

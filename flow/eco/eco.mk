@@ -40,7 +40,9 @@ eco-synth: eco-sources
 ECO_FLOW := $(CURDIR)/$(ECO)/flow
 ECO_RESULTS := $(ECO_FLOW)/results/ihp-sg13g2/str_top/eco
 RELEASE_TOP := $(STR_TOP_RESULTS)
-ECO_ORFS = $(STR_TOP_ORFS) WORK_HOME=$(ECO_FLOW) FLOW_VARIANT=eco
+# The router's result depends on its thread count, so the ECO runs on eight threads wherever it runs
+ECO_THREADS := 8
+ECO_ORFS = $(STR_TOP_ORFS) WORK_HOME=$(ECO_FLOW) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS)
 ECO_CELL_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
     $(LANE_RESULTS)/str_lane_slow.lib
