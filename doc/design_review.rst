@@ -170,7 +170,7 @@ the top (E5 to E9).
      - high
      - The released arbitration gates are kept. Each new bit adds one gate after its released last gate. The new queue logic reads copies of the indices, and the pop comes from one released net through one inverter.
      - goal on wide setup at the slow corner (no worse than +0.240 ns), flat timing and the clock-tree script on the ECO database
-     - met in run ``eco_02`` at +0.578 ns (``word_data[29]``, 0.34 ns better than release 1.0), with the new logic at +1.323 ns or more. Run ``eco_01`` had missed it at +0.055 ns, on new ``drop_count`` cones laid along whole rows of the fence
+     - met in run ``eco_02`` at +0.578 ns (``word_data[29]``, 0.34 ns better than release 1.0), with the new logic at +1.323 ns or more, and flat timing and the clock-tree script pass (``checks_05``). Run ``eco_01`` had missed it at +0.055 ns, on new ``drop_count`` cones laid along whole rows of the fence
    * - E4
      - A ``[frozen]`` table that keeps only ports, pin order and outline and lists every changed cell under ``except`` fails, since names that match no change fail the check. A ``nets_rerouted`` goal counting only the changed nets is missed, because the router also moves neighbours and the ``clk_dsp`` trunk passes the queue.
      - medium
@@ -188,7 +188,7 @@ the top (E5 to E9).
      - medium
      - The ECO makes them scan flops and stitches them as one segment into the ``clk_dsp`` chain after ``u_slot_table.event_slot[0]``, through a link buffer, and writes the chain list for the scan shift test.
      - scan shift through every chain on the ECO netlist (chain 16 of 1,923 flops)
-     - 18 of 18 chains pass, chain 16 of 1,923 flops (``checks_04``)
+     - 18 of 18 chains pass, chain 16 of 1,923 flops (``checks_05``)
    * - E7
      - The example of eleven refusals giving eight reports holds only with the queue empty and ``rpt_ready`` held low throughout. If ``rpt_ready`` rises once the FIFO is full, eleven refusals give eleven reports of count 0.
      - low

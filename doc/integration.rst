@@ -17,15 +17,18 @@ the outline, pins, pin order, lanes, SDCs and modes are those of release 1.0.
 An event report now names the refused start and counts the refusals that
 could not be queued (``interface.rst``, Event report). A block integrated
 as release 1.0 takes release 1.1 by swapping the top's GDS, netlists, SPEF
-and timing models. Release 1.1 is not signed off yet: its worst setup path
-at the slow corner in wide mode is a new ``drop_count`` path at +0.055 ns,
-against the ECO's goal of release 1.0's +0.240 ns (run ``eco_01``).
+and timing models. Release 1.1 is not signed off: its sign-off run
+``eco_02`` is open on the ECO's own bound on nets routed again, which every
+route of the patch misses, since each new net counts.
 
 The worst setup paths of release 1.0's top run from the event queue's
 ``read_index[0]`` through the merge's round robin and grant to
 ``word_data`` (``word_data[29]`` at +0.240 ns, run ``top_08``). In release
-1.1 the same path is at +0.492 ns. The reset recovery checks, which
-sign-off's ``setup.rpt`` lists first, start at +1.865 ns.
+1.1 the same path is the worst at +0.578 ns (run ``eco_02``), since two
+released gates on it were sized up in place, and the new event-queue logic
+has +1.323 ns or more. The reset recovery checks, which sign-off's
+``setup.rpt`` lists first, start at +1.865 ns in release 1.0 and +1.762 ns
+in release 1.1.
 
 =================== ============================================= =============================================
 Seen by             Release 1.0                                   Release 1.1
@@ -279,12 +282,11 @@ target on the ECO's database (``build/eco/flow/results/ihp-sg13g2/str_top/eco``)
 and its whole sign-off run (``build/signoff/str_top_eco``), with release
 1.0's lane, and writes the same views into ``build/handoff_1_1``. The
 switchover test there holds the patched RTL and cases from ``build/eco/src``
-and runs with ``--release 1.1``. Run ``handoff_02`` wrote 188 files
-(340 MB) in 3.1 minutes, after 52 comparisons with the files that the two
-sign-off runs read. The ECO's sign-off run ``eco_01`` missed two of the
-ECO's own goals, so that folder is not yet a signed-off release, and it
-must be written again after the next sign-off run of ``str_top_eco``. The
-top's LEF and pin order are the same files in both releases.
+and runs with ``--release 1.1``. Run ``handoff_03`` wrote 188 files
+(339 MB) in 5.9 minutes, after 52 comparisons with the files that the two
+sign-off runs read. The ECO's sign-off run ``eco_02`` is open on one of the
+ECO's own goals, so that folder is not a signed-off release. The top's LEF
+and pin order are the same files in both releases.
 
 ======================= =================================== ============================= =========================
 View                    Files                               Made by                       Run in force
@@ -310,7 +312,7 @@ switchover test         ``switchover/``                     ``scripts/switchover
 ======================= =================================== ============================= =========================
 
 In release 1.1 the top's layout, netlists, parasitics, models and pin order
-come from ``eco_01`` and ``handoff_02``, and the lane's views and the
+come from ``eco_02`` and ``handoff_03``, and the lane's views and the
 constraints are those in the table.
 
 Both netlists of each level hold the antenna diodes (536 in the top, 197 in
@@ -373,12 +375,12 @@ wide mode at the slow corner, with the specification's uncertainties of
 0.260 ns and 0.05 ns, every bit may change at its pin between 3.684 ns and
 11.255 ns after the ``clk_w`` edge at the ``clk_w`` pin.
 
-In release 1.1 (run ``handoff_02``) every arc moves by the same amount,
+In release 1.1 (run ``handoff_03``) every arc moves by the same amount,
 because ``clk_dsp`` reaches the capture registers of the ECO's top about
 16 ps later at the slow corner. Setup is 15.4 ps lower and hold
-17.0 ps higher at slow, 12.4 and 13.7 ps at typical, and 9.5 and 10.5 ps at
-fast, in both modes. The wide window at the slow corner becomes 3.701 ns to
-11.271 ns.
+17.0 ps higher at slow, 11.3 and 12.5 ps at typical, and 8.0 and 8.9 ps at
+fast, in both modes within 0.1 ps. The wide window at the slow corner
+becomes 3.701 ns to 11.271 ns.
 
 ``make smp-arcs-check`` times the sample bus from the models in a small
 session (the model, a ``sg13g2_buf_4`` on each pin and the specified input
@@ -392,7 +394,7 @@ that much pessimistic and the check compares them with flat slack less the
 credit. All 528 comparisons of run ``views_01`` agreed within 0.3 ps, and the
 check allows 10 ps. On release 1.1's views, with the ECO's netlist and SPEF
 (``SMP_VIEWS=build/handoff_1_1``, ``TOP_SIGNOFF=build/signoff/str_top_eco``),
-all 528 agreed within 0.3 ps as well (run ``handoff_02``). The check fails
+all 528 agreed within 0.3 ps as well (run ``handoff_03``). The check fails
 on a pin or arc missing from a model and on an arc 0.2 ns off.
 
 

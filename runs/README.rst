@@ -84,10 +84,12 @@ lanes and the FIFO.
 Records of the project's own checks, which judge the routed levels rather
 than build them: `checks_01_flat_timing_and_clock_tree`_,
 `scan_shift_01_every_chain`_, `switchover_01`_, `switchover_02_netlist`_,
-`switchover_03_sdf`_, `antenna_01_strict_deck`_, `checks_03_clean_signoff`_ and, for release 1.1, `checks_04_release_1_1`_.
+`switchover_03_sdf`_, `antenna_01_strict_deck`_, `checks_03_clean_signoff`_ and, for release 1.1,
+`checks_04_release_1_1`_ (on ECO run 1) and `checks_05_release_1_1`_ (on ECO run 2).
 `views_01_sample_bus_arcs`_ adds the sample bus's arcs to the top's Liberty
-views and compares them with flat timing, and `handoff_02_release_1_1`_
-writes the hand-off views of both releases.
+views and compares them with flat timing, `handoff_02_release_1_1`_
+writes the hand-off views of both releases, and `handoff_03_release_1_1`_
+writes release 1.1's again from ECO run 2.
 
 .. _checks_01_flat_timing_and_clock_tree: checks_01_flat_timing_and_clock_tree.rst
 .. _scan_shift_01_every_chain: scan_shift_01_every_chain.rst
@@ -99,3 +101,5 @@ writes the hand-off views of both releases.
 .. _views_01_sample_bus_arcs: views_01_sample_bus_arcs.rst
 .. _handoff_02_release_1_1: handoff_02_release_1_1.rst
 .. _checks_04_release_1_1: checks_04_release_1_1.rst
+.. _checks_05_release_1_1: checks_05_release_1_1.rst
+.. _handoff_03_release_1_1: handoff_03_release_1_1.rst
