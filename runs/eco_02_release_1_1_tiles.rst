@@ -101,6 +101,30 @@ run time                                  top flow 20 min  ECO 12 min,      ECO 
                                                            sign-off 23 min  sign-off 25 min
 ========================================= ================ ================ ================
 
+Setup and hold in every mode and corner, sign-off's extracted figures in ns,
+release 1.0 from its sign-off run of ``top_08`` and release 1.1 from this
+run:
+
+====== ======= ============ ============ ============ ============
+Mode   Corner  Setup, 1.0   Setup, 1.1   Hold, 1.0    Hold, 1.1
+====== ======= ============ ============ ============ ============
+wide   slow    +0.240       +0.578       +0.389       +0.382
+wide   typical +3.691       +3.882       +0.222       +0.222
+wide   fast    +4.275       +4.272       +0.096       +0.098
+narrow slow    +1.798       +1.798       +0.389       +0.382
+narrow typical +4.136       +4.136       +0.222       +0.222
+narrow fast    +5.471       +5.471       +0.096       +0.098
+shift  slow    +1.393       +1.288       +0.350       +0.352
+shift  typical +4.046       +3.981       +0.198       +0.199
+shift  fast    +5.603       +5.564       +0.096       +0.098
+====== ======= ============ ============ ============ ============
+
+Shift mode lost 0.105 ns at the slow corner on its worst path, the
+recovery of ``rst_sys_n`` through the released buffer chain to
+``g_lane[2].u_skid.count[3]``. The new registers on that reset tree load
+its buffers more (``place4629`` drives 306 fF against 280 fF, ``place4621``
+147 fF against 137 fF), and the arrival is 0.101 ns later.
+
 Antenna repair took two rounds after the first detailed route (seven nets,
 then one), and the last check found none. Detailed routing ended with 0
 violations each time.
