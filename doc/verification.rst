@@ -527,6 +527,23 @@ Target                    What it checks                                     Rec
 Each was seen to fail on a bad input, as its record says. A target that a
 script misses stands in ``signoff/pending`` with its figure.
 
+Tests of the reference model
+============================
+
+``model/test_model.py`` holds unit tests of the model, written for pytest
+and not part of ``make ci``. Called one by one without pytest, 17 of the 18
+pass on the released model and 21 of the 22 on release 1.1's patched model.
+The one that fails stays in as a listed miss. ``test_fft_follows_numpy``
+requires every bin of the FFT of random full-scale input to lie within
+4 LSB, plus 0.2% of the largest bin, of NumPy's result, and the first SF10
+trial gives 4.43 LSB against a bound of 4.30 (the third 4.32 against 4.28).
+The error behaves as rounding noise: its RMS is 1.31 to 1.36 LSB at every
+SF from 7 to 10, and its largest value grows with the number of bins, from
+about 3 LSB at SF7. The bound, not the model, is too tight for 1,024 bins.
+The test belongs to the released model, so it is left as it is. The RTL's
+reports match the model's in every testbench run, so the miss concerns the
+model's accuracy against floating point, not the RTL.
+
 Switchover with extracted delays
 --------------------------------
 
