@@ -86,6 +86,7 @@ than build them: `checks_01_flat_timing_and_clock_tree`_,
 `scan_shift_01_every_chain`_, `switchover_01`_, `switchover_02_netlist`_,
 `switchover_03_sdf`_, `antenna_01_strict_deck`_, `checks_03_clean_signoff`_ and, for release 1.1,
 `checks_04_release_1_1`_ (on ECO run 1) and `checks_05_release_1_1`_ (on ECO run 2).
+`clean_01_both_releases`_ runs ``make signoff`` of both releases from an empty build folder.
 `views_01_sample_bus_arcs`_ adds the sample bus's arcs to the top's Liberty
 views and compares them with flat timing, `handoff_02_release_1_1`_
 writes the hand-off views of both releases, and `handoff_03_release_1_1`_
@@ -102,4 +103,5 @@ writes release 1.1's again from ECO run 2.
 .. _handoff_02_release_1_1: handoff_02_release_1_1.rst
 .. _checks_04_release_1_1: checks_04_release_1_1.rst
 .. _checks_05_release_1_1: checks_05_release_1_1.rst
+.. _clean_01_both_releases: clean_01_both_releases.rst
 .. _handoff_03_release_1_1: handoff_03_release_1_1.rst

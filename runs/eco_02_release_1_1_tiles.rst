@@ -130,8 +130,8 @@ then one), and the last check found none. Detailed routing ended with 0
 violations each time.
 
 Not done in this run: ``signoff --release`` on release 1.1, which cannot
-pass with the nets goal open, and a ``make signoff`` of the ECO from a clean
-checkout.
+pass with the nets goal open. Run ``clean_01`` later built the ECO again
+from an empty build folder, to the same placement but other wires.
 
 .. image:: eco_02_spine.png
    :width: 400
