@@ -81,9 +81,19 @@ widest plain channel                        39.90 um                   39.90 um
 Release 1.1's figures in the README stay those of ``eco_02`` and
 ``checks_05``, the database that the hand-off (``handoff_03``) holds. The
 ECO's incremental global routing is the one step of ``make signoff`` that
-does not repeat exactly. A full global routing of every net at that point,
-which repeats in the flow's own routing step, is the likely cure, and has
-not been tried.
+does not repeat exactly.
+
+A trial of the cure followed. With ``flow/eco/eco.tcl`` changed in a scratch
+copy to route every net globally after the edits (``global_route`` in place
+of ``-start_incremental`` and ``-end_incremental``), two runs of ``make
+eco-route`` at the same time, on cores 0 to 6 and 7 to 13, gave the same
+108,903 guides, the same routing and antenna rounds, and byte-identical
+``6_1_fill.odb`` files (SHA-1 ``8652b344``). Sign-off's ``--only
+frozen,parasitics,slack`` on one of them passed, with wide setup at the slow
+corner +0.699 ns, hold +0.080 ns at the fast corner (the sample-bus path
+into ``u_slot_table.lane_smp_iq[5]``) and 1,248 nets routed again. The
+change is not in the checkout, since the ECO would then need its whole
+sign-off run, project checks and hand-off again.
 
 Not run
 =======
