@@ -694,8 +694,7 @@ pop and the head field bit, so the arbitration that selects it is unchanged.
 
 ``flow/eco/eco.tcl`` then works on the released ``6_final.odb``:
 
-1. It removes the fill and starts incremental global routing before any
-   edit, so every net that changes is routed again.
+1. It removes the fill.
 2. It creates the cells and registers, as scan flops with a tie cell where
    the RTL has no reset, and ``read_copy`` and ``write_copy`` on the reset
    net of ``read_index``. A released net that takes several new loads feeds
@@ -722,8 +721,12 @@ pop and the head field bit, so the arbitration that selects it is unchanged.
    returns any released cell that repair resized to its master, and sizes
    up two released gates on the merge's worst paths where the row beside
    them is free.
-7. It routes every net with a new or moved pin again, repairs antennas with
-   diodes after detailed routing, fills, and checks that no released cell
-   moved.
+7. It removes the wires of every net with a new or moved pin, routes every
+   net globally in one pass, routes the removed nets in detail, repairs
+   antennas with diodes after detailed routing, fills, and checks that no
+   released cell moved. Global routing of every net repeats exactly at a
+   fixed thread count; the incremental mode of the first recorded runs
+   (started before the edits, ended after them) gave a different set of
+   guides in each of three runs from one placement.
 
 ``make eco-final`` writes the final report, netlist and GDS as the flow does.

@@ -1,5 +1,5 @@
 # Release 1.1 ECO on the released top: new registers and cones, placement around the
-# locked release, clock leaves, scan, repair and incremental routing
+# locked release, clock leaves, scan, repair and routing
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 0_release.odb 0_release.sdc
@@ -32,11 +32,11 @@ proc released_inst {name} {
     return $inst
 }
 
-# Fill goes until the end. Incremental global routing starts before any edit, since it
-# routes again only the nets that change after its start: started at the repair, it left
-# the 890 new nets of an earlier run without wires.
+# Fill goes until the end. Global routing runs once, after every edit, over every net:
+# incremental global routing (-start_incremental before the edits, -end_incremental
+# after them) gave 108,914, 108,925 and 108,966 guides from one placement at eight
+# threads, where a whole global route repeated byte for byte.
 remove_fillers
-global_route -start_incremental
 set released_nets [get_nets *]
 
 # The ECO's own objects
@@ -744,7 +744,7 @@ foreach net [dict keys $touched] {
     incr rerouted
 }
 puts "eco: $rerouted nets routed again"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # Antennas
 # A rerouted net can break an antenna rule that it met before (command_data[51] reached
