@@ -56,8 +56,7 @@ reason = "the ECO removes no released cell, so nothing is excepted (trial route 
 
 # ECO bounds, set from the budget and the trial route of run eco_01 before the first
 # whole sign-off run: 103 new flops with 95 tie cells, the copied queue cones, 11 term
-# gates, 13 clock leaves, buffers, and two released gates sized up in place. The router
-# also moves neighbouring wires, so the nets bound has room over the trial's 164.
+# gates, 13 clock leaves, buffers, and two released gates sized up in place.
 [[goal]]
 figure = "cells_added"
 max = 950
@@ -74,9 +73,19 @@ max = 2
 figure = "cells_moved"
 max = 0
 
+# Nets routed again: taken a second time, before the whole run of eco_03, from the trial
+# route of the whole global route after the edits (recorded in clean_01, 6_1_fill.odb
+# SHA-1 8652b344). The first bound, 200, came from eco_01's trial, which had left the new
+# nets without wires, so it counted only released nets (164, with a fifth of room). Every
+# route of the patch counts each new net, so the bound is
+#   the patched netlist's new nets, exactly                       890
+#   + released nets whose wires the trial changed, 358 (1,248 by
+#     sign-off's figure less the 890 new; 29 of them with a new
+#     pin), with a fifth of room: 358 x 1.2 = 429.6                430
+#                                                                 1,320
 [[goal]]
 figure = "nets_rerouted"
-max = 200
+max = 1320
 
 # The event word lies on the merge's worst paths: no worse than release 1.0's +0.240 ns
 [[goal]]
