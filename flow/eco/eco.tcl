@@ -632,17 +632,20 @@ proc split_fanout {net} {
     }
     split_fanout $net
 }
-set split_nets {}
+# The nets are split in the order of their names. Sorted as odb handles, whose text holds
+# the object's address, the order followed the memory layout, so buffers and nets took
+# other names from run to run and from one checkout's path to another's.
+set split_nets [dict create]
 foreach inst $new_insts {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] ne "CLOCK"} {
-            lappend split_nets $net
+            dict set split_nets [$net getName] $net
         }
     }
 }
-foreach net [lsort -unique $split_nets] {
-    split_fanout $net
+foreach name [lsort [dict keys $split_nets]] {
+    split_fanout [dict get $split_nets $name]
 }
 detailed_placement -max_displacement {400 200}
 
