@@ -252,13 +252,67 @@ mutant-proofs:
 	MUTANTS_WORK=$(BUILD)/mutants scripts/mutants/run.sh
 
 .PHONY: ci
+# make ci runs its parts side by side, each pinned to cores of its own (15 in all), so that
+# it takes about as long as its longest part: the function checks of each configuration
+# (lock, design, bench, coverage, mutants), the lane flow through global placement with its
+# early sign-off and floorplan check, the top's synthesis and early sign-off, and the
+# reference model's unit tests. -k lets every part finish, and any failed part fails make ci.
+# On a machine with fewer than 15 cores, every part shares all of them.
+CI_CORES := $(shell nproc)
+ifeq ($(shell [ $(CI_CORES) -ge 15 ] && echo 15),15)
+CI_LANE_CPUS ?= 0-2
+CI_TOP_CPUS ?= 3-7
+CI_ECO_CPUS ?= 8-10
+CI_FLOW_CPUS ?= 11-14
+else
+CI_LANE_CPUS ?= 0-$(shell expr $(CI_CORES) - 1)
+CI_TOP_CPUS ?= $(CI_LANE_CPUS)
+CI_ECO_CPUS ?= $(CI_LANE_CPUS)
+CI_FLOW_CPUS ?= $(CI_LANE_CPUS)
+endif
+CI_FUNCTION = lock,design,bench,coverage,mutants
+cpu_count = $(shell taskset -c $(1) nproc)
+
 ci:
-	$(MAKE) --no-print-directory signoff-function
-	$(MAKE) --no-print-directory eco-function
-	$(MAKE) --no-print-directory lane-place
-	$(MAKE) --no-print-directory lane-early
-	$(MAKE) --no-print-directory str_top-early
-	$(MAKE) --no-print-directory lane-check
+	$(MAKE) --no-print-directory -k -j 5 --output-sync=recurse ci-lane-function ci-top-function ci-eco-function \
+	    ci-flow model-tests
+
+.PHONY: ci-lane-function ci-top-function ci-eco-function ci-flow
+ci-lane-function:
+	@echo "ci: lane function checks on cores $(CI_LANE_CPUS), started $$(date +%T)"
+	taskset -c $(CI_LANE_CPUS) signoff run signoff/str_lane.toml --only $(CI_FUNCTION) \
+	    -j $(call cpu_count,$(CI_LANE_CPUS)) --out $(BUILD)/signoff/str_lane.function
+	@echo "ci: lane function checks ended $$(date +%T)"
+
+ci-top-function:
+	@echo "ci: top function checks on cores $(CI_TOP_CPUS), started $$(date +%T)"
+	taskset -c $(CI_TOP_CPUS) signoff run signoff/str_top.toml --only $(CI_FUNCTION) \
+	    -j $(call cpu_count,$(CI_TOP_CPUS)) --out $(BUILD)/signoff/str_top.function
+	@echo "ci: top function checks ended $$(date +%T)"
+
+ci-eco-function: eco-sources
+	@echo "ci: release 1.1 function checks on cores $(CI_ECO_CPUS), started $$(date +%T)"
+	taskset -c $(CI_ECO_CPUS) signoff run signoff/str_top_eco.toml --only $(CI_FUNCTION) \
+	    -j $(call cpu_count,$(CI_ECO_CPUS)) --out $(BUILD)/signoff/str_top_eco.function
+	@echo "ci: release 1.1 function checks ended $$(date +%T)"
+
+ci-flow:
+	@echo "ci: lane flow and top synthesis on cores $(CI_FLOW_CPUS), started $$(date +%T)"
+	$(MAKE) --no-print-directory lane-place FLOW_CPUS=$(CI_FLOW_CPUS)
+	taskset -c $(CI_FLOW_CPUS) $(MAKE) --no-print-directory lane-early
+	$(MAKE) --no-print-directory lane-check FLOW_CPUS=$(CI_FLOW_CPUS)
+	taskset -c $(CI_FLOW_CPUS) $(MAKE) --no-print-directory str_top-early STR_TOP_CPUS=$(CI_FLOW_CPUS)
+	@echo "ci: lane flow and top synthesis ended $$(date +%T)"
+
+# The reference model's unit tests under pytest, on the released model and on release 1.1's
+# patched model (build/eco/src). scripts/model_tests/listed_misses.py runs each listed miss as
+# a strict expected failure: it is reported with its reason, and a pass fails the target.
+MODEL_TESTS = PYTHONDONTWRITEBYTECODE=1 PYTHONPATH=$(CURDIR)/scripts/model_tests \
+    $(PYTHON) -m pytest -p listed_misses -p no:cacheprovider -q -rxX
+.PHONY: model-tests
+model-tests: eco-sources
+	$(MODEL_TESTS) model/test_model.py
+	$(MODEL_TESTS) $(ECO_SRC)/model/test_model.py
 
 # Hand-off views of the block, into build/handoff, from the final databases of both levels
 # and their whole sign-off runs. It builds nothing, so it runs after make signoff, and it

@@ -530,9 +530,10 @@ script misses stands in ``signoff/pending`` with its figure.
 Tests of the reference model
 ============================
 
-``model/test_model.py`` holds unit tests of the model, written for pytest
-and not part of ``make ci``. Called one by one without pytest, 17 of the 18
-pass on the released model and 21 of the 22 on release 1.1's patched model.
+``model/test_model.py`` holds unit tests of the model, written for pytest.
+``make model-tests``, part of ``make ci``, runs them under pytest on the
+released model and on release 1.1's patched model (``build/eco/src``): 17
+of the 18 pass on the released model and 21 of the 22 on the patched one.
 The one that fails stays in as a listed miss. ``test_fft_follows_numpy``
 requires every bin of the FFT of random full-scale input to lie within
 4 LSB, plus 0.2% of the largest bin, of NumPy's result, and the first SF10
@@ -543,6 +544,20 @@ about 3 LSB at SF7. The bound, not the model, is too tight for 1,024 bins.
 The test belongs to the released model, so it is left as it is. The RTL's
 reports match the model's in every testbench run, so the miss concerns the
 model's accuracy against floating point, not the RTL.
+
+The pytest plugin ``scripts/model_tests/listed_misses.py`` names the listed
+misses and runs each as a strict expected failure: pytest reports it as
+``XFAIL`` with its reason, and a pass (``XPASS``) fails ``make
+model-tests`` and with it CI, so that the listing is revisited. A listed
+name that matches no collected test stops the run with an error. Both were
+seen on bad inputs, a copy of the model with the bound raised to 5 LSB::
+
+    [XPASS(strict)] listed miss: the bound of 4 LSB plus 0.2% of the largest bin ...
+    1 failed, 17 passed in 2.03s                               (exit 1)
+
+and the same copy with the test renamed::
+
+    ERROR: listed misses not among the collected tests: test_fft_follows_numpy   (exit 4)
 
 Switchover with extracted delays
 --------------------------------
