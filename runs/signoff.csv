@@ -33,16 +33,16 @@ str_top,wire_length_um,956149
 str_top_eco,bench_cycles,550583
 str_top_eco,bench_loop_cycles,19006
 str_top_eco,bench_symbols_per_mcycle,604.8
-str_top_eco,cell_area_um2,241067
+str_top_eco,cell_area_um2,241050
 str_top_eco,core_area_um2,1.18397e+07
 str_top_eco,die_area_um2,1.19445e+07
 str_top_eco,excepted_endpoints,1094
 str_top_eco,exceptions,24
-str_top_eco,hold_slack_ns,0.098033
+str_top_eco,hold_slack_ns,0.092817
 str_top_eco,max_delays_ns,8
 str_top_eco,period_ns,8.68056
-str_top_eco,power_mw,143.773
-str_top_eco,setup_slack_ns,0.577584
+str_top_eco,power_mw,143.77
+str_top_eco,setup_slack_ns,0.726918
 str_top_eco,synth_cells,5881
 str_top_eco,timed_endpoints,14876
-str_top_eco,wire_length_um,1.05215e+06
+str_top_eco,wire_length_um,1.0523e+06
