@@ -274,10 +274,10 @@ CI_FUNCTION = lock,design,bench,coverage,mutants
 cpu_count = $(shell taskset -c $(1) nproc)
 
 ci:
-	$(MAKE) --no-print-directory -k -j 5 --output-sync=recurse ci-lane-function ci-top-function ci-eco-function \
-	    ci-flow model-tests
+	$(MAKE) --no-print-directory -k -j 6 --output-sync=recurse ci-lane-function ci-top-function ci-eco-function \
+	    ci-lane-flow ci-top-early model-tests
 
-.PHONY: ci-lane-function ci-top-function ci-eco-function ci-flow
+.PHONY: ci-lane-function ci-top-function ci-eco-function ci-lane-flow ci-top-early
 ci-lane-function:
 	@echo "ci: lane function checks on cores $(CI_LANE_CPUS), started $$(date +%T)"
 	taskset -c $(CI_LANE_CPUS) signoff run signoff/str_lane.toml --only $(CI_FUNCTION) \
@@ -296,13 +296,19 @@ ci-eco-function: eco-sources
 	    -j $(call cpu_count,$(CI_ECO_CPUS)) --out $(BUILD)/signoff/str_top_eco.function
 	@echo "ci: release 1.1 function checks ended $$(date +%T)"
 
-ci-flow:
-	@echo "ci: lane flow and top synthesis on cores $(CI_FLOW_CPUS), started $$(date +%T)"
+# The lane flow and the top's synthesis share the flow's cores: the top's synthesis runs
+# on one core while the lane places.
+ci-lane-flow:
+	@echo "ci: lane flow on cores $(CI_FLOW_CPUS), started $$(date +%T)"
 	$(MAKE) --no-print-directory lane-place FLOW_CPUS=$(CI_FLOW_CPUS)
 	taskset -c $(CI_FLOW_CPUS) $(MAKE) --no-print-directory lane-early
 	$(MAKE) --no-print-directory lane-check FLOW_CPUS=$(CI_FLOW_CPUS)
+	@echo "ci: lane flow ended $$(date +%T)"
+
+ci-top-early:
+	@echo "ci: top synthesis on cores $(CI_FLOW_CPUS), started $$(date +%T)"
 	taskset -c $(CI_FLOW_CPUS) $(MAKE) --no-print-directory str_top-early STR_TOP_CPUS=$(CI_FLOW_CPUS)
-	@echo "ci: lane flow and top synthesis ended $$(date +%T)"
+	@echo "ci: top synthesis ended $$(date +%T)"
 
 # The reference model's unit tests under pytest, on the released model and on release 1.1's
 # patched model (build/eco/src). scripts/model_tests/listed_misses.py runs each listed miss as

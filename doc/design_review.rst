@@ -164,31 +164,31 @@ the top (E5 to E9).
      - medium
      - 16-bit entries, the count written with the entry. About 103 new flops: 88 in the queue, 7 in the slot table's event output, 8 in the index copies.
      - the ECO's ``cells_added`` goal, set from the budget and a trial before the first sign-off run
-     - 103 new flops in the patched synthesis, 890 cells added in all (``eco_02``)
+     - 103 new flops in the patched synthesis, 890 cells added in all (``eco_03``)
    * - E3
      - Every worst top setup endpoint (+0.240 ns, wide, slow) runs from ``read_index`` through the round robin and grant to ``word_data``. A copied synthesis cone of the new ``word_data[24:14]`` bits brings that logic in unrepaired, and the same logic once missed by 2.97 ns.
      - high
      - The released arbitration gates are kept. Each new bit adds one gate after its released last gate. The new queue logic reads copies of the indices, and the pop comes from one released net through one inverter.
      - goal on wide setup at the slow corner (no worse than +0.240 ns), flat timing and the clock-tree script on the ECO database
-     - met in run ``eco_02`` at +0.578 ns (``word_data[29]``, 0.34 ns better than release 1.0), with the new logic at +1.323 ns or more, and flat timing and the clock-tree script pass (``checks_05``). Run ``eco_01`` had missed it at +0.055 ns, on new ``drop_count`` cones laid along whole rows of the fence
+     - met in run ``eco_03`` at +0.727 ns (``word_data[29]``, 0.49 ns better than release 1.0), with the new logic at +1.097 ns or more, and flat timing and the clock-tree script pass (``checks_06``). Run ``eco_01`` had missed it at +0.055 ns, on new ``drop_count`` cones laid along whole rows of the fence; ``eco_02`` met it at +0.578 ns
    * - E4
      - A ``[frozen]`` table that keeps only ports, pin order and outline and lists every changed cell under ``except`` fails, since names that match no change fail the check. A ``nets_rerouted`` goal counting only the changed nets is missed, because the router also moves neighbours and the ``clk_dsp`` trunk passes the queue.
      - medium
      - Keep ports, pins, pin order, outline and placement. List under ``except`` only the released cells that the patch removes, as a trial prints them. Bound cells added, removed, resized and moved (none), and nets rerouted from a trial route.
      - the ECO's sign-off run, ``frozen`` and ``goals``
-     - ``frozen`` passes with 890 cells added, none removed or moved, 2 resized (run ``eco_02``). The nets goal of 200, set from a trial that had left the new nets unrouted, is missed at 1,250, since every new net counts (``signoff/pending``)
+     - ``frozen`` passes with 890 cells added, none removed or moved, 2 resized (run ``eco_03``). The first nets goal, 200, came from a trial that had left the new nets unrouted, and was missed at 1,208 (``eco_01``) and 1,250 (``eco_02``), since every new net counts. Corrected before ``eco_03``'s whole run, as the fix intends, from a trial route of the patch with every net routed (run ``clean_01``, 1,248): the patched netlist's 890 new nets exactly, plus its 358 changed released nets with a fifth of room, 1,320. ``eco_03`` meets it at 1,251
    * - E5
      - The newest entry's index written as ``write_copy[2:0] - 1`` is 32 bits wide. When ``write_copy[2:0]`` is 0 it is out of range, so Yosys and Icarus drop the count's write while Verilator wraps to entry 7. The RTL bench passes and the netlist loses the count (eight pushes, then three drops, at that ring position).
      - high
      - A 3-bit index, ``write_copy[2:0] - 3'd1``, stated in the specification.
      - ``stop_start/ring_1`` to ``ring_8`` put the newest entry at every ring position, on RTL and in gatesim
-     - pass on the patched RTL and in gatesim (run ``eco_02``); ``ring_4`` fails on a queue that drops the out-of-range write
+     - pass on the patched RTL and in gatesim (run ``eco_03``); ``ring_4`` fails on a queue that drops the out-of-range write
    * - E6
      - The ECO runs none of the flow's scan steps, so the 103 new flops would be plain flops on no chain, against the rule that every flop but the switch enables is on a chain.
      - medium
      - The ECO makes them scan flops and stitches them as one segment into the ``clk_dsp`` chain after ``u_slot_table.event_slot[0]``, through a link buffer, and writes the chain list for the scan shift test.
      - scan shift through every chain on the ECO netlist (chain 16 of 1,923 flops)
-     - 18 of 18 chains pass, chain 16 of 1,923 flops (``checks_05``)
+     - 18 of 18 chains pass, chain 16 of 1,923 flops (``checks_06``)
    * - E7
      - The example of eleven refusals giving eight reports holds only with the queue empty and ``rpt_ready`` held low throughout. If ``rpt_ready`` rises once the FIFO is full, eleven refusals give eleven reports of count 0.
      - low

@@ -35,7 +35,7 @@ check_levels = LEVEL=$(1) MODE=$(2) CORNER=$(3) LANE_NETLIST=$(LANE_NETLIST) TOP
 flat-timing:
 	mkdir -p $(CHECKS)/flat_timing
 	status=0; \
-	for corner in slow fast; do for mode in wide narrow shift; do \
+	for corner in slow typ fast; do for mode in wide narrow shift; do \
 	    log=$(CHECKS)/flat_timing/$${mode}_$$corner.log; \
 	    $(call check_levels,top,$$mode,$$corner) $(CHECK_STA) scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
 	    grep -E '^(flat|boundary|flat_timing|no parasitics|Error)' $$log || true; \

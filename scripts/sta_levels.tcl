@@ -18,12 +18,16 @@ switch $corner {
         set cell_view slow_1p08V_125C
         set sram_view slow_1p08V_125C
     }
+    typ {
+        set cell_view typ_1p20V_25C
+        set sram_view typ_1p20V_25C
+    }
     fast {
         set cell_view fast_1p32V_m40C
         set sram_view fast_1p32V_m55C
     }
     default {
-        error "CORNER must be slow or fast, not '$corner'"
+        error "CORNER must be slow, typ or fast, not '$corner'"
     }
 }
 read_liberty $cells/sg13g2_stdcell_$cell_view.lib
@@ -53,7 +57,7 @@ if {$level eq "top"} {
 }
 
 # Parasitics
-# A % in a SPEF name stands for the corner (slow_1p08V_125C or fast_1p32V_m40C), as
+# A % in a SPEF name stands for the corner (slow_1p08V_125C, typ_1p20V_25C or fast_1p32V_m40C), as
 # signoff names its extractions. A level read with SPEF "none" has no wire load, which
 # can serve a placed netlist while the flow runs, and its figures never pass.
 set unextracted {}
