@@ -17,17 +17,17 @@ the outline, pins, pin order, lanes, SDCs and modes are those of release 1.0.
 An event report now names the refused start and counts the refusals that
 could not be queued (``interface.rst``, Event report). A block integrated
 as release 1.0 takes release 1.1 by swapping the top's GDS, netlists, SPEF
-and timing models. Release 1.1 is not signed off: its sign-off run
-``eco_02`` is open on the ECO's own bound on nets routed again, which every
-route of the patch misses, since each new net counts.
+and timing models. Release 1.1 is signed off: its whole sign-off run
+``eco_03`` passed, and so did ``signoff --release`` on the same database
+(README, Release).
 
 The worst setup paths of release 1.0's top run from the event queue's
 ``read_index[0]`` through the merge's round robin and grant to
 ``word_data`` (``word_data[29]`` at +0.240 ns, run ``top_08``). In release
-1.1 the same path is the worst at +0.578 ns (run ``eco_02``), since two
+1.1 the same path is the worst at +0.727 ns (run ``eco_03``), since two
 released gates on it were sized up in place, and the new event-queue logic
-has +1.323 ns or more. The reset recovery checks, which sign-off's
-``setup.rpt`` lists first, start at +1.865 ns in release 1.0 and +1.762 ns
+has +1.097 ns or more. The reset recovery checks, which sign-off's
+``setup.rpt`` lists first, start at +1.865 ns in release 1.0 and +1.783 ns
 in release 1.1.
 
 =================== ============================================= =============================================
@@ -167,6 +167,13 @@ from ``clk_w`` and 0.576 ns from ``clk_n`` at the slow corner). The two
 modes differ by 0.020 ns at most at the capture registers, within the
 specification's 0.3 ns, so one figure per corner serves both.
 
+In release 1.1 the ECO's new registers hang on the same tree, and the
+sample-bus capture registers see 4.318 to 4.328 ns (wide) and 4.298 to
+4.308 ns (narrow) at the slow corner, and 1.854 to 1.860 ns and 1.847 to
+1.853 ns at the fast corner: 11 to 20 ps later than in release 1.0 (run
+``checks_06``). The whole tree spans 3.825 to 4.445 ns (wide, slow) and
+1.627 to 1.907 ns (wide, fast).
+
 
 Port budgets
 ============
@@ -282,11 +289,10 @@ target on the ECO's database (``build/eco/flow/results/ihp-sg13g2/str_top/eco``)
 and its whole sign-off run (``build/signoff/str_top_eco``), with release
 1.0's lane, and writes the same views into ``build/handoff_1_1``. The
 switchover test there holds the patched RTL and cases from ``build/eco/src``
-and runs with ``--release 1.1``. Run ``handoff_03`` wrote 188 files
-(339 MB) in 5.9 minutes, after 52 comparisons with the files that the two
-sign-off runs read. The ECO's sign-off run ``eco_02`` is open on one of the
-ECO's own goals, so that folder is not a signed-off release. The top's LEF
-and pin order are the same files in both releases.
+and runs with ``--release 1.1``. Run ``handoff_04`` wrote 188 files
+(339 MB) in 2.9 minutes, after 52 comparisons with the files that the two
+sign-off runs read, both of which passed. The top's LEF and pin order are
+the same files in both releases.
 
 ======================= =================================== ============================= =========================
 View                    Files                               Made by                       Run in force
@@ -312,7 +318,7 @@ switchover test         ``switchover/``                     ``scripts/switchover
 ======================= =================================== ============================= =========================
 
 In release 1.1 the top's layout, netlists, parasitics, models and pin order
-come from ``eco_02`` and ``handoff_03``, and the lane's views and the
+come from ``eco_03`` and ``handoff_04``, and the lane's views and the
 constraints are those in the table.
 
 Both netlists of each level hold the antenna diodes (536 in the top, 197 in
@@ -375,12 +381,12 @@ wide mode at the slow corner, with the specification's uncertainties of
 0.260 ns and 0.05 ns, every bit may change at its pin between 3.684 ns and
 11.255 ns after the ``clk_w`` edge at the ``clk_w`` pin.
 
-In release 1.1 (run ``handoff_03``) every arc moves by the same amount,
+In release 1.1 (run ``handoff_04``) every arc moves by the same amount,
 because ``clk_dsp`` reaches the capture registers of the ECO's top about
-16 ps later at the slow corner. Setup is 15.4 ps lower and hold
-17.0 ps higher at slow, 11.3 and 12.5 ps at typical, and 8.0 and 8.9 ps at
-fast, in both modes within 0.1 ps. The wide window at the slow corner
-becomes 3.701 ns to 11.271 ns.
+20 ps later at the slow corner. Setup is 18.8 to 18.9 ps lower and hold
+20.8 to 20.9 ps higher at slow, 14.2 and 15.7 ps at typical, and 10.4 and
+11.5 ps at fast, in both modes within 0.1 ps. The wide window at the slow
+corner becomes 3.704 ns to 11.274 ns.
 
 ``make smp-arcs-check`` times the sample bus from the models in a small
 session (the model, a ``sg13g2_buf_4`` on each pin and the specified input
@@ -394,7 +400,7 @@ that much pessimistic and the check compares them with flat slack less the
 credit. All 528 comparisons of run ``views_01`` agreed within 0.3 ps, and the
 check allows 10 ps. On release 1.1's views, with the ECO's netlist and SPEF
 (``SMP_VIEWS=build/handoff_1_1``, ``TOP_SIGNOFF=build/signoff/str_top_eco``),
-all 528 agreed within 0.3 ps as well (run ``handoff_03``). The check fails
+all 528 agreed within 0.3 ps as well (run ``handoff_04``). The check fails
 on a pin or arc missing from a model and on an arc 0.2 ns off.
 
 

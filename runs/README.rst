@@ -39,6 +39,7 @@ Run                              RTL         Stage reached WNS (ns)         TNS 
 `top_08_sample_hold_repair`_     top         GDS, sign-off +0.240 (signoff) 0   +0.096 (fast) 0                          router 0, deck clean   top die 4,807.20 x 2,484.72 um, 85.0% routed
 `eco_01_release_1_1`_            release 1.1 ECO, sign-off +0.055 (signoff) 0   +0.096 (fast) 0                          router 0, deck clean   top die 4,807.20 x 2,484.72 um, 890 cells added
 `eco_02_release_1_1_tiles`_      release 1.1 ECO, sign-off +0.578 (signoff) 0   +0.098 (fast) 0                          router 0, deck clean   top die 4,807.20 x 2,484.72 um, 890 cells added
+`eco_03_repeatable_route`_       release 1.1 ECO, sign-off +0.727 (signoff) 0   +0.093 (fast) 0                          router 0, deck clean   top die 4,807.20 x 2,484.72 um, 890 cells added
 ================================ =========== ============= ================ === ============= ========================== ====================== ==============================================
 
 The lane in force is that of lane run 14, built from a clean checkout by
@@ -47,7 +48,7 @@ of run 7 with run 13's gate-enable buffers, the scan chains of run 8 and the
 wire model and branch balance that run 12 tried. It has 30,953 cells at
 synthesis without ABC's buffers, and 40,127 cells after routing. The top of
 release 1.0 is top run 8, on run 14's views, and release 1.1's top is ECO
-run 2 on top run 8. Rows marked signoff give sign-off's
+run 3 on top run 8. Rows marked signoff give sign-off's
 extracted figures; the other rows give placed timing, or the stage named.
 
 From top run 3 on, the top uses the lane's own views. Its rows give the flow's
@@ -80,17 +81,20 @@ lanes and the FIFO.
 .. _top_08_sample_hold_repair: top_08_sample_hold_repair.rst
 .. _eco_01_release_1_1: eco_01_release_1_1.rst
 .. _eco_02_release_1_1_tiles: eco_02_release_1_1_tiles.rst
+.. _eco_03_repeatable_route: eco_03_repeatable_route.rst
 
 Records of the project's own checks, which judge the routed levels rather
 than build them: `checks_01_flat_timing_and_clock_tree`_,
 `scan_shift_01_every_chain`_, `switchover_01`_, `switchover_02_netlist`_,
 `switchover_03_sdf`_, `antenna_01_strict_deck`_, `checks_03_clean_signoff`_ and, for release 1.1,
-`checks_04_release_1_1`_ (on ECO run 1) and `checks_05_release_1_1`_ (on ECO run 2).
-`clean_01_both_releases`_ runs ``make signoff`` of both releases from an empty build folder.
+`checks_04_release_1_1`_ (on ECO run 1), `checks_05_release_1_1`_ (on ECO run 2)
+and `checks_06_release_1_1`_ (on ECO run 3).
+`clean_01_both_releases`_ and `clean_02_both_releases`_ run ``make signoff`` of both
+releases from an empty build folder.
 `views_01_sample_bus_arcs`_ adds the sample bus's arcs to the top's Liberty
 views and compares them with flat timing, `handoff_02_release_1_1`_
 writes the hand-off views of both releases, and `handoff_03_release_1_1`_
-writes release 1.1's again from ECO run 2.
+and `handoff_04_release_1_1`_ write release 1.1's again from ECO runs 2 and 3.
 
 .. _checks_01_flat_timing_and_clock_tree: checks_01_flat_timing_and_clock_tree.rst
 .. _scan_shift_01_every_chain: scan_shift_01_every_chain.rst
@@ -105,3 +109,6 @@ writes release 1.1's again from ECO run 2.
 .. _checks_05_release_1_1: checks_05_release_1_1.rst
 .. _clean_01_both_releases: clean_01_both_releases.rst
 .. _handoff_03_release_1_1: handoff_03_release_1_1.rst
+.. _checks_06_release_1_1: checks_06_release_1_1.rst
+.. _handoff_04_release_1_1: handoff_04_release_1_1.rst
+.. _clean_02_both_releases: clean_02_both_releases.rst

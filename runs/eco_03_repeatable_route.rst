@@ -78,7 +78,9 @@ The bound is 1,320 (``signoff/str_top_eco.toml``, commit ``de39a4f``). The
 first bound, 200, came from ``eco_01``'s trial, which had left the new nets
 without wires, so it counted 164 released nets with a fifth of room. That
 trial predates the change to the naming order, so this run's wires differ
-from it; the bound was not changed after the run. ``eco_01``'s and
+from it: by the same DEF comparison as below, the trial changed 359 released
+nets and this run 362, 341 of them in both, and 208 released nets have other
+wires in the two. The bound was not changed after the run. ``eco_01``'s and
 ``eco_02``'s misses stand in their records.
 
 Result
