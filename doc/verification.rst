@@ -515,8 +515,8 @@ Target                    What it checks                                     Rec
 ``make switchover-sdf``   the same on the sign-off netlists with SDF from    ``switchover_03_sdf``
                           their extraction, slow and fast
 ``make four-state``       no control output unknown after reset (Icarus)     ``switchover_02``
-``make flat-timing``      both levels linked flat in sta, every mode, slow   ``checks_01``
-                          and fast
+``make flat-timing``      both levels linked flat in sta, every mode, slow,  ``checks_01``,
+                          typical and fast                                   ``checks_06``
 ``make clock-tree``       ``clk_dsp`` insertion from the port, skew within   ``checks_01``
                           a lane and across the block, wide against narrow
                           insertion at the sample-bus registers

@@ -45,15 +45,15 @@ working checkout on cores 0 to 3, started 02:32, and one in a second clone
 in another folder on cores 4 to 7, started 02:45, while the first was still
 routing. Both took 16 to 17 minutes, with synthesis:
 
-=============================== ================================ ================================
-File                            First build                      Second build
-=============================== ================================ ================================
-``6_1_fill.odb``, ``6_final.odb`` ``d4950554``                   ``d4950554``
-``6_final.v``                   ``30c34e46``                     ``30c34e46``
-``6_final.sdc``                 ``b2b13b6b``                     ``b2b13b6b``
-``6_final.gds``                 ``93ac6fb8``                     ``64902648``
-``6_final.gds``, dates cleared  ``afd6d259``                     ``afd6d259``
-=============================== ================================ ================================
+=================================== ================ ================
+File                                First build      Second build
+=================================== ================ ================
+``6_1_fill.odb``, ``6_final.odb``   ``d4950554``     ``d4950554``
+``6_final.v``                       ``30c34e46``     ``30c34e46``
+``6_final.sdc``                     ``b2b13b6b``     ``b2b13b6b``
+``6_final.gds``                     ``93ac6fb8``     ``64902648``
+``6_final.gds``, dates cleared      ``afd6d259``     ``afd6d259``
+=================================== ================ ================
 
 The two GDS files differ only in the dates of the library's and the 351
 cells' header records: with those cleared, their 9,795,798 records hash
