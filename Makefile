@@ -241,6 +241,12 @@ include scripts/scan.mk
 # Release 1.1's ECO on the released top
 include flow/eco/eco.mk
 
+# Release 1.2: the lane again for power, its boundary checks, and the top with the new lane
+include flow/str_lane_lp/lane_lp.mk
+include scripts/boundary.mk
+include scripts/arcs.mk
+include flow/str_top_lp/top_lp.mk
+
 .PHONY: signoff-function
 signoff-function:
 	signoff run signoff/str_lane.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/str_lane.function

@@ -289,9 +289,21 @@ if {$unenabled} {
 }
 
 # Routing layers: the flow's settings and the database's
-set config [open $::env(FLOW_CONFIG)]
-set settings [read $config]
-close $config
+# A configuration that includes another level's (release 1.2's lane) reads
+# that one's settings too.
+set settings ""
+set configs [list $::env(FLOW_CONFIG)]
+while {[llength $configs]} {
+    set path [lindex $configs 0]
+    set configs [lrange $configs 1 end]
+    set config [open $path]
+    set text [read $config]
+    close $config
+    append settings $text
+    foreach {-> included} [regexp -all -inline -line {^include \$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)$} $text] {
+        lappend configs [file join [file dirname $path] $included]
+    }
+}
 set common [file join [file dirname $::env(FLOW_CONFIG)] .. common ihp.mk]
 set config [open $common]
 append settings [read $config]

@@ -157,6 +157,18 @@ if {$level eq "top"} {
         [dict size $captures] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $::env(ARRIVALS)]
 }
 
+# Every sink with its arrival, group and kind, if SINKS names a file
+if {[info exists ::env(SINKS)]} {
+    set file [open $::env(SINKS) w]
+    if {[llength $unextracted]} {
+        puts $file "estimate without parasitics for $unextracted"
+    }
+    dict for {name value} $sinks {
+        puts $file [list $name {*}$value]
+    }
+    close $file
+}
+
 if {[llength $unextracted]} {
     lappend missed "no parasitics for $unextracted"
 }

@@ -1,0 +1,141 @@
+# Release 1.2: the lane implemented again for power, from the same RTL, under release 1.1's top
+
+# Every stage runs when the content of its inputs changes, as release 1.0's lane does. The
+# boundary's cells are read from release 1.0's routed lane, which make builds first.
+LANE_LP := $(BUILD)/str_lane_lp
+LANE_LP_RESULTS ?= $(LANE_LP)/results/ihp-sg13g2/str_lane/base
+LANE_LP_SIGNOFF ?= $(BUILD)/signoff/str_lane_lp
+LANE_LP_JSON := designs/str_lane_lp.json
+LANE_LP_BOUNDARY := $(LANE_LP)/boundary.tcl
+LANE_LP_ORFS := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL taskset -c $(FLOW_CPUS) make --no-print-directory -C $(FLOW_HOME) \
+    DESIGN_CONFIG=$(CURDIR)/flow/str_lane_lp/config.mk WORK_HOME=$(CURDIR)/$(LANE_LP) \
+    DESIGN_JSON=$(CURDIR)/$(LANE_LP_JSON) LANE_BOUNDARY=$(CURDIR)/$(LANE_LP_BOUNDARY)
+
+LANE_LP_CONFIG := flow/str_lane_lp/config.mk flow/str_lane_lp/synth.tcl $(LANE_CONFIG)
+LANE_LP_SYNTH_IN = $(LANE_LP_CONFIG) $(LANE_SDC) $(LANE_LP_JSON) $(call design_files,$(LANE_LP_JSON))
+LANE_LP_FLOORPLAN_IN = $(LANE_LP)/synth.stamp $(LANE_LP)/boundary.stamp flow/str_lane_lp/boundary.tcl \
+    $(filter-out $(LANE)/synth.stamp,$(LANE_FLOORPLAN_IN))
+LANE_LP_PLACE_IN = $(LANE_LP)/floorplan.stamp flow/common/scan.tcl flow/str_lane_lp/freeze.tcl \
+    flow/str_lane_lp/scan.tcl flow/str_lane/place.tcl
+LANE_LP_CTS_IN = $(LANE_LP)/place.stamp flow/common/post_cts.tcl flow/str_lane_lp/cts.tcl
+LANE_LP_GRT_IN = $(LANE_LP)/cts.stamp flow/common/global_route.tcl flow/common/hold_fast.tcl
+LANE_LP_ROUTE_IN = $(LANE_LP)/grt.stamp
+LANE_LP_FINAL_IN = $(LANE_LP)/route.stamp
+
+.PHONY: lane-lp-boundary lane-lp-synth lane-lp-floorplan lane-lp-place lane-lp-cts lane-lp-grt lane-lp-route lane-lp
+lane-lp-boundary: lane
+	@$(STAGE) $(LANE_LP)/boundary.stamp $(LANE_RESULTS)/6_final.odb flow/str_lane_lp/boundary_capture.tcl -- \
+	    $(MAKE) --no-print-directory run-lane-lp-boundary
+
+lane-lp-synth:
+	@$(STAGE) $(LANE_LP)/synth.stamp $(LANE_LP_SYNTH_IN) -- $(MAKE) --no-print-directory run-lane-lp-synth
+
+lane-lp-floorplan: lane-lp-synth lane-lp-boundary
+	@$(STAGE) $(LANE_LP)/floorplan.stamp $(LANE_LP_FLOORPLAN_IN) -- $(MAKE) --no-print-directory run-lane-lp-floorplan
+
+lane-lp-place: lane-lp-floorplan
+	@$(STAGE) $(LANE_LP)/place.stamp $(LANE_LP_PLACE_IN) -- $(MAKE) --no-print-directory run-lane-lp-place
+
+lane-lp-cts: lane-lp-place
+	@$(STAGE) $(LANE_LP)/cts.stamp $(LANE_LP_CTS_IN) -- $(MAKE) --no-print-directory run-lane-lp-cts
+
+lane-lp-grt: lane-lp-cts
+	@$(STAGE) $(LANE_LP)/grt.stamp $(LANE_LP_GRT_IN) -- $(MAKE) --no-print-directory run-lane-lp-grt
+
+lane-lp-route: lane-lp-grt
+	@$(STAGE) $(LANE_LP)/route.stamp $(LANE_LP_ROUTE_IN) -- $(MAKE) --no-print-directory run-lane-lp-route
+
+lane-lp: lane-lp-route
+	@$(STAGE) $(LANE_LP)/final.stamp $(LANE_LP_FINAL_IN) -- $(MAKE) --no-print-directory run-lane-lp-final
+
+.PHONY: run-lane-lp-boundary run-lane-lp-synth run-lane-lp-floorplan run-lane-lp-place run-lane-lp-cts \
+    run-lane-lp-grt run-lane-lp-route run-lane-lp-final
+run-lane-lp-boundary:
+	mkdir -p $(LANE_LP)
+	RELEASE_DB=$(LANE_RESULTS)/6_final.odb LANE_BOUNDARY=$(LANE_LP_BOUNDARY) LIBS="$(SLOW_LIBS)" \
+	    $(OPENROAD) flow/str_lane_lp/boundary_capture.tcl > $(LANE_LP)/boundary.log
+
+run-lane-lp-synth:
+	$(LANE_LP_ORFS) clean_synth
+	$(LANE_LP_ORFS) do-yosys-canonicalize
+	$(LANE_LP_ORFS) do-yosys
+	$(LANE_LP_ORFS) do-1_synth
+
+run-lane-lp-floorplan:
+	$(LANE_LP_ORFS) clean_floorplan
+	$(LANE_LP_ORFS) do-floorplan
+
+run-lane-lp-place:
+	$(LANE_LP_ORFS) clean_place
+	$(LANE_LP_ORFS) do-place
+
+run-lane-lp-cts:
+	$(LANE_LP_ORFS) clean_cts
+	$(LANE_LP_ORFS) do-cts
+
+run-lane-lp-grt:
+	$(LANE_LP_ORFS) clean_route
+	$(LANE_LP_ORFS) do-grt
+	$(LANE_LP_ORFS) CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/common/hold_fast.tcl RUN_LOG_NAME_STEM=5_1_hold_fast run
+	grep -q '^hold at the fast corner after repair' $(LANE_LP)/logs/ihp-sg13g2/str_lane/base/5_1_hold_fast.log
+
+run-lane-lp-route:
+	$(LANE_LP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+run-lane-lp-final:
+	$(LANE_LP_ORFS) clean_finish
+	$(LANE_LP_ORFS) do-finish
+	$(LANE_LP_ORFS) do-gds
+
+# Views for the top, one session a corner, from the routed lane
+.PHONY: lane-lp-abstract run-lane-lp-abstract
+lane-lp-abstract: lane-lp
+	@$(STAGE) $(LANE_LP)/abstract.stamp $(LANE_LP)/final.stamp -- $(MAKE) --no-print-directory run-lane-lp-abstract
+
+run-lane-lp-abstract:
+	for corner in slow fast typ; do \
+	    $(LANE_LP_ORFS) ABSTRACT_SOURCE=6_final CORNERS=$$corner do-generate_abstract; \
+	done
+
+# The boundary's cells against release 1.0's, on the placed, clocked or final lane (LANE_LP_STAGE)
+LANE_LP_STAGE ?= 6_final
+.PHONY: lane-lp-boundary-check lane-lp-boundary-check-bad
+lane-lp-boundary-check: lane-lp-boundary
+	LANE_BOUNDARY=$(LANE_LP_BOUNDARY) DESIGN_DB=$(LANE_LP_RESULTS)/$(LANE_LP_STAGE).odb \
+	    $(OPENROAD) flow/str_lane_lp/boundary_check.tcl
+
+# Release 1.0's placed lane, whose port registers and hold delays are not yet where routing left
+# them, must fail
+lane-lp-boundary-check-bad: lane-lp-boundary
+	if LANE_BOUNDARY=$(LANE_LP_BOUNDARY) DESIGN_DB=$(LANE_RESULTS)/3_place.odb \
+	    $(OPENROAD) flow/str_lane_lp/boundary_check.tcl > $(LANE_LP)/boundary_check_bad.log; then \
+	    echo "lane-lp-boundary-check-bad: release 1.0's placed lane passed"; exit 1; fi
+	grep -m 3 '^miss' $(LANE_LP)/boundary_check_bad.log
+	tail -1 $(LANE_LP)/boundary_check_bad.log
+
+# Power estimate before routing, on the released workload's activity, against release 1.0's lane at
+# the same stage (LANE_LP_STAGE: 3_place or 4_cts)
+TYP_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
+POWER_ESTIMATE = MODE_SDC=constraints/str_lane_wide.sdc FLOW_COMMON=flow/common LIBS="$(TYP_LIBS)" \
+    ACTIVITY=$(BUILD)/signoff/str_lane/activity/activity.tcl $(OPENROAD) flow/str_lane_lp/power_estimate.tcl
+
+.PHONY: lane-lp-power-estimate
+lane-lp-power-estimate:
+	mkdir -p $(LANE_LP)/power
+	DESIGN_DB=$(LANE_RESULTS)/$(LANE_LP_STAGE).odb $(POWER_ESTIMATE) > $(LANE_LP)/power/release_$(LANE_LP_STAGE).log
+	DESIGN_DB=$(LANE_LP_RESULTS)/$(LANE_LP_STAGE).odb $(POWER_ESTIMATE) > $(LANE_LP)/power/lane_$(LANE_LP_STAGE).log
+	grep -h '^estimate:' $(LANE_LP)/power/release_$(LANE_LP_STAGE).log $(LANE_LP)/power/lane_$(LANE_LP_STAGE).log
+
+# Placed timing, the floorplan and scan check, and the early sign-off of the placed lane
+.PHONY: lane-lp-check lane-lp-early lane-lp-signoff
+lane-lp-check: lane-lp-place
+	env DESIGN_DB=$(LANE_LP_RESULTS)/3_place.odb FLOW_CONFIG=flow/str_lane_lp/config.mk \
+	    $(OPENROAD) scripts/check_floorplan.tcl
+
+lane-lp-early: lane-lp-place
+	signoff run signoff/str_lane_lp.toml --early $(LANE_LP_RESULTS)/3_place.odb --out $(BUILD)/signoff/str_lane_lp.early
+
+# The lane's whole sign-off run, into build/signoff/str_lane_lp
+lane-lp-signoff: lane-lp
+	taskset -c $(FLOW_CPUS) signoff run signoff/str_lane_lp.toml
