@@ -260,8 +260,8 @@ mutant-proofs:
 .PHONY: ci
 # make ci runs its parts side by side, each pinned to cores of its own (15 in all), so that
 # it takes about as long as its longest part: the function checks of each configuration
-# (lock, design, bench, coverage, mutants), the lane flow through global placement with its
-# early sign-off and floorplan check, the top's synthesis and early sign-off, and the
+# (lock, design, bench, coverage, mutants), release 1.2's lane flow through global placement
+# with its early sign-off and floorplan check, the top's synthesis and early sign-off, and the
 # reference model's unit tests. -k lets every part finish, and any failed part fails make ci.
 # On a machine with fewer than 15 cores, every part shares all of them.
 CI_CORES := $(shell nproc)
@@ -305,10 +305,10 @@ ci-eco-function: eco-sources
 # The lane flow and the top's synthesis share the flow's cores: the top's synthesis runs
 # on one core while the lane places.
 ci-lane-flow:
-	@echo "ci: lane flow on cores $(CI_FLOW_CPUS), started $$(date +%T)"
-	$(MAKE) --no-print-directory lane-place FLOW_CPUS=$(CI_FLOW_CPUS)
-	taskset -c $(CI_FLOW_CPUS) $(MAKE) --no-print-directory lane-early
-	$(MAKE) --no-print-directory lane-check FLOW_CPUS=$(CI_FLOW_CPUS)
+	@echo "ci: release 1.2's lane flow on cores $(CI_FLOW_CPUS), started $$(date +%T)"
+	$(MAKE) --no-print-directory lane-lp-place FLOW_CPUS=$(CI_FLOW_CPUS)
+	taskset -c $(CI_FLOW_CPUS) $(MAKE) --no-print-directory lane-lp-early
+	$(MAKE) --no-print-directory lane-lp-check FLOW_CPUS=$(CI_FLOW_CPUS)
 	@echo "ci: lane flow ended $$(date +%T)"
 
 ci-top-early:
@@ -384,7 +384,8 @@ lane-signoff: lane
 	taskset -c $(FLOW_CPUS) signoff run signoff/str_lane.toml
 
 # Every level from a clean build to GDS, then sign-off and the project's own checks,
-# for release 1.0 and then for release 1.1's ECO on its top.
+# for release 1.0, then for release 1.1's ECO on its top, then for release 1.2's lane and
+# the top with it.
 # The lane's sign-off runs beside its views and the top's build, on the lane's cores,
 # and the top's sign-off, which reads the lane's verdict, follows both.
 # Each step runs even when one before it fails, and the target fails if any did.
@@ -404,7 +405,7 @@ signoff:
 	done; \
 	wait; \
 	if [ -f $(BUILD)/signoff.failed ]; then echo "make signoff: lane-signoff failed" >&2; status=1; fi; \
-	for step in str_top-signoff $(SIGNOFF_CHECKS) $(ECO_SIGNOFF_STEPS); do \
+	for step in str_top-signoff $(SIGNOFF_CHECKS) $(ECO_SIGNOFF_STEPS) $(LP_SIGNOFF_STEPS); do \
 	    $(MAKE) --no-print-directory $$step || { echo "make signoff: $$step failed" >&2; status=1; }; \
 	done; \
 	exit $$status

@@ -730,3 +730,117 @@ pop and the head field bit, so the arbitration that selects it is unchanged.
    guides in each of three runs from one placement.
 
 ``make eco-final`` writes the final report, netlist and GDS as the flow does.
+
+Release 1.2
+===========
+
+Release 1.2 implements the lane again from the same RTL to cut its power,
+and leaves everything else as release 1.1 has it. The RTL, testbench, model,
+cases and ``eco/`` patches are the released ones, release 1.1's routed top
+(``6_final.odb`` SHA-1 ``d4950554``) is kept byte for byte, and only the
+top's GDS is written again with the new lane's. The function is release
+1.1's exactly.
+
+Target
+------
+
+The lane took 33.31 mW on the workload in sign-off's power check of lane run
+``lane_14`` (typical corner, wide mode, the testbench's sustained workload on
+``u_lane0``), and the block 143.77 mW. Half the lane's power was in its clock
+network: 876 ``sg13g2_buf_16`` tree buffers took 14.4 mW, and the 3,852 flops'
+clock pins another 10.8 mW, although most slot and free-branch registers hold
+their value in most cycles through a feedback multiplexer. The goal is
+28.3 mW, 15% below 33.31 mW, set in ``signoff/str_lane_lp.toml`` before the
+first trial and measured by the same check on the same bench, corner and
+mode. Every other limit of the lane stands as for release 1.0, and the block
+is judged again with the new lane.
+
+The analysis behind the measures is run record ``power_01``. Its estimates,
+in order of the measures below, are 5.8 mW from clock gates, 3.2 mW from a
+leaf level rebuilt for them and 6.7 mW from clock buffers sized for their
+load, against 5.0 mW needed.
+
+Clock gates from synthesis
+--------------------------
+
+Yosys ``clockgate`` runs just before flip-flop mapping
+(``flow/str_lane_lp/synth.tcl``). Every group of at least eight registers on
+one clock and one enable gets one ``sg13g2_slgcp_1`` in place of its
+feedback multiplexers, and its ``SCE`` is tied to ``scan_en`` as the RTL's
+gates are, so shift clocks every flop. A gate costs about 2.8 uW plus
+1.7 uW for each unit of its enable's duty, and saves about 5.1 uW per
+register in the cycles it is shut. A group of eight therefore pays for its
+gate up to an enable duty of 0.89, and every group of eight or more has a
+duty under 0.42 in the workload. Smaller groups would add eight gates for
+0.08 mW, so N is 8. Eight is also the kit's fanout limit, so the smallest
+group needs no buffer after its gate.
+
+Some registers keep their clock, and their enables stay multiplexers:
+
+- the port registers (``u_ports``), whose clock shows in the lane's timing
+  views, and no register takes its enable from a port directly, since every
+  port but ``rst_n`` and ``scan_en`` is registered;
+- the resampler's one-cycle loop (``phase``, ``carry``, ``offset``,
+  ``head``, ``running``, ``points_left``, ``count``, ``in_flight``, ``tail``,
+  ``read_last``), so that no gate-to-gate skew enters that loop;
+- the FFT's bank-to-bank stages (``bank_*``, ``held_*``, ``operand_*``,
+  ``pending_*``, ``even_point``, ``capture*``), which sit under the engine's
+  RTL gate alone;
+- registers whose synchronous reset overrides their enable (29 of them),
+  which ``clockgate`` leaves as they are. A register whose reset acts only
+  under its enable is gated, since the gate then opens on that reset too.
+
+The trial synthesis gives 54 gates over 1,584 registers, 21 of the 54 on
+the free branch of ``clk_dsp`` and the rest behind the RTL's FFT-engine,
+front-end and slot gates.
+
+Frozen boundary
+---------------
+
+The top's database holds release 1.0's lane abstract and was closed against
+its timing views, and it can take no new buffer or diode. The lane therefore
+keeps release 1.0's outline, pins, pin order, obstructions and macro places,
+and every cell on a port's path keeps its released master, place and
+orientation. ``flow/str_lane_lp/boundary_capture.tcl`` reads these from
+release 1.0's routed lane: for each input the hold delay on the port net and
+the port buffer behind it, for each output the port buffer and any hold
+delay ahead of it, the 106 port registers, the buffer of ``scan_en``, and the
+buffer of ``rst_n`` with the four buffers that bring ``rst_n`` to the RTL
+gates' enables. ``boundary.tcl`` builds them in the new netlist once the
+macros are placed, fixed, with the port's loads behind them, and
+``freeze.tcl`` makes them and their nets untouchable before global
+placement. A scan port's cells join once its chain is stitched, and an
+output's first cell stays touchable, because repair cannot buffer a net that
+has an untouchable load. The two ``sg13g2_buf_16`` on the ``clk_dsp`` port
+net come from the tree and take their released names, masters and places
+right after it is built. ``boundary_check.tcl`` compares every one of these
+cells with release 1.0's on the final lane.
+
+Clock tree
+----------
+
+The tree is built of ``sg13g2_buf_8`` and smaller, with the released
+``sg13g2_buf_16`` root and no dummy loads. After the tree,
+``flow/str_lane_lp/cts.tcl`` brings every branch to one arrival, the mean
+that release 1.0's port registers saw (the boundary file's clock target,
+2.600 ns at the slow corner with placement wires), because a port register's
+arrival shows one for one in the lane's timing views:
+
+1. The free branch, which holds the port registers, loses the tree builder's
+   delay buffers below its root while it is late, and gains delay cells
+   after its root while it is early.
+2. A gated branch that is late takes its gate's clock from higher up the
+   tree, so the gate sits one level ahead of its registers and its enable
+   keeps most of the period. One that is early gets delay cells ahead of its
+   root. The RTL's four gates go first, then the gates behind them.
+3. Each SRAM clock pin moves up its branch until it sees the clock 0.20 ns
+   before the registers' target, the released lead on which the macros'
+   input hold rests.
+4. Each port register takes its clock from the net of the free branch within
+   120 um that puts it nearest its own released arrival.
+
+The lane's own clock-tree check then holds every sink in the window that
+release 1.1's flat clock report leaves the lane (``scripts/boundary.mk``),
+and the per-pin arc check holds each pin's arcs to release 1.0's within the
+smaller of 30 ps and the top's flat slack through that pin
+(``scripts/arcs.mk``).

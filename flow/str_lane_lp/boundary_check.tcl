@@ -65,7 +65,11 @@ foreach entry $lines {
             set released [list [lindex $chain end 0]]
         }
         if {[lsort $on_net] ne [lsort $released]} {
-            miss "port $port net holds [lsort $on_net], released [lsort $released]"
+            set shown [lrange [lsort $on_net] 0 7]
+            if {[llength $on_net] > 8} {
+                lappend shown "and [expr {[llength $on_net] - 8}] more"
+            }
+            miss "port $port net holds [llength $on_net] cells ($shown), released [lsort $released]"
         }
     } elseif {$kind eq "register"} {
         check_cell [lindex $entry 1]

@@ -282,26 +282,6 @@ foreach pass {rtl added} {
     }
 }
 
-# Port registers against release 1.0's
-lassign [branch_map] branch_of roots
-set worst 0.0
-set worst_pin ""
-foreach pin $port_pins {
-    set name [string range $pin 0 [string last / $pin]-1]
-    set change [expr {[get_property [get_pins $pin] arrival_max_rise] - [dict get $released_port_clock $name]}]
-    if {abs($change) > abs($worst)} {
-        set worst $change
-        set worst_pin $name
-    }
-}
-set all {}
-dict for {branch pins} $branch_of {
-    lappend all {*}$pins
-}
-set arrivals [lsort -real [lmap pin $all {get_property [get_pins $pin] arrival_max_rise}]]
-puts [format "Clock tree: registers from %.3f to %.3f ns, port registers' largest change from release 1.0 %+.3f ns (%s)" \
-    [lindex $arrivals 0] [lindex $arrivals end] $worst $worst_pin]
-
 # Early SRAM clocks
 # Each macro's clock pin is moved up its own branch of the tree until it sees
 # the clock about 0.20 ns before the registers' target. The lead counts in the
@@ -337,6 +317,97 @@ foreach inst [[ord::get_db_block] getInsts] {
     puts [format "SRAM clock %s: %.3f ns before, %.3f ns now on %s, registers' mean %.3f ns" \
         [$inst getName] $before [get_property [get_pins $pin_name] arrival_max_rise] [$net getName] [expr {$goal + $advance}]]
 }
+
+# Port registers' clock
+# Each port register's arrival shows one for one in the lane's timing views,
+# so each is brought back to its own released arrival: it takes its clock
+# from whichever net of the free branch within 120 um, with room below the
+# fanout limit of eight, puts it nearest that arrival. The estimate moves the
+# register's own wire along with it.
+set free_nets {}
+set nets [list [[$free_root getFirstOutput] getNet]]
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    lappend free_nets $net
+    foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[$load getMaster] getName]]} {
+            lappend nets [[$load getFirstOutput] getNet]
+        }
+    }
+}
+set micron [$block getDbUnitsPerMicron]
+set moved 0
+foreach pass {1 2 3} {
+    # Arrivals are read once a pass, and the wires estimated again after it
+    set driver_arrival {}
+    set load_left {}
+    foreach net $free_nets {
+        set driver [clock_driver $net]
+        dict set driver_arrival $net [get_property [get_pins [$driver getName]/X] arrival_max_rise]
+        dict set load_left $net [expr {8 - [load_count $net]}]
+    }
+    set pass_moves 0
+    foreach pin $port_pins {
+        set name [string range $pin 0 [string last / $pin]-1]
+        set iterm [sta::sta_to_db_pin [get_pins $pin]]
+        set current [$iterm getNet]
+        set arrival [get_property [get_pins $pin] arrival_max_rise]
+        set wanted [dict get $released_port_clock $name]
+        set best_error [expr {abs($arrival - $wanted)}]
+        if {$best_error <= 0.010 || ![dict exists $driver_arrival $current]} {
+            continue
+        }
+        set wire [expr {$arrival - [dict get $driver_arrival $current]}]
+        set best $current
+        set box [[$iterm getInst] getBBox]
+        dict for {net driven} $driver_arrival {
+            if {$net eq $current || [dict get $load_left $net] <= 0} {
+                continue
+            }
+            set place [[clock_driver $net] getBBox]
+            if {abs([$place xMin] - [$box xMin]) + abs([$place yMin] - [$box yMin]) > 120 * $micron} {
+                continue
+            }
+            set error [expr {abs($driven + $wire - $wanted)}]
+            if {$error < $best_error - 0.005} {
+                set best $net
+                set best_error $error
+            }
+        }
+        if {$best ne $current} {
+            $iterm disconnect
+            $iterm connect $best
+            dict incr load_left $best -1
+            dict incr load_left $current
+            incr pass_moves
+        }
+    }
+    estimate_parasitics -placement
+    incr moved $pass_moves
+}
+puts "Port registers: $moved clock connections moved"
+
+# Port registers against release 1.0's
+lassign [branch_map] branch_of roots
+set worst 0.0
+set worst_pin ""
+foreach pin $port_pins {
+    set name [string range $pin 0 [string last / $pin]-1]
+    set change [expr {[get_property [get_pins $pin] arrival_max_rise] - [dict get $released_port_clock $name]}]
+    if {abs($change) > abs($worst)} {
+        set worst $change
+        set worst_pin $name
+    }
+}
+set all {}
+dict for {branch pins} $branch_of {
+    lappend all {*}$pins
+}
+set arrivals [lsort -real [lmap pin $all {get_property [get_pins $pin] arrival_max_rise}]]
+puts [format "Clock tree: registers from %.3f to %.3f ns, port registers' largest change from release 1.0 %+.3f ns (%s)" \
+    [lindex $arrivals 0] [lindex $arrivals end] $worst $worst_pin]
 
 # Reset into the RTL clock gates
 # Each gate's enable takes rst_n through its own buffer on the port net, which

@@ -1,19 +1,21 @@
 # Release 1.2: the lane implemented again for power, from the same RTL, under release 1.1's top
 
 # Every stage runs when the content of its inputs changes, as release 1.0's lane does. The
-# boundary's cells are read from release 1.0's routed lane, which make builds first.
+# boundary's cells, read from release 1.0's routed lane, stand in release_boundary.tcl, so
+# that the flow runs through placement without release 1.0's lane (CI), and make
+# lane-lp-boundary writes the file again from that lane and fails if it differs.
 LANE_LP := $(BUILD)/str_lane_lp
 LANE_LP_RESULTS ?= $(LANE_LP)/results/ihp-sg13g2/str_lane/base
 LANE_LP_SIGNOFF ?= $(BUILD)/signoff/str_lane_lp
 LANE_LP_JSON := designs/str_lane_lp.json
-LANE_LP_BOUNDARY := $(LANE_LP)/boundary.tcl
+LANE_LP_BOUNDARY := flow/str_lane_lp/release_boundary.tcl
 LANE_LP_ORFS := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL taskset -c $(FLOW_CPUS) make --no-print-directory -C $(FLOW_HOME) \
     DESIGN_CONFIG=$(CURDIR)/flow/str_lane_lp/config.mk WORK_HOME=$(CURDIR)/$(LANE_LP) \
     DESIGN_JSON=$(CURDIR)/$(LANE_LP_JSON) LANE_BOUNDARY=$(CURDIR)/$(LANE_LP_BOUNDARY)
 
 LANE_LP_CONFIG := flow/str_lane_lp/config.mk flow/str_lane_lp/synth.tcl $(LANE_CONFIG)
 LANE_LP_SYNTH_IN = $(LANE_LP_CONFIG) $(LANE_SDC) $(LANE_LP_JSON) $(call design_files,$(LANE_LP_JSON))
-LANE_LP_FLOORPLAN_IN = $(LANE_LP)/synth.stamp $(LANE_LP)/boundary.stamp flow/str_lane_lp/boundary.tcl \
+LANE_LP_FLOORPLAN_IN = $(LANE_LP)/synth.stamp $(LANE_LP_BOUNDARY) flow/str_lane_lp/boundary.tcl \
     $(filter-out $(LANE)/synth.stamp,$(LANE_FLOORPLAN_IN))
 LANE_LP_PLACE_IN = $(LANE_LP)/floorplan.stamp flow/common/scan.tcl flow/str_lane_lp/freeze.tcl \
     flow/str_lane_lp/scan.tcl flow/str_lane/place.tcl
@@ -24,13 +26,16 @@ LANE_LP_FINAL_IN = $(LANE_LP)/route.stamp
 
 .PHONY: lane-lp-boundary lane-lp-synth lane-lp-floorplan lane-lp-place lane-lp-cts lane-lp-grt lane-lp-route lane-lp
 lane-lp-boundary: lane
-	@$(STAGE) $(LANE_LP)/boundary.stamp $(LANE_RESULTS)/6_final.odb flow/str_lane_lp/boundary_capture.tcl -- \
-	    $(MAKE) --no-print-directory run-lane-lp-boundary
+	mkdir -p $(LANE_LP)
+	RELEASE_DB=$(LANE_RESULTS)/6_final.odb LANE_BOUNDARY=$(LANE_LP)/release_boundary.tcl LIBS="$(SLOW_LIBS)" \
+	    $(OPENROAD) flow/str_lane_lp/boundary_capture.tcl > $(LANE_LP)/boundary.log
+	diff $(LANE_LP_BOUNDARY) $(LANE_LP)/release_boundary.tcl
+	@echo "lane-lp-boundary: $(LANE_LP_BOUNDARY) is release 1.0's lane boundary"
 
 lane-lp-synth:
 	@$(STAGE) $(LANE_LP)/synth.stamp $(LANE_LP_SYNTH_IN) -- $(MAKE) --no-print-directory run-lane-lp-synth
 
-lane-lp-floorplan: lane-lp-synth lane-lp-boundary
+lane-lp-floorplan: lane-lp-synth
 	@$(STAGE) $(LANE_LP)/floorplan.stamp $(LANE_LP_FLOORPLAN_IN) -- $(MAKE) --no-print-directory run-lane-lp-floorplan
 
 lane-lp-place: lane-lp-floorplan
@@ -48,13 +53,8 @@ lane-lp-route: lane-lp-grt
 lane-lp: lane-lp-route
 	@$(STAGE) $(LANE_LP)/final.stamp $(LANE_LP_FINAL_IN) -- $(MAKE) --no-print-directory run-lane-lp-final
 
-.PHONY: run-lane-lp-boundary run-lane-lp-synth run-lane-lp-floorplan run-lane-lp-place run-lane-lp-cts \
+.PHONY: run-lane-lp-synth run-lane-lp-floorplan run-lane-lp-place run-lane-lp-cts \
     run-lane-lp-grt run-lane-lp-route run-lane-lp-final
-run-lane-lp-boundary:
-	mkdir -p $(LANE_LP)
-	RELEASE_DB=$(LANE_RESULTS)/6_final.odb LANE_BOUNDARY=$(LANE_LP_BOUNDARY) LIBS="$(SLOW_LIBS)" \
-	    $(OPENROAD) flow/str_lane_lp/boundary_capture.tcl > $(LANE_LP)/boundary.log
-
 run-lane-lp-synth:
 	$(LANE_LP_ORFS) clean_synth
 	$(LANE_LP_ORFS) do-yosys-canonicalize
@@ -100,13 +100,13 @@ run-lane-lp-abstract:
 # The boundary's cells against release 1.0's, on the placed, clocked or final lane (LANE_LP_STAGE)
 LANE_LP_STAGE ?= 6_final
 .PHONY: lane-lp-boundary-check lane-lp-boundary-check-bad
-lane-lp-boundary-check: lane-lp-boundary
+lane-lp-boundary-check:
 	LANE_BOUNDARY=$(LANE_LP_BOUNDARY) DESIGN_DB=$(LANE_LP_RESULTS)/$(LANE_LP_STAGE).odb \
 	    $(OPENROAD) flow/str_lane_lp/boundary_check.tcl
 
 # Release 1.0's placed lane, whose port registers and hold delays are not yet where routing left
 # them, must fail
-lane-lp-boundary-check-bad: lane-lp-boundary
+lane-lp-boundary-check-bad:
 	if LANE_BOUNDARY=$(LANE_LP_BOUNDARY) DESIGN_DB=$(LANE_RESULTS)/3_place.odb \
 	    $(OPENROAD) flow/str_lane_lp/boundary_check.tcl > $(LANE_LP)/boundary_check_bad.log; then \
 	    echo "lane-lp-boundary-check-bad: release 1.0's placed lane passed"; exit 1; fi
@@ -139,3 +139,12 @@ lane-lp-early: lane-lp-place
 # The lane's whole sign-off run, into build/signoff/str_lane_lp
 lane-lp-signoff: lane-lp
 	taskset -c $(FLOW_CPUS) signoff run signoff/str_lane_lp.toml
+
+lane-lp-utilization:
+	$(MAKE) --no-print-directory lane-utilization LANE_DB=$(LANE_LP_RESULTS)/6_final.odb
+
+# What make signoff runs for release 1.2, after release 1.1: the lane to GDS and its views, its
+# sign-off run, the boundary checks against release 1.0's lane and release 1.1's flat timing,
+# then the top with the new lane
+LP_SIGNOFF_STEPS = lane-lp-boundary lane-lp-abstract lane-lp-check lane-lp-signoff lane-lp-boundary-check \
+    lane-lp-utilization lane-lp-views lane-lp-arcs lane-lp-clock-tree $(LP_TOP_SIGNOFF_STEPS)
