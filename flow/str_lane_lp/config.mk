@@ -30,3 +30,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_b
     -sink_clustering_size $(CTS_CLUSTER_SIZE) -root_buf sg13g2_buf_16 \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -dont_use_dummy_load
 export POST_CTS_TCL = $(LANE_LP_FLOW)/cts.tcl
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(LANE_LP_FLOW)/global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(LANE_LP_FLOW)/antennas.tcl

@@ -20,7 +20,8 @@ LANE_LP_FLOORPLAN_IN = $(LANE_LP)/synth.stamp $(LANE_LP_BOUNDARY) flow/str_lane_
 LANE_LP_PLACE_IN = $(LANE_LP)/floorplan.stamp flow/common/scan.tcl flow/str_lane_lp/freeze.tcl \
     flow/str_lane_lp/scan.tcl flow/str_lane/place.tcl
 LANE_LP_CTS_IN = $(LANE_LP)/place.stamp flow/common/post_cts.tcl flow/str_lane_lp/cts.tcl
-LANE_LP_GRT_IN = $(LANE_LP)/cts.stamp flow/common/global_route.tcl flow/common/hold_fast.tcl
+LANE_LP_GRT_IN = $(LANE_LP)/cts.stamp flow/common/global_route.tcl flow/common/hold_fast.tcl \
+    flow/str_lane_lp/global_route.tcl flow/str_lane_lp/antennas.tcl
 LANE_LP_ROUTE_IN = $(LANE_LP)/grt.stamp
 LANE_LP_FINAL_IN = $(LANE_LP)/route.stamp
 
