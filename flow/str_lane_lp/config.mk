@@ -32,5 +32,6 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_b
 export POST_CTS_TCL = $(LANE_LP_FLOW)/cts.tcl
 
 # Routing
+# Diodes after detailed routing come from antenna_eco.tcl, a step of its own.
 export PRE_GLOBAL_ROUTE_TCL = $(LANE_LP_FLOW)/global_route.tcl
-export PRE_DETAIL_ROUTE_TCL = $(LANE_LP_FLOW)/antennas.tcl
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1

@@ -22,7 +22,7 @@ LANE_LP_PLACE_IN = $(LANE_LP)/floorplan.stamp flow/common/scan.tcl flow/str_lane
 LANE_LP_CTS_IN = $(LANE_LP)/place.stamp flow/common/post_cts.tcl flow/str_lane_lp/cts.tcl
 LANE_LP_GRT_IN = $(LANE_LP)/cts.stamp flow/common/global_route.tcl flow/common/hold_fast.tcl \
     flow/str_lane_lp/global_route.tcl flow/str_lane_lp/antennas.tcl
-LANE_LP_ROUTE_IN = $(LANE_LP)/grt.stamp
+LANE_LP_ROUTE_IN = $(LANE_LP)/grt.stamp flow/str_lane_lp/antenna_eco.tcl
 LANE_LP_FINAL_IN = $(LANE_LP)/route.stamp
 
 .PHONY: lane-lp-boundary lane-lp-synth lane-lp-floorplan lane-lp-place lane-lp-cts lane-lp-grt lane-lp-route lane-lp
@@ -81,7 +81,10 @@ run-lane-lp-grt:
 	grep -q '^hold at the fast corner after repair' $(LANE_LP)/logs/ihp-sg13g2/str_lane/base/5_1_hold_fast.log
 
 run-lane-lp-route:
-	$(LANE_LP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(LANE_LP_ORFS) do-5_2_route
+	$(LANE_LP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/str_lane_lp/antenna_eco.tcl RUN_LOG_NAME_STEM=5_2_antenna_eco run
+	grep -q '^Antennas: .* no violation left' $(LANE_LP)/logs/ihp-sg13g2/str_lane/base/5_2_antenna_eco.log
+	$(LANE_LP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 run-lane-lp-final:
 	$(LANE_LP_ORFS) clean_finish
