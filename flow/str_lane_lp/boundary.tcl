@@ -88,6 +88,11 @@ foreach entry $boundary {
         set bterm [$block findBTerm $port]
         set inner [$bterm getNet]
         $bterm disconnect
+        # The register's net kept the port's name, which in the netlist would
+        # join it to the port again
+        if {[$inner getName] eq $port} {
+            $inner rename "${port}_register"
+        }
         foreach iterm [$inner getITerms] {
             if {[$iterm isOutputSignal] && [string match {sg13g2_tie*} [[[$iterm getInst] getMaster] getName]]
                 && [llength [$inner getITerms]] == 1} {
