@@ -23,6 +23,8 @@ if {[llength $root_cells] != [llength $released]} {
     error "the tree put [llength $root_cells] cells on clk_dsp, release 1.0 has [llength $released]"
 }
 set root_cells [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $root_cells]
+# An untouchable cell refuses its supply connections, so they are made first
+global_connect
 set released [lsort -index 0 $released]
 foreach inst $root_cells record $released {
     lassign $record name master x y orient
