@@ -40,6 +40,7 @@ Run                              RTL         Stage reached WNS (ns)         TNS 
 `eco_01_release_1_1`_            release 1.1 ECO, sign-off +0.055 (signoff) 0   +0.096 (fast) 0                          router 0, deck clean   top die 4,807.20 x 2,484.72 um, 890 cells added
 `eco_02_release_1_1_tiles`_      release 1.1 ECO, sign-off +0.578 (signoff) 0   +0.098 (fast) 0                          router 0, deck clean   top die 4,807.20 x 2,484.72 um, 890 cells added
 `eco_03_repeatable_route`_       release 1.1 ECO, sign-off +0.727 (signoff) 0   +0.093 (fast) 0                          router 0, deck clean   top die 4,807.20 x 2,484.72 um, 890 cells added
+`lane_lp_01_clock_gates`_        gates (1.2) GDS, sign-off +0.936 (signoff) 0   +0.096 (fast) 0                          router 0, deck clean   core 2,208.48 x 1,069.74 um, 49.9%, 20.30 mW
 ================================ =========== ============= ================ === ============= ========================== ====================== ==============================================
 
 The lane in force is that of lane run 14, built from a clean checkout by
@@ -50,6 +51,11 @@ synthesis without ABC's buffers, and 40,127 cells after routing. The top of
 release 1.0 is top run 8, on run 14's views, and release 1.1's top is ECO
 run 3 on top run 8. Rows marked signoff give sign-off's
 extracted figures; the other rows give placed timing, or the stage named.
+
+Release 1.2 implements the lane again for power (specification, Release
+1.2). Its measures were chosen from the analysis `power_01_lane_analysis`_ of
+lane run 14, and `lane_lp_01_clock_gates`_ is its first whole trial, whose
+row gives sign-off's figures and its power. It is not signed off.
 
 From top run 3 on, the top uses the lane's own views. Its rows give the flow's
 figures after the tree (run 3), the slow corner at global routing in wide mode
@@ -112,3 +118,5 @@ and `handoff_04_release_1_1`_ write release 1.1's again from ECO runs 2 and 3.
 .. _checks_06_release_1_1: checks_06_release_1_1.rst
 .. _handoff_04_release_1_1: handoff_04_release_1_1.rst
 .. _clean_02_both_releases: clean_02_both_releases.rst
+.. _lane_lp_01_clock_gates: lane_lp_01_clock_gates.rst
+.. _power_01_lane_analysis: power_01_lane_analysis.rst

@@ -12,8 +12,9 @@ signed off. The boundary checks against release 1.0's views fail, and the
 trial was not built by one ``make`` run from committed files: synthesis to
 the tree ran from ``make lane-lp-cts``, but global routing, detailed routing,
 the antenna step and the views were run stage by stage while their scripts
-were being fixed, and two fixes (below) were applied to its final database
-by hand. The make-built run is next.
+were being fixed (commits ``cd31840`` to ``46b5a51``), and two fixes (below,
+commits ``5d95fcc`` and ``3390692``) were applied to its final database by a
+script. The make-built run is next.
 
 Trials before it
 ----------------
@@ -84,7 +85,7 @@ detail, and checks: 51 diodes, then 2, then no violation. A first version
 without the incremental global route left all 48 nets violated, since the
 router never wired the new pins.
 
-Fixed by hand on this trial's database, and in the scripts for the next run:
+Fixed by a script on this trial's database, and in the scripts for the next run:
 
 - An output port register's net kept the port's name. The written netlist
   joined it to the port, and sign-off's structure check found 35 loops
