@@ -404,6 +404,29 @@ all 528 agreed within 0.3 ps as well (run ``handoff_04``). The check fails
 on a pin or arc missing from a model and on an arc 0.2 ns off.
 
 
+Release 1.2
+===========
+
+Release 1.2 cuts the lane's power with clock gates from synthesis and a
+lighter clock tree, and is not yet declared. For the SoC it changes the
+lane's inside only. The top's routed database stays release 1.1's, and so do
+the ports, pin order, SDCs, modes and function. The lane's LEF is kept
+identical to release 1.0's, and every cell on a lane port's path keeps its
+released master and place, so the top needs no new buffer or diode. What
+changes is the lane's netlist, GDS and Liberty views, the top's GDS (written
+again with the new lane's) and the block's power.
+
+The first trial (run ``lane_lp_01``) shows where the lane's views still
+differ from release 1.0's, which the top was closed against. Most input
+setup and hold arcs move by under 30 ps, but the ``rpt_data`` outputs'
+clock-to-output comes up to 232 ps earlier at the slow corner, ``rst_n``'s
+recovery arc 709 ps later and ``scan_en``'s 318 ps later, against top slacks
+through those pins of more than 1.1 ns. The pin capacitances move by about
+0.7 fF on inputs. Flat timing across both levels with the new lane has not
+been run yet, so no figure of the block with release 1.2's lane is given
+here.
+
+
 Not checked
 ===========
 
