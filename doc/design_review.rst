@@ -230,19 +230,19 @@ Re-implementing the lane for power under release 1.1's frozen top
      - high
      - Every cell on a port's path keeps its released master and place, fixed before placement: port buffers and their hold delays, port registers, the cells on ``clk_dsp``, the first buffers of ``scan_en`` and ``rst_n``. New loads connect behind them. The LEF must equal release 1.0's and the Liberty pin capacitances must agree.
      - ``make lane-lp-boundary-check`` (every boundary cell against release 1.0's), ``make lane-lp-views`` (LEF and pin capacitances), before the top's sign-off run with the new lane
-     - open
+     - the boundary cells and the LEF hold in trial ``lane_lp_01`` (305 cells as released, LEF identical). 152 pin capacitance figures differ by more than 0.6 fF, since the port nets' wires are routed anew: open in ``signoff/pending``
    * - P2
      - The 32 ``rpt_data`` registers share one enable, so a gate would replace their released leaf buffer and move their clock. Any change of a port register's insertion appears one for one in its pin's arcs, so a 0.10 ns insertion allowance contradicts a 30 ps arc rule. At the fast corner a capture 25 ps later at an input port register passes both rules, yet a top hold path that release 1.1 closed with 15 ps then fails flat timing by 10 ps, and the frozen top cannot take a hold buffer.
      - high
      - Port registers, and registers whose enable comes straight from a port, are not gated. Each port register is brought back to its own released arrival. Each pin's minimum and maximum arcs at each corner may change by no more than the smaller of 30 ps and the slack of the top's worst path through that pin in release 1.1's flat timing.
      - ``make lane-lp-arcs`` (every arc of every pin at slow, typical and fast against release 1.1's flat slacks from ``make lane-lp-pin-slacks``), flat timing across both levels in every mode and corner
-     - open
+     - open: 113 pin and corner arcs over 30 ps in trial ``lane_lp_01`` (outputs' clock-to-output with new ``Q`` loads, the rebuilt ``rst_n`` and ``scan_en`` trees, port register clocks up to 47 ps off), in ``signoff/pending``
    * - P3
      - The block's 0.8 ns skew and 5.1 ns insertion count every sink, and the top's sinks cannot move. The lane's 0.6 ns spread alone lets gated registers arrive a gate stage later than release 1.0's, so block skew exceeds 0.8 ns whenever the top's earliest sink leads the lane's earliest by more than 0.2 ns, and a lane sink moved by the full spread meets the 5.1 ns insertion exactly.
      - medium
      - The lane gets a window at each corner for its earliest and latest sink from its ``clk_dsp`` pin, taken from release 1.1's flat clock report, so that block skew stays within 0.8 ns and insertion within 5.1 ns less the top's trunk to the lane pin.
      - ``make lane-lp-clock-tree`` (the lane's clock-tree check against the window from ``make lane-lp-window``), and the clock-tree script across both levels
-     - open
+     - met in trial ``lane_lp_01`` at slow, typical and fast (0.28 ns to spare late at slow, lane skew 0.378 ns); the clock-tree script across both levels not yet run
 
 Lesser points taken into the plan: a group too large for one gate's drive
 gets its own tree after the gate, within the slew limit; the SRAM clock pins
