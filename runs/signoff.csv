@@ -14,6 +14,21 @@ str_lane,setup_slack_ns,1.13439
 str_lane,synth_cells,39220
 str_lane,timed_endpoints,25059
 str_lane,wire_length_um,1.92066e+06
+str_lane_lp,bench_cycles,550583
+str_lane_lp,bench_loop_cycles,19006
+str_lane_lp,bench_symbols_per_mcycle,604.8
+str_lane_lp,cell_area_um2,578166
+str_lane_lp,core_area_um2,2.3625e+06
+str_lane_lp,die_area_um2,2.43555e+06
+str_lane_lp,excepted_endpoints,0
+str_lane_lp,exceptions,1
+str_lane_lp,hold_slack_ns,0.096381
+str_lane_lp,period_ns,8.68056
+str_lane_lp,power_mw,20.3045
+str_lane_lp,setup_slack_ns,0.935718
+str_lane_lp,synth_cells,35363
+str_lane_lp,timed_endpoints,25197
+str_lane_lp,wire_length_um,1.77654e+06
 str_top,bench_cycles,550583
 str_top,bench_loop_cycles,19006
 str_top,bench_symbols_per_mcycle,604.8
