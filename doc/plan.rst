@@ -839,6 +839,19 @@ arrival shows one for one in the lane's timing views:
 4. Each port register takes its clock from the net of the free branch within
    120 um that puts it nearest its own released arrival.
 
+Routing
+-------
+
+Antenna repair after global routing runs with the boundary's nets
+touchable, so that it can add jumpers, and any diode it puts on one of them
+is taken out again, since that would be a new cell on a port net. The
+router's own repair after detailed routing stops with a segmentation fault
+on this lane, so ``flow/str_lane_lp/antenna_eco.tcl`` puts a diode beside
+each violated pin, routes those nets again, and repeats up to three times.
+
+Checks
+------
+
 The lane's own clock-tree check then holds every sink in the window that
 release 1.1's flat clock report leaves the lane (``scripts/boundary.mk``),
 and the per-pin arc check holds each pin's arcs to release 1.0's within the
