@@ -61,3 +61,19 @@ str_top_eco,setup_slack_ns,0.726918
 str_top_eco,synth_cells,5881
 str_top_eco,timed_endpoints,14876
 str_top_eco,wire_length_um,1.0523e+06
+str_top_lp,bench_cycles,550583
+str_top_lp,bench_loop_cycles,19006
+str_top_lp,bench_symbols_per_mcycle,604.8
+str_top_lp,cell_area_um2,241050
+str_top_lp,core_area_um2,1.18397e+07
+str_top_lp,die_area_um2,1.19445e+07
+str_top_lp,excepted_endpoints,1094
+str_top_lp,exceptions,24
+str_top_lp,hold_slack_ns,0.092817
+str_top_lp,max_delays_ns,8
+str_top_lp,period_ns,8.68056
+str_top_lp,power_mw,91.7398
+str_top_lp,setup_slack_ns,0.726918
+str_top_lp,synth_cells,5881
+str_top_lp,timed_endpoints,14876
+str_top_lp,wire_length_um,1.0523e+06
