@@ -236,13 +236,13 @@ Re-implementing the lane for power under release 1.1's frozen top
      - high
      - Port registers, and registers whose enable comes straight from a port, are not gated. Each port register is brought back to its own released arrival. Each pin's minimum and maximum arcs at each corner may change by no more than the smaller of 30 ps and the slack of the top's worst path through that pin in release 1.1's flat timing.
      - ``make lane-lp-arcs`` (every arc of every pin at slow, typical and fast against release 1.1's flat slacks from ``make lane-lp-pin-slacks``), flat timing across both levels in every mode and corner
-     - open: 113 pin and corner arcs over 30 ps in trial ``lane_lp_01`` (outputs' clock-to-output with new ``Q`` loads, the rebuilt ``rst_n`` and ``scan_en`` trees, port register clocks up to 47 ps off), in ``signoff/pending``
+     - open: 113 pin and corner arcs over 30 ps in runs ``lane_lp_01`` and ``lane_lp_02`` (outputs' clock-to-output with new ``Q`` loads, the rebuilt ``rst_n`` and ``scan_en`` trees, port register clocks up to 47 ps off), in ``signoff/pending``. Flat timing across both levels meets in every mode and corner with the new lane (hold +0.092 ns at fast, run ``top_lp_02``)
    * - P3
      - The block's 0.8 ns skew and 5.1 ns insertion count every sink, and the top's sinks cannot move. The lane's 0.6 ns spread alone lets gated registers arrive a gate stage later than release 1.0's, so block skew exceeds 0.8 ns whenever the top's earliest sink leads the lane's earliest by more than 0.2 ns, and a lane sink moved by the full spread meets the 5.1 ns insertion exactly.
      - medium
      - The lane gets a window at each corner for its earliest and latest sink from its ``clk_dsp`` pin, taken from release 1.1's flat clock report, so that block skew stays within 0.8 ns and insertion within 5.1 ns less the top's trunk to the lane pin.
      - ``make lane-lp-clock-tree`` (the lane's clock-tree check against the window from ``make lane-lp-window``), and the clock-tree script across both levels
-     - met in trial ``lane_lp_01`` at slow, typical and fast (0.28 ns to spare late at slow, lane skew 0.378 ns); the clock-tree script across both levels not yet run
+     - met in runs ``lane_lp_01`` and ``lane_lp_02`` at slow, typical and fast (0.28 ns to spare late at slow, lane skew 0.378 ns), and the clock-tree script across both levels meets with the new lane (block skew 0.620 ns slow, 0.266 ns fast, run ``top_lp_02``)
 
 Lesser points taken into the plan: a group too large for one gate's drive
 gets its own tree after the gate, within the slew limit; the SRAM clock pins

@@ -43,6 +43,7 @@ Run                              RTL         Stage reached WNS (ns)         TNS 
 `lane_lp_01_clock_gates`_        gates (1.2) GDS, sign-off +0.936 (signoff) 0   +0.096 (fast) 0                          router 0, deck clean   core 2,208.48 x 1,069.74 um, 49.9%, 20.30 mW
 `top_lp_01_trial_lane`_          top, 1.2    GDS, sign-off +0.727 (signoff) 0   +0.093 (fast) 0                          router 0, deck clean   release 1.1 top, lane lp_01, block 91.74 mW
 `lane_lp_02_make_built`_         gates (1.2) GDS, sign-off +0.936 (signoff) 0   +0.096 (fast) 0                          router 0, deck clean   make-built, SIGNOFF PASS, 20.30 mW
+`top_lp_02_make_built_lane`_     top, 1.2    GDS, sign-off +0.727 (signoff) 0   +0.093 (fast) 0                          router 0, deck clean   SIGNOFF PASS, block 91.74 mW
 ================================ =========== ============= ================ === ============= ========================== ====================== ==============================================
 
 The lane in force is that of lane run 14, built from a clean checkout by
@@ -124,3 +125,4 @@ and `handoff_04_release_1_1`_ write release 1.1's again from ECO runs 2 and 3.
 .. _power_01_lane_analysis: power_01_lane_analysis.rst
 .. _top_lp_01_trial_lane: top_lp_01_trial_lane.rst
 .. _lane_lp_02_make_built: lane_lp_02_make_built.rst
+.. _top_lp_02_make_built_lane: top_lp_02_make_built_lane.rst
