@@ -147,6 +147,36 @@ lane-lp-signoff: lane-lp
 lane-lp-utilization:
 	$(MAKE) --no-print-directory lane-utilization LANE_DB=$(LANE_LP_RESULTS)/6_final.odb
 
+# Trial, outside the flow: release 1.0's wires on every net between boundary cells and ports,
+# laid on a copy of the routed lane, which then runs to its views. ROUTER_NETS names port nets
+# left to the router (ROUTES_TRIAL names the trial). The views and arcs checks report on it in
+# build/checks_lp/ROUTES_TRIAL; the target fails only if a step or check cannot run.
+ROUTES_TRIAL ?= routes_trial
+ROUTER_NETS ?=
+LANE_LP_TRIAL = $(BUILD)/str_lane_lp_$(ROUTES_TRIAL)
+LANE_LP_TRIAL_RESULTS = $(LANE_LP_TRIAL)/results/ihp-sg13g2/str_lane/base
+LANE_LP_TRIAL_CHECKS = $(BUILD)/checks_lp/$(ROUTES_TRIAL)
+LANE_LP_TRIAL_ORFS = $(subst WORK_HOME=$(CURDIR)/$(LANE_LP),WORK_HOME=$(CURDIR)/$(LANE_LP_TRIAL),$(LANE_LP_ORFS))
+
+.PHONY: lane-lp-routes-trial
+lane-lp-routes-trial: lane-lp
+	rm -rf $(LANE_LP_TRIAL) $(LANE_LP_TRIAL_CHECKS)
+	cp -a $(LANE_LP) $(LANE_LP_TRIAL)
+	$(LANE_LP_TRIAL_ORFS) RELEASED_DEF=$(abspath $(LANE_RESULTS))/6_final.def ROUTER_NETS='$(ROUTER_NETS)' \
+	    RUN_SCRIPT=$(CURDIR)/flow/str_lane_lp/boundary_routes.tcl RUN_LOG_NAME_STEM=5_2_boundary_routes run
+	grep -q '^Boundary routes: every copied net carries' $(LANE_LP_TRIAL)/logs/ihp-sg13g2/str_lane/base/5_2_boundary_routes.log
+	$(LANE_LP_TRIAL_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(LANE_LP_TRIAL_ORFS) clean_finish
+	$(LANE_LP_TRIAL_ORFS) do-finish
+	for corner in slow fast typ; do \
+	    $(LANE_LP_TRIAL_ORFS) ABSTRACT_SOURCE=6_final CORNERS=$$corner do-generate_abstract; \
+	done
+	mkdir -p $(LANE_LP_TRIAL_CHECKS)
+	tclsh scripts/boundary/lane_views.tcl $(LANE_RESULTS) $(LANE_LP_TRIAL_RESULTS) > $(LANE_LP_TRIAL_CHECKS)/lane_views.log 2>&1 || true
+	tail -1 $(LANE_LP_TRIAL_CHECKS)/lane_views.log | grep -E '^lane_views: (met|MISS on [0-9]+ items)$$'
+	$(ARCS_COMPARE) --new $(LANE_LP_TRIAL_RESULTS) --slacks $(LANE_LP_ARCS) > $(LANE_LP_TRIAL_CHECKS)/compare.txt 2>&1 || true
+	tail -1 $(LANE_LP_TRIAL_CHECKS)/compare.txt | grep -E '^lane_lp_arcs: (PASS|FAIL, [0-9]+ pins over their limit)' | cut -c1-120
+
 # What make signoff runs for release 1.2, after release 1.1: the lane to GDS and its views, its
 # sign-off run, the boundary checks against release 1.0's lane and release 1.1's flat timing,
 # then the top with the new lane
