@@ -44,6 +44,7 @@ Run                              RTL         Stage reached WNS (ns)         TNS 
 `top_lp_01_trial_lane`_          top, 1.2    GDS, sign-off +0.727 (signoff) 0   +0.093 (fast) 0                          router 0, deck clean   release 1.1 top, lane lp_01, block 91.74 mW
 `lane_lp_02_make_built`_         gates (1.2) GDS, sign-off +0.936 (signoff) 0   +0.096 (fast) 0                          router 0, deck clean   make-built, SIGNOFF PASS, 20.30 mW
 `top_lp_02_make_built_lane`_     top, 1.2    GDS, sign-off +0.727 (signoff) 0   +0.093 (fast) 0                          router 0, deck clean   SIGNOFF PASS, block 91.74 mW
+`lane_lp_03_boundary_routes`_    gates (1.2) views         not run          -   not run       0                          router 0, not run      lp_02 with release 1.0's boundary wires (trial)
 ================================ =========== ============= ================ === ============= ========================== ====================== ==============================================
 
 The lane in force is that of lane run 14, built from a clean checkout by
@@ -58,7 +59,11 @@ extracted figures; the other rows give placed timing, or the stage named.
 Release 1.2 implements the lane again for power (specification, Release
 1.2). Its measures were chosen from the analysis `power_01_lane_analysis`_ of
 lane run 14, and `lane_lp_01_clock_gates`_ is its first whole trial, whose
-row gives sign-off's figures and its power. It is not signed off.
+row gives sign-off's figures and its power. `lane_lp_02_make_built`_ is the
+same lane built by ``make``, signed off, and `lane_lp_02_before_after`_ sets
+it against lane run 14 table by table. `lane_lp_03_boundary_routes`_ lays
+release 1.0's wires on the boundary nets of that lane, a trial that stayed
+out of the flow. Release 1.2 is not declared.
 
 From top run 3 on, the top uses the lane's own views. Its rows give the flow's
 figures after the tree (run 3), the slow corner at global routing in wide mode
@@ -126,3 +131,5 @@ and `handoff_04_release_1_1`_ write release 1.1's again from ECO runs 2 and 3.
 .. _top_lp_01_trial_lane: top_lp_01_trial_lane.rst
 .. _lane_lp_02_make_built: lane_lp_02_make_built.rst
 .. _top_lp_02_make_built_lane: top_lp_02_make_built_lane.rst
+.. _lane_lp_02_before_after: lane_lp_02_before_after.rst
+.. _lane_lp_03_boundary_routes: lane_lp_03_boundary_routes.rst
