@@ -330,7 +330,8 @@ model-tests: eco-sources
 # and their whole sign-off runs. It builds nothing, so it runs after make signoff, and it
 # fails when a view is missing or is not the file that sign-off read.
 # The defaults are release 1.0's. Another release of the top sets its database folder, its
-# sign-off folder, the folder of its RTL and cases, and its name (make eco-handoff).
+# sign-off folder, the folder of its RTL and cases, and its name (make eco-handoff). Another
+# lane sets LANE_RESULTS and LANE_SIGNOFF.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CPUS ?= $(FLOW_CPUS)
 HANDOFF_OPENROAD = taskset -c $(HANDOFF_CPUS) openroad -no_init -no_splash -threads 1 -exit
@@ -339,6 +340,7 @@ HANDOFF_DB = $(HANDOFF_TOP)/6_final.odb
 HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/str_top
 HANDOFF_SOURCES ?= .
 HANDOFF_RELEASE ?= 1.0
+HANDOFF_SWITCHOVER_RELEASE ?= $(HANDOFF_RELEASE)
 HANDOFF_COMMIT ?= HEAD
 HANDOFF_TARGET ?= handoff
 
@@ -352,7 +354,8 @@ handoff:
 	    > $(HANDOFF)/logs/top_lef.log || { tail -3 $(HANDOFF)/logs/top_lef.log; false; }
 	$(MAKE) --no-print-directory top-views TOP_VIEWS=$(HANDOFF)
 	$(PYTHON) scripts/handoff/collect.py $(HANDOFF) --build $(BUILD) --top-results $(HANDOFF_TOP) \
-	    --top-signoff $(HANDOFF_TOP_SIGNOFF) --sources $(HANDOFF_SOURCES) --release $(HANDOFF_RELEASE) \
+	    --top-signoff $(HANDOFF_TOP_SIGNOFF) --lane-results $(LANE_RESULTS) --lane-signoff $(LANE_SIGNOFF) \
+	    --sources $(HANDOFF_SOURCES) --release $(HANDOFF_RELEASE) --switchover-release $(HANDOFF_SWITCHOVER_RELEASE) \
 	    --commit $(HANDOFF_COMMIT) --target $(HANDOFF_TARGET)
 
 # The top's Liberty views, one session a mode and corner, into TOP_VIEWS.

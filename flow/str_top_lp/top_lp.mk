@@ -75,7 +75,8 @@ LP_TOP_SIGNOFF_STEPS = lp-top-signoff $(filter-out lp-switchover lp-switchover-n
 LP_LEVELS = CHECKS=$(LP_CHECKS) TOP_SIGNOFF=$(LP_TOP_SIGNOFF) LANE_SIGNOFF=$(LANE_LP_SIGNOFF)
 LP_NETLIST_PAIR = $(ECO_RESULTS)/6_final.v $(LANE_LP_RESULTS)/6_final.v
 # Event reports carry release 1.1's fields
-LP_SWITCHOVER = taskset -c $(CHECK_CPUS) scripts/switchover/run.sh --release 1.1 --jobs 3
+LP_SWITCHOVER_RELEASE := 1.1
+LP_SWITCHOVER = taskset -c $(CHECK_CPUS) scripts/switchover/run.sh --release $(LP_SWITCHOVER_RELEASE) --jobs 3
 LP_SWITCHOVER_SDF = $(LP_SWITCHOVER) --sdf --top-signoff $(LP_TOP_SIGNOFF) --lane-signoff $(LANE_LP_SIGNOFF)
 
 .PHONY: lp-checks $(LP_CHECK_STEPS)
@@ -133,15 +134,17 @@ lp-antenna-strict:
 
 # Release 1.2's views, into build/handoff_1_2: the top with its new GDS and sign-off run, the
 # new lane, and release 1.1's RTL and cases for the switchover test. The lane's views are read
-# through LANE_RESULTS, and the lane's files in the folder are then held to the new lane's, so
-# that views of another lane fail the target.
+# through LANE_RESULTS and LANE_SIGNOFF, and the lane's files in the folder are then held to the
+# new lane's, so that views of another lane fail the target.
 LP_HANDOFF = $(BUILD)/handoff_1_2
 
 .PHONY: lp-handoff
 lp-handoff:
+	@$(LP_TOP_ODB_CHECK)
 	$(MAKE) --no-print-directory handoff HANDOFF=$(LP_HANDOFF) HANDOFF_TOP=$(LP_TOP_RESULTS) \
 	    HANDOFF_TOP_SIGNOFF=$(LP_TOP_SIGNOFF) HANDOFF_SOURCES=$(ECO_SRC) HANDOFF_RELEASE=1.2 HANDOFF_TARGET=lp-handoff \
-	    LANE_RESULTS=$(LANE_LP_RESULTS)
+	    HANDOFF_SWITCHOVER_RELEASE=$(LP_SWITCHOVER_RELEASE) HANDOFF_CPUS=$(CHECK_CPUS) \
+	    LANE_RESULTS=$(LANE_LP_RESULTS) LANE_SIGNOFF=$(LANE_LP_SIGNOFF)
 	cmp $(LP_HANDOFF)/str_top.gds $(LP_TOP_RESULTS)/6_final.gds
 	cmp $(LP_HANDOFF)/str_lane/str_lane.gds $(LANE_LP_RESULTS)/6_final.gds
 	cmp $(LP_HANDOFF)/str_lane/str_lane.lef $(LANE_LP_RESULTS)/str_lane.lef
@@ -149,4 +152,5 @@ lp-handoff:
 	    cmp $(LP_HANDOFF)/str_lane/str_lane_$$corner.lib $(LANE_LP_RESULTS)/str_lane_$$corner.lib; \
 	done
 	cmp $(LP_HANDOFF)/str_lane/str_lane.v $(LANE_LP_SIGNOFF)/layout/final.v
+	grep -- '^    scripts/switchover/run.sh --release $(LP_SWITCHOVER_RELEASE)$$' $(LP_HANDOFF)/README.rst
 	echo "$@: the folder holds the top GDS and the lane of release 1.2"

@@ -127,17 +127,20 @@ def main():
     parser.add_argument("--build", type=Path, default=Path("build"))
     parser.add_argument("--top-results", type=Path, help="folder of the top's final database (default: release 1.0's)")
     parser.add_argument("--top-signoff", type=Path, help="the top's whole sign-off run (default: build/signoff/str_top)")
+    parser.add_argument("--lane-results", type=Path, required=True, help="folder of the lane's final database and views")
+    parser.add_argument("--lane-signoff", type=Path, required=True, help="the lane's whole sign-off run")
     parser.add_argument("--sources", type=Path, default=Path("."),
                         help="folder holding the RTL and tests/cases of the release, for the switchover test")
     parser.add_argument("--release", default="1.0")
+    parser.add_argument("--switchover-release", help="release whose RTL the switchover test runs (default: --release)")
     parser.add_argument("--commit", default="HEAD", help="commit that the checkout's files are stated against")
     parser.add_argument("--target", default="handoff", help="make target named in the README")
     args = parser.parse_args()
 
     out = args.out
-    lane_results = args.build / "str_lane/results/ihp-sg13g2/str_lane/base"
+    lane_results = local(args.lane_results)
     top_results = local(args.top_results or args.build / "str_top/results/ihp-sg13g2/str_top/base")
-    lane_signoff = args.build / "signoff/str_lane"
+    lane_signoff = local(args.lane_signoff)
     top_signoff = local(args.top_signoff or args.build / "signoff/str_top")
     sources = local(args.sources)
     design = json.loads(Path("designs/str_top.json").read_text())
@@ -316,7 +319,6 @@ def main():
 
     verdict_rows = [[level, f"``{folder}``", reports[level]["verdict"], stamp(folder / "report.json")]
                     for level, folder in (("str_lane", lane_signoff), ("str_top", top_signoff))]
-    release_option = "" if args.release == "1.0" else f" --release {args.release}"
 
     # Opening paragraphs, filled since they carry paths and file names
     fill = lambda text: textwrap.fill(" ".join(text.split()), width=76, break_long_words=False,
@@ -332,6 +334,14 @@ def main():
                  was checked to be byte for byte the file it read, {checked} comparisons in all.
                  ``SHA256SUMS`` lists every file of the folder."""),
     ])
+
+    # Release of the switchover test's event reports
+    switchover_release = args.switchover_release or args.release
+    release_option = "" if switchover_release == "1.0" else f" --release {switchover_release}"
+    release_note = ""
+    if switchover_release != args.release:
+        release_note = fill(f"""Release {args.release} keeps the RTL and function of release {switchover_release},
+                                so its test runs with ``--release {switchover_release}``.""") + "\n\n"
 
     readme = f"""\
 ======================
@@ -420,7 +430,7 @@ Its output goes to ``build/`` inside that folder::
     scripts/switchover/run.sh{release_option}
     scripts/switchover/run.sh{release_option} --out build/netlist ../str_top.v ../str_lane/str_lane.v
 
-The kit is read from ``$PDK_ROOT`` (``/opt/pdk`` if unset). Notes on the
+{release_note}The kit is read from ``$PDK_ROOT`` (``/opt/pdk`` if unset). Notes on the
 script's options stand in ``switchover/scripts/switchover``.
 """
     (out / "README.rst").write_text(readme)
