@@ -230,13 +230,13 @@ Re-implementing the lane for power under release 1.1's frozen top
      - high
      - Every cell on a port's path keeps its released master and place, fixed before placement: port buffers and their hold delays, port registers, the cells on ``clk_dsp``, the first buffers of ``scan_en`` and ``rst_n``. New loads connect behind them. The LEF must equal release 1.0's and the Liberty pin capacitances must agree.
      - ``make lane-lp-boundary-check`` (every boundary cell against release 1.0's), ``make lane-lp-views`` (LEF and pin capacitances), before the top's sign-off run with the new lane
-     - the boundary cells and the LEF hold in trial ``lane_lp_01`` (305 cells as released, LEF identical). 152 pin capacitance figures differ by more than 0.6 fF, since the port nets' wires are routed anew: open in ``signoff/pending``
+     - the boundary cells and the LEF hold in runs ``lane_lp_01`` and ``lane_lp_02`` (305 cells as released, LEF identical). Open in ``signoff/pending``: 152 pin capacitance figures differ by more than 0.6 fF. With release 1.0's wires laid on the boundary nets (trial ``lane_lp_03``), 115 still do, inputs by up to 4.1 fF and outputs by up to 45.5 fF, since a net's extracted capacitance follows the wires around it, which a lane routed anew does not keep. The top's sign-off run with the new views passes (run ``top_lp_02``)
    * - P2
      - The 32 ``rpt_data`` registers share one enable, so a gate would replace their released leaf buffer and move their clock. Any change of a port register's insertion appears one for one in its pin's arcs, so a 0.10 ns insertion allowance contradicts a 30 ps arc rule. At the fast corner a capture 25 ps later at an input port register passes both rules, yet a top hold path that release 1.1 closed with 15 ps then fails flat timing by 10 ps, and the frozen top cannot take a hold buffer.
      - high
      - Port registers, and registers whose enable comes straight from a port, are not gated. Each port register is brought back to its own released arrival. Each pin's minimum and maximum arcs at each corner may change by no more than the smaller of 30 ps and the slack of the top's worst path through that pin in release 1.1's flat timing.
      - ``make lane-lp-arcs`` (every arc of every pin at slow, typical and fast against release 1.1's flat slacks from ``make lane-lp-pin-slacks``), flat timing across both levels in every mode and corner
-     - open: 113 pin and corner arcs over 30 ps in runs ``lane_lp_01`` and ``lane_lp_02`` (outputs' clock-to-output with new ``Q`` loads, the rebuilt ``rst_n`` and ``scan_en`` trees, port register clocks up to 47 ps off), in ``signoff/pending``. Flat timing across both levels meets in every mode and corner with the new lane (hold +0.092 ns at fast, run ``top_lp_02``)
+     - open: 113 pin and corner arcs over 30 ps in runs ``lane_lp_01`` and ``lane_lp_02`` (outputs' clock-to-output with other output net capacitances and new ``Q`` loads, the rebuilt ``rst_n`` and ``scan_en`` trees, port register clocks up to 47 ps off), 101 with release 1.0's boundary wires (trial ``lane_lp_03``), in ``signoff/pending``. Flat timing across both levels meets in every mode and corner with the new lane (hold +0.092 ns at fast, run ``top_lp_02``)
    * - P3
      - The block's 0.8 ns skew and 5.1 ns insertion count every sink, and the top's sinks cannot move. The lane's 0.6 ns spread alone lets gated registers arrive a gate stage later than release 1.0's, so block skew exceeds 0.8 ns whenever the top's earliest sink leads the lane's earliest by more than 0.2 ns, and a lane sink moved by the full spread meets the 5.1 ns insertion exactly.
      - medium

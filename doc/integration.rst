@@ -416,16 +416,16 @@ released master and place, so the top needs no new buffer or diode. What
 changes is the lane's netlist, GDS and Liberty views, the top's GDS (written
 again with the new lane's) and the block's power.
 
-The first trial (run ``lane_lp_01``) shows where the lane's views still
-differ from release 1.0's, which the top was closed against. Most input
-setup and hold arcs move by under 30 ps, but the ``rpt_data`` outputs'
-clock-to-output comes up to 232 ps earlier at the slow corner, ``rst_n``'s
-recovery arc 709 ps later and ``scan_en``'s 318 ps later, against top slacks
-through those pins of more than 1.1 ns. The pin capacitances move by about
-0.7 fF on inputs. Flat timing across both levels with the new lane has not
-been run yet, so no figure of the block with release 1.2's lane is given
-here.
-
+The new lane's views still differ from release 1.0's, which the top was
+closed against (runs ``lane_lp_02`` and ``lane_lp_03``). Most input setup and
+hold arcs move by under 30 ps, but the ``rpt_data`` outputs' clock-to-output
+moves by up to 248 ps at the slow corner, ``rst_n``'s recovery and removal
+arcs by up to 709 ps and ``scan_en``'s by up to 318 ps. Input pin
+capacitances move by up to 4 fF, ``rst_n``'s by 42 fF. The top's sign-off
+with the new views passes, and flat timing across both levels, which reads
+the new lane's netlist and parasitics, meets in every mode and corner (hold
++0.092 ns at fast, run ``top_lp_02``). The block takes 91.74 mW on the
+workload with the new lane, against 143.77 mW.
 
 Not checked
 ===========

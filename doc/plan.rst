@@ -816,6 +816,18 @@ net come from the tree and take their released names, masters and places
 right after it is built. ``boundary_check.tcl`` compares every one of these
 cells with release 1.0's on the final lane.
 
+The cells hold, but the wires between them are routed anew, and the views
+follow the wires. A pin's capacitance in the views is its net's extracted
+capacitance, which depends on the wires beside, below and above the net as
+well as on its own. Trial ``lane_lp_03`` laid release 1.0's wires shape for
+shape on every net between boundary cells and ports: the same 500 um output
+wire of ``rpt_data[27]`` then extracts at 49.5 fF against release 1.0's
+93.5 fF, and inputs still move by up to 4 fF. A lane implemented again
+cannot therefore hold its pin capacitances within 0.6 fF of release 1.0's,
+nor the output arcs that depend on them, and the top's sign-off with the
+new views and flat timing across both levels decide instead whether the top
+still closes.
+
 Clock tree
 ----------
 

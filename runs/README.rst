@@ -102,7 +102,8 @@ than build them: `checks_01_flat_timing_and_clock_tree`_,
 `scan_shift_01_every_chain`_, `switchover_01`_, `switchover_02_netlist`_,
 `switchover_03_sdf`_, `antenna_01_strict_deck`_, `checks_03_clean_signoff`_ and, for release 1.1,
 `checks_04_release_1_1`_ (on ECO run 1), `checks_05_release_1_1`_ (on ECO run 2)
-and `checks_06_release_1_1`_ (on ECO run 3).
+and `checks_06_release_1_1`_ (on ECO run 3), and for release 1.2
+`checks_07_release_1_2`_ (release 1.1's top with lane run ``lane_lp_02``).
 `clean_01_both_releases`_ and `clean_02_both_releases`_ run ``make signoff`` of both
 releases from an empty build folder.
 `views_01_sample_bus_arcs`_ adds the sample bus's arcs to the top's Liberty
@@ -126,6 +127,7 @@ and `handoff_04_release_1_1`_ write release 1.1's again from ECO runs 2 and 3.
 .. _checks_06_release_1_1: checks_06_release_1_1.rst
 .. _handoff_04_release_1_1: handoff_04_release_1_1.rst
 .. _clean_02_both_releases: clean_02_both_releases.rst
+.. _checks_07_release_1_2: checks_07_release_1_2.rst
 .. _lane_lp_01_clock_gates: lane_lp_01_clock_gates.rst
 .. _power_01_lane_analysis: power_01_lane_analysis.rst
 .. _top_lp_01_trial_lane: top_lp_01_trial_lane.rst
