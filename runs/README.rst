@@ -105,7 +105,7 @@ than build them: `checks_01_flat_timing_and_clock_tree`_,
 and `checks_06_release_1_1`_ (on ECO run 3), and for release 1.2
 `checks_07_release_1_2`_ (release 1.1's top with lane run ``lane_lp_02``).
 `clean_01_both_releases`_ and `clean_02_both_releases`_ run ``make signoff`` of both
-releases from an empty build folder.
+releases from an empty build folder, and `clean_03_three_releases`_ of all three.
 `views_01_sample_bus_arcs`_ adds the sample bus's arcs to the top's Liberty
 views and compares them with flat timing, `handoff_02_release_1_1`_
 writes the hand-off views of both releases, and `handoff_03_release_1_1`_
@@ -128,6 +128,7 @@ and `handoff_04_release_1_1`_ write release 1.1's again from ECO runs 2 and 3.
 .. _handoff_04_release_1_1: handoff_04_release_1_1.rst
 .. _clean_02_both_releases: clean_02_both_releases.rst
 .. _checks_07_release_1_2: checks_07_release_1_2.rst
+.. _clean_03_three_releases: clean_03_three_releases.rst
 .. _lane_lp_01_clock_gates: lane_lp_01_clock_gates.rst
 .. _power_01_lane_analysis: power_01_lane_analysis.rst
 .. _top_lp_01_trial_lane: top_lp_01_trial_lane.rst
