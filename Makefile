@@ -333,7 +333,8 @@ model-tests: eco-sources
 # sign-off folder, the folder of its RTL and cases, and its name (make eco-handoff). Another
 # lane sets LANE_RESULTS and LANE_SIGNOFF.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_CPUS ?= $(FLOW_CPUS)
+# Cores of its own, so that a hand-off can run beside a flow run
+HANDOFF_CPUS ?= 12-14
 HANDOFF_OPENROAD = taskset -c $(HANDOFF_CPUS) openroad -no_init -no_splash -threads 1 -exit
 HANDOFF_TOP ?= $(STR_TOP_RESULTS)
 HANDOFF_DB = $(HANDOFF_TOP)/6_final.odb
@@ -390,7 +391,9 @@ lane-signoff: lane
 # for release 1.0, then for release 1.1's ECO on its top, then for release 1.2's lane and
 # the top with it.
 # The lane's sign-off runs beside its views and the top's build, on the lane's cores,
-# and the top's sign-off, which reads the lane's verdict, follows both.
+# and the top's sign-off, which reads the lane's verdict, follows both. Release 1.2's lane
+# needs only release 1.0's lane, so its flow, views and sign-off run beside release 1.0's
+# top and release 1.1, and the rest of release 1.2 follows release 1.1.
 # Each step runs even when one before it fails, and the target fails if any did.
 SIGNOFF_CHECKS := lane-utilization channel-widths flat-timing lane-clock-tree clock-tree scan-shift \
     switchover four-state switchover-sdf four-state-netlist
@@ -402,13 +405,23 @@ signoff:
 	for step in lane lane-check; do \
 	    $(MAKE) --no-print-directory $$step || { echo "make signoff: $$step failed" >&2; status=1; }; \
 	done; \
+	{ for step in $(LP_LANE_SIGNOFF_STEPS); do \
+	    $(MAKE) --no-print-directory $$step || echo $$step >> $(BUILD)/signoff.failed; \
+	done; } > $(BUILD)/signoff_lane_lp.log 2>&1 & \
+	lane_lp=$$!; \
 	{ $(MAKE) --no-print-directory lane-signoff || echo lane-signoff >> $(BUILD)/signoff.failed; } & \
+	lane_signoff=$$!; \
 	for step in lane-abstract str_top; do \
 	    $(MAKE) --no-print-directory $$step || { echo "make signoff: $$step failed" >&2; status=1; }; \
 	done; \
-	wait; \
-	if [ -f $(BUILD)/signoff.failed ]; then echo "make signoff: lane-signoff failed" >&2; status=1; fi; \
-	for step in str_top-signoff $(SIGNOFF_CHECKS) $(ECO_SIGNOFF_STEPS) $(LP_SIGNOFF_STEPS); do \
+	wait $$lane_signoff; \
+	for step in str_top-signoff $(SIGNOFF_CHECKS) $(ECO_SIGNOFF_STEPS); do \
 	    $(MAKE) --no-print-directory $$step || { echo "make signoff: $$step failed" >&2; status=1; }; \
 	done; \
+	wait $$lane_lp; \
+	cat $(BUILD)/signoff_lane_lp.log; \
+	for step in $(LP_SIGNOFF_STEPS); do \
+	    $(MAKE) --no-print-directory $$step || { echo "make signoff: $$step failed" >&2; status=1; }; \
+	done; \
+	if [ -f $(BUILD)/signoff.failed ]; then sed 's/^/make signoff: /; s/$$/ failed/' $(BUILD)/signoff.failed >&2; status=1; fi; \
 	exit $$status

@@ -5,31 +5,42 @@ LANE_LP_SIGNOFF ?= $(BUILD)/signoff/str_lane_lp
 CHECKS_LP ?= $(BUILD)/checks_lp
 
 
-# Views: the LEF byte for byte, and every pin's capacitance in the slow, typical and fast Liberty
+# Views: the LEF byte for byte, and a report of every pin's capacitance in the slow, typical and
+# fast Liberty against release 1.0's, which lists capacitances beyond their bound without failing
 
 .PHONY: lane-lp-views lane-lp-views-bad
 lane-lp-views:
 	mkdir -p $(CHECKS_LP)
 	tclsh scripts/boundary/lane_views.tcl $(LANE_RESULTS) $(LANE_LP_RESULTS) 2>&1 | tee $(CHECKS_LP)/lane_views.log
 
-# Release 1.0's views with one pin moved in the LEF, and with one capacitance 20% high. The
-# target passes only when the check fails on each damage and names it.
+# Release 1.0's views with one pin moved in the LEF, with cfg_valid left out of the typical
+# Liberty, and with its capacitance line there cut short. The target passes only when the report
+# fails on each damage and names it, and lists a capacitance 20% high without failing.
 VIEWS_BAD := $(CHECKS_LP)/views_bad
+VIEWS_DAMAGE = $(PYTHON) scripts/arcs/damage_views.py --views $(LANE_RESULTS)
 
 lane-lp-views-bad:
 	rm -rf $(VIEWS_BAD)
 	tclsh scripts/boundary/damage_views.tcl $(LANE_RESULTS) $(VIEWS_BAD)/moved_pin $(VIEWS_BAD)/high_capacitance
-	for damage in moved_pin high_capacitance; do \
-	    if tclsh scripts/boundary/lane_views.tcl $(LANE_RESULTS) $(VIEWS_BAD)/$$damage > $(VIEWS_BAD)/$$damage.log 2>&1; then \
+	$(VIEWS_DAMAGE) --out $(VIEWS_BAD)/dropped_pin --drop-pin typ cfg_valid
+	$(VIEWS_DAMAGE) --out $(VIEWS_BAD)/cut_line --cut typ cfg_valid capacitance
+	for damage in moved_pin dropped_pin/views cut_line/views; do \
+	    log=$(VIEWS_BAD)/$${damage%%/*}.log; \
+	    if tclsh scripts/boundary/lane_views.tcl $(LANE_RESULTS) $(VIEWS_BAD)/$$damage > $$log 2>&1; then \
 	        echo "lane-lp-views-bad: the views with $$damage passed"; exit 1; \
 	    fi; \
-	    echo "$$damage:"; grep -E '^(LEF|largest|  miss|lane_views)' $(VIEWS_BAD)/$$damage.log || tail -3 $(VIEWS_BAD)/$$damage.log; \
+	    echo "$$damage:"; grep -E '^(LEF|  fail|lane_views)|line [0-9]+: cannot read' $$log || tail -3 $$log; \
 	done
-	grep -qx '  miss: LEF differs in PIN clk_dsp' $(VIEWS_BAD)/moved_pin.log
-	grep -qx 'lane_views: MISS on 1 items' $(VIEWS_BAD)/moved_pin.log
-	grep -q '^  miss: cfg_valid capacitance typ ' $(VIEWS_BAD)/high_capacitance.log
-	grep -qx 'lane_views: MISS on 1 items' $(VIEWS_BAD)/high_capacitance.log
-	echo "lane-lp-views-bad: failed on the moved pin and on the high capacitance, as it must"
+	grep -qx '  fail: LEF differs in PIN clk_dsp' $(VIEWS_BAD)/moved_pin.log
+	grep -qx 'lane_views: FAIL on 1 items' $(VIEWS_BAD)/moved_pin.log
+	grep -qx "  fail: cfg_valid is missing from the new lane's str_lane_typ.lib" $(VIEWS_BAD)/dropped_pin.log
+	grep -qx 'lane_views: FAIL on 1 items' $(VIEWS_BAD)/dropped_pin.log
+	grep -q "^[^ ]*str_lane_typ.lib line [0-9]*: cannot read 'capacitance : 0.'$$" $(VIEWS_BAD)/cut_line.log
+	tclsh scripts/boundary/lane_views.tcl $(LANE_RESULTS) $(VIEWS_BAD)/high_capacitance > $(VIEWS_BAD)/high_capacitance.log 2>&1
+	grep -E '^(  over|lane_views)' $(VIEWS_BAD)/high_capacitance.log
+	grep -q '^  over: cfg_valid capacitance typ ' $(VIEWS_BAD)/high_capacitance.log
+	grep -qE '^lane_views: LEF identical, 1 of [0-9]+ pin capacitance figures beyond their bound$$' $(VIEWS_BAD)/high_capacitance.log
+	echo "lane-lp-views-bad: failed on the moved pin, the missing pin and the cut line, and listed the high capacitance, as it must"
 
 
 # clk_dsp window: the earliest and latest lane sink at each corner, from release 1.1's flat clock
@@ -67,7 +78,7 @@ $(WINDOW_DIR)/window.txt: scripts/boundary/window.tcl $(WINDOW_TOP_SINKS) $(WIND
     $(wildcard $(WINDOW_REPORT)/top_*.log)
 	tclsh scripts/boundary/window.tcl $(WINDOW_DIR) $(WINDOW_REPORT) $@
 
-.PHONY: lane-lp-window lane-lp-clock-tree lane-lp-clock-tree-bad
+.PHONY: lane-lp-window lane-lp-clock-tree lane-lp-clock-tree-bad lane-lp-clock-tree-dead-bad
 lane-lp-window: $(WINDOW_DIR)/window.txt
 	grep '^window ' $<
 
@@ -87,8 +98,22 @@ lane_window_check = mkdir -p $(3); \
     done; \
     exit $$status
 
+# NETLIST SPEF LOG: the lane's clk_dsp tree cells that reach no sink. The tree is the same at
+# every corner, so the slow one serves.
+lane_dead_check = status=0; \
+    LEVEL=lane MODE=wide CORNER=slow LANE_NETLIST=$(1) LANE_SPEF=$(2) \
+        $(CHECK_STA) scripts/clock_dead_cells.tcl > $(3) 2>&1 || status=1; \
+    grep -E '^(clk_dsp tree|  dead|clock_tree|Error)' $(3) || tail -3 $(3); \
+    exit $$status
+
+# Release 1.0's lane keeps the tree builder's 400 dummy loads and nine buffers that reach no
+# sink, so only release 1.2's lane is held to the dead-cell rule.
 lane-lp-clock-tree: $(LANE_LP_WINDOW)
-	$(call lane_window_check,$(LANE_LP_SIGNOFF),$(LANE_LP_WINDOW),$(CHECKS_LP)/clock_tree)
+	status=0; \
+	( $(call lane_window_check,$(LANE_LP_SIGNOFF),$(LANE_LP_WINDOW),$(CHECKS_LP)/clock_tree) ) || status=1; \
+	( $(call lane_dead_check,$(LANE_LP_SIGNOFF)/layout/final.v,$(LANE_LP_SIGNOFF)/parasitics/%.spef,$(CHECKS_LP)/clock_tree/lane_dead_cells.log) ) \
+	    || status=1; \
+	exit $$status
 
 # Release 1.0's lane against a damaged window: 1 ns later at slow, 1 ns earlier at fast, and a
 # skew bound of 0.1 ns at typ. The target passes only when each corner fails on its damage
@@ -111,3 +136,28 @@ lane-lp-clock-tree-bad: $(LANE_LP_WINDOW)
 	grep -qE '^clock_window typ: MISS, skew [^;]*$$' $(CLOCK_TREE_BAD)/run.log
 	grep -qE '^clock_window fast: MISS, latest [^;]*$$' $(CLOCK_TREE_BAD)/run.log
 	echo "lane-lp-clock-tree-bad: each corner failed on its damaged bound, as it must"
+
+# Release 1.0's lane with the output of one leaf buffer cut from its six registers. That lane
+# already fails on its own dead cells, so the check runs on both netlists, and the target passes
+# only when the damaged one fails with the cut buffer as its one further dead cell.
+DEAD_BAD := $(CHECKS_LP)/clock_tree_dead_bad
+DEAD_BAD_CELL := clkbuf_leaf_1_clk_dsp_regs
+
+lane-lp-clock-tree-dead-bad:
+	rm -rf $(DEAD_BAD)
+	mkdir -p $(DEAD_BAD)
+	sed 's/^\( sg13g2_buf_16 $(DEAD_BAD_CELL) (\.X(\)[^)]*)/\1)/' $(LANE_SIGNOFF)/layout/final.v > $(DEAD_BAD)/final.v
+	[ $$(diff $(LANE_SIGNOFF)/layout/final.v $(DEAD_BAD)/final.v | grep -c '^>') = 1 ]
+	( $(call lane_dead_check,$(LANE_SIGNOFF)/layout/final.v,$(LANE_SIGNOFF)/parasitics/%.spef,$(DEAD_BAD)/release_1_0.log) ) \
+	    > /dev/null || true
+	if ( $(call lane_dead_check,$(DEAD_BAD)/final.v,$(LANE_SIGNOFF)/parasitics/%.spef,$(DEAD_BAD)/damaged.log) ) > /dev/null; then \
+	    echo "lane-lp-clock-tree-dead-bad: the lane with $(DEAD_BAD_CELL) cut passed"; exit 1; \
+	fi
+	for run in release_1_0 damaged; do \
+	    grep '^  dead ' $(DEAD_BAD)/$$run.log > $(DEAD_BAD)/$$run.dead || true; \
+	    echo "$$run:"; grep -E '^(clk_dsp tree|clock_tree|Error)' $(DEAD_BAD)/$$run.log || tail -3 $(DEAD_BAD)/$$run.log; \
+	done
+	diff $(DEAD_BAD)/release_1_0.dead $(DEAD_BAD)/damaged.dead | grep '^[<>]' | tee $(DEAD_BAD)/added.dead || true
+	[ "$$(cat $(DEAD_BAD)/added.dead)" = ">   dead $(DEAD_BAD_CELL) sg13g2_buf_16" ]
+	grep -qE '^clock_tree lane dead cells: [0-9]+, MISS$$' $(DEAD_BAD)/damaged.log
+	echo "lane-lp-clock-tree-dead-bad: failed on the cut buffer, as it must"

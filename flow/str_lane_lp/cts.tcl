@@ -155,6 +155,38 @@ proc load_count {net} {
     return $count
 }
 
+# Tree cells left without a sink
+# Moving a gate's or an SRAM's clock pin up the tree, and a port register to another net,
+# leaves the buffers that served it alone with nothing to drive. They are taken out, with
+# any chain above them that then drives nothing either.
+proc remove_dead_tree_cells {} {
+    set block [ord::get_db_block]
+    set removed 0
+    while {1} {
+        set dead {}
+        foreach inst [$block getInsts] {
+            if {[$inst isDoNotTouch] || ![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            set net [[$inst getFirstOutput] getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [load_count $net] == 0
+                && [llength [$net getBTerms]] == 0} {
+                lappend dead $inst $net
+            }
+        }
+        if {[llength $dead] == 0} {
+            break
+        }
+        foreach {inst net} $dead {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr removed
+        }
+    }
+    estimate_parasitics -placement
+    return $removed
+}
+
 # A delay cell ahead of a cell's clock input, or after a boundary cell, which
 # keeps its input
 proc add_delay {root_inst master name} {
@@ -320,6 +352,8 @@ foreach inst [[ord::get_db_block] getInsts] {
         [$inst getName] $before [get_property [get_pins $pin_name] arrival_max_rise] [$net getName] [expr {$goal + $advance}]]
 }
 
+puts "Clock tree: [remove_dead_tree_cells] cells without a sink taken out after the gates and SRAMs moved"
+
 # Port registers' clock
 # Each port register's arrival shows one for one in the lane's timing views,
 # so each is brought back to its own released arrival: it takes its clock
@@ -390,6 +424,7 @@ foreach pass {1 2 3} {
     incr moved $pass_moves
 }
 puts "Port registers: $moved clock connections moved"
+puts "Clock tree: [remove_dead_tree_cells] cells without a sink taken out after the port registers moved"
 
 # Port registers against release 1.0's
 lassign [branch_map] branch_of roots

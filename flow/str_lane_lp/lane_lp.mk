@@ -9,9 +9,11 @@ LANE_LP_RESULTS ?= $(LANE_LP)/results/ihp-sg13g2/str_lane/base
 LANE_LP_SIGNOFF ?= $(BUILD)/signoff/str_lane_lp
 LANE_LP_JSON := designs/str_lane_lp.json
 LANE_LP_BOUNDARY := flow/str_lane_lp/release_boundary.tcl
+LANE_LP_TOP_METAL := flow/str_lane_lp/top_port_metal.txt
 LANE_LP_ORFS := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL taskset -c $(FLOW_CPUS) make --no-print-directory -C $(FLOW_HOME) \
     DESIGN_CONFIG=$(CURDIR)/flow/str_lane_lp/config.mk WORK_HOME=$(CURDIR)/$(LANE_LP) \
-    DESIGN_JSON=$(CURDIR)/$(LANE_LP_JSON) LANE_BOUNDARY=$(CURDIR)/$(LANE_LP_BOUNDARY)
+    DESIGN_JSON=$(CURDIR)/$(LANE_LP_JSON) LANE_BOUNDARY=$(CURDIR)/$(LANE_LP_BOUNDARY) \
+    LANE_TOP_METAL=$(CURDIR)/$(LANE_LP_TOP_METAL)
 
 LANE_LP_CONFIG := flow/str_lane_lp/config.mk flow/str_lane_lp/synth.tcl $(LANE_CONFIG)
 LANE_LP_SYNTH_IN = $(LANE_LP_CONFIG) $(LANE_SDC) $(LANE_LP_JSON) $(call design_files,$(LANE_LP_JSON))
@@ -22,16 +24,27 @@ LANE_LP_PLACE_IN = $(LANE_LP)/floorplan.stamp flow/common/scan.tcl flow/str_lane
 LANE_LP_CTS_IN = $(LANE_LP)/place.stamp flow/common/post_cts.tcl flow/str_lane_lp/cts.tcl
 LANE_LP_GRT_IN = $(LANE_LP)/cts.stamp flow/common/global_route.tcl flow/common/hold_fast.tcl \
     flow/str_lane_lp/global_route.tcl flow/str_lane_lp/antennas.tcl
-LANE_LP_ROUTE_IN = $(LANE_LP)/grt.stamp flow/str_lane_lp/antenna_eco.tcl
+LANE_LP_ROUTE_IN = $(LANE_LP)/grt.stamp flow/str_lane_lp/antenna_eco.tcl $(LANE_LP_TOP_METAL)
 LANE_LP_FINAL_IN = $(LANE_LP)/route.stamp
 
-.PHONY: lane-lp-boundary lane-lp-synth lane-lp-floorplan lane-lp-place lane-lp-cts lane-lp-grt lane-lp-route lane-lp
+.PHONY: lane-lp-boundary lane-lp-top-metal lane-lp-synth lane-lp-floorplan lane-lp-place lane-lp-cts lane-lp-grt lane-lp-route lane-lp
 lane-lp-boundary: lane
 	mkdir -p $(LANE_LP)
 	RELEASE_DB=$(LANE_RESULTS)/6_final.odb LANE_BOUNDARY=$(LANE_LP)/release_boundary.tcl LIBS="$(SLOW_LIBS)" \
 	    $(OPENROAD) flow/str_lane_lp/boundary_capture.tcl > $(LANE_LP)/boundary.log
 	diff $(LANE_LP_BOUNDARY) $(LANE_LP)/release_boundary.tcl
 	@echo "lane-lp-boundary: $(LANE_LP_BOUNDARY) is release 1.0's lane boundary"
+
+# The top's metal on each lane input, which the lane's antenna step adds, is read from release
+# 1.1's top and stands in top_port_metal.txt, so the lane needs no top to be built. make
+# lane-lp-top-metal writes it again and fails if it differs.
+lane-lp-top-metal:
+	@$(LP_TOP_ODB_CHECK)
+	mkdir -p $(LANE_LP)
+	TOP_DB=$(LP_TOP_ODB) OUTPUT=$(LANE_LP)/top_port_metal.txt $(OPENROAD) flow/str_lane_lp/top_port_metal.tcl \
+	    > $(LANE_LP)/top_port_metal.log
+	diff $(LANE_LP_TOP_METAL) $(LANE_LP)/top_port_metal.txt
+	@echo "lane-lp-top-metal: $(LANE_LP_TOP_METAL) is release 1.1's top"
 
 lane-lp-synth:
 	@$(STAGE) $(LANE_LP)/synth.stamp $(LANE_LP_SYNTH_IN) -- $(MAKE) --no-print-directory run-lane-lp-synth
@@ -173,12 +186,15 @@ lane-lp-routes-trial: lane-lp
 	done
 	mkdir -p $(LANE_LP_TRIAL_CHECKS)
 	tclsh scripts/boundary/lane_views.tcl $(LANE_RESULTS) $(LANE_LP_TRIAL_RESULTS) > $(LANE_LP_TRIAL_CHECKS)/lane_views.log 2>&1 || true
-	tail -1 $(LANE_LP_TRIAL_CHECKS)/lane_views.log | grep -E '^lane_views: (met|MISS on [0-9]+ items)$$'
+	tail -1 $(LANE_LP_TRIAL_CHECKS)/lane_views.log \
+	    | grep -E '^lane_views: LEF identical, [0-9]+ of [0-9]+ pin capacitance figures beyond their bound$$'
 	$(ARCS_COMPARE) --new $(LANE_LP_TRIAL_RESULTS) --slacks $(LANE_LP_ARCS) > $(LANE_LP_TRIAL_CHECKS)/compare.txt 2>&1 || true
-	tail -1 $(LANE_LP_TRIAL_CHECKS)/compare.txt | grep -E '^lane_lp_arcs: (PASS|FAIL, [0-9]+ pins over their limit)' | cut -c1-120
+	tail -1 $(LANE_LP_TRIAL_CHECKS)/compare.txt | grep -E '^lane_lp_arcs: [0-9]+ of [0-9]+ pins at a corner beyond their bound; ' \
+	    | cut -c1-120
 
-# What make signoff runs for release 1.2, after release 1.1: the lane to GDS and its views, its
-# sign-off run, the boundary checks against release 1.0's lane and release 1.1's flat timing,
-# then the top with the new lane
-LP_SIGNOFF_STEPS = lane-lp-boundary lane-lp-abstract lane-lp-check lane-lp-signoff lane-lp-boundary-check \
-    lane-lp-utilization lane-lp-views lane-lp-arcs lane-lp-clock-tree $(LP_TOP_SIGNOFF_STEPS)
+# What make signoff runs for release 1.2: the lane to GDS with its views and sign-off run beside
+# releases 1.0 and 1.1, then after release 1.1 the boundary checks against release 1.0's lane and
+# release 1.1's flat timing, and the top with the new lane
+LP_LANE_SIGNOFF_STEPS = lane-lp-boundary lane-lp-abstract lane-lp-check lane-lp-signoff lane-lp-boundary-check \
+    lane-lp-utilization
+LP_SIGNOFF_STEPS = lane-lp-top-metal lane-lp-views lane-lp-arcs lane-lp-clock-tree $(LP_TOP_SIGNOFF_STEPS)

@@ -63,7 +63,8 @@ lp-top-signoff: lp-top-gds
 # The project's checks on release 1.2: release 1.1's top with its new GDS and sign-off run,
 # the new lane, and release 1.1's RTL in build/eco/src, which make eco-sources writes.
 # Those that read a sign-off folder come first, since a new sign-off run empties it.
-LP_CHECK_STEPS := lp-flat-timing lp-clock-tree lp-switchover-sdf lp-switchover-sdf-late lp-handoff \
+LP_CHECK_STEPS := lp-flat-timing lp-pin-groups eco-pin-groups pin-groups-table lp-scan-en-settling \
+    lp-clock-tree lp-switchover-sdf lp-switchover-sdf-late lp-handoff \
     lp-smp-arcs-check lp-channel-widths lp-scan-shift lp-four-state-netlist lp-switchover \
     lp-switchover-netlist lp-antenna-strict
 
