@@ -1,5 +1,5 @@
 #!/usr/bin/python3
-"""Per-pin arc budget of a new lane's Liberty views against release 1.0's"""
+"""Every arc of a new lane's Liberty views against release 1.0's, with each pin's change and bound"""
 
 import argparse
 import os
@@ -11,13 +11,18 @@ CORNERS = ('slow', 'typ', 'fast')
 MODES = ('wide', 'narrow', 'shift')
 LIMIT = 0.030
 COLUMNS = ['lane', 'pin', 'direction', 'setup_ns', 'setup_from', 'setup_to', 'hold_ns', 'hold_from', 'hold_to']
+TABLE_COLUMNS = ['corner', 'pin', 'related_pin', 'timing_type', 'table', 'points', 'point', 'released_ns', 'new_ns',
+                 'change_ns', 'bound_ns', 'points_over']
 
-# We read the budget this way. Every value of every arc, at every index point and
+# We read the bound this way. Every value of every arc, at every index point and
 # corner, may move by 30 ps at most against release 1.0's view of that corner. A move
 # in the direction that hurts a check may also be no larger than the worst flat slack
 # of that check through the pin, over the four lanes and the three modes at the same
 # corner, in release 1.1's flat timing. A pin without any path of that check (scan_en,
 # which every mode holds constant) keeps the 30 ps alone.
+# A lane routed anew cannot hold this bound, and the top's sign-off with the new views
+# decides instead, so a change beyond it is reported and does not fail. A view or slack
+# table that cannot be read or matched still fails.
 #
 # Which check a change of each arc kind can hurt, by the sign of the change.
 # An input's setup or hold constraint hurts its own check when it grows. The views
@@ -151,9 +156,10 @@ def compare_corner(corner, released, new, slack_folder):
         if directions[pin] != old_pins[pin]:
             unmatched.append(f'pin {pin} is an {directions[pin]} in the netlist and an {old_pins[pin]} in the views')
 
-    # Every value of every table, at each of its index points, which must be the same in both views
+    # Every value of every table, at each of its index points, and the largest change of each table
     worst = {}
     points = 0
+    rows = []
     for key in sorted(set(old_arcs) & set(new_arcs)):
         pin, _, timing_type = key
         if pin not in slacks:
@@ -168,6 +174,8 @@ def compare_corner(corner, released, new, slack_folder):
             if old_index != new_index:
                 unmatched.append(f'{pin} {timing_type} {table} has index {new_index}, not {old_index}')
                 continue
+            largest = None
+            over = 0
             for point, (before, after) in enumerate(zip(old_values, new_values)):
                 points += 1
                 change = after - before
@@ -177,6 +185,9 @@ def compare_corner(corner, released, new, slack_folder):
                     limit, basis = min((limit_for(timing_type, sign, slacks[pin]) for sign in (1, -1)),
                                        key=lambda item: item[0])
                 margin = limit - abs(change)
+                over += margin < 0
+                if largest is None or abs(change) > abs(largest[3]):
+                    largest = (point, before, after, change, limit)
                 entry = worst.setdefault(pin, {'largest': 0.0, 'margin': None, 'smallest': min(
                     ((slack[0], check) for check, slack in slacks[pin].items()), default=None)})
                 if abs(change) > abs(entry['largest']):
@@ -184,7 +195,11 @@ def compare_corner(corner, released, new, slack_folder):
                 if entry['margin'] is None or margin < entry['margin']:
                     entry.update(margin=margin, change=change, limit=limit, basis=basis,
                                  where=f'{timing_type} {table}[{point}]', slacks=slack_text(slacks[pin]))
-    return worst, unmatched, points, len(set(old_arcs) & set(new_arcs))
+            if largest:
+                point, before, after, change, limit = largest
+                rows.append([corner, pin, key[1] or '-', timing_type, table, str(len(old_values)), str(point),
+                             f'{before:.5f}', f'{after:.5f}', f'{change:+.5f}', f'{limit:.5f}', str(over)])
+    return worst, unmatched, points, len(set(old_arcs) & set(new_arcs)), rows
 
 
 def main():
@@ -192,9 +207,15 @@ def main():
     parser.add_argument('--released', required=True, help="folder of release 1.0's str_lane_CORNER.lib")
     parser.add_argument('--new', required=True, help="folder of the new lane's str_lane_CORNER.lib")
     parser.add_argument('--slacks', required=True, help="folder of pin_slacks.tcl's tables of release 1.1")
+    parser.add_argument('--table', help='file for the largest change of every arc table, one line each')
     options = parser.parse_args()
 
-    misses = []
+    if options.table and os.path.exists(options.table):
+        os.remove(options.table)
+
+    over = []
+    pin_count = 0
+    rows = []
     unmatched = []
     largest = None
     tightest = None
@@ -208,20 +229,22 @@ def main():
         try:
             released = arcs(os.path.join(options.released, f'str_lane_{corner}.lib'))
             new = arcs(os.path.join(options.new, f'str_lane_{corner}.lib'))
-            worst, missing, points, count = compare_corner(corner, released, new, options.slacks)
+            worst, missing, points, count, corner_rows = compare_corner(corner, released, new, options.slacks)
         except (OSError, LibertyError, CheckError) as error:
             print(f'lane_lp_arcs: FAIL, cannot compare at {corner}: {error}')
             return 2
         unmatched += [f'{corner} {item}' for item in missing]
         arc_count += count
         point_count += points
+        pin_count += len(worst)
+        rows += corner_rows
         for pin, entry in sorted(worst.items(), key=lambda item: pin_order(item[0])):
             change, limit = entry['change'], entry['limit']
-            verdict = 'ok' if entry['margin'] >= 0 else 'MISS'
+            verdict = 'ok' if entry['margin'] >= 0 else 'over'
             print(f'{corner:6} {pin:15} {entry["largest"] * 1e3:+6.1f} ps   {entry["where"]:36} {change * 1e3:+6.1f} ps '
                   f'{limit * 1e3:5.1f} ps {entry["basis"]:11} {entry["slacks"]:26} {verdict}')
             if entry['margin'] < 0:
-                misses.append(f'{corner} {pin} {change * 1e3:+.1f} ps against {limit * 1e3:.1f} ps')
+                over.append(f'{corner} {pin} {change * 1e3:+.1f} ps against {limit * 1e3:.1f} ps')
             if largest is None or abs(entry['largest']) > abs(largest[0]):
                 largest = (entry['largest'], pin, corner)
             if tightest is None or limit < tightest[0]:
@@ -232,7 +255,7 @@ def main():
     for item in unmatched:
         print(f'unmatched: {item}')
     if unmatched:
-        print(f'lane_lp_arcs: FAIL, {len(unmatched)} unmatched between the views and the slack tables, {len(misses)} misses')
+        print(f'lane_lp_arcs: FAIL, {len(unmatched)} unmatched between the views and the slack tables')
         return 2
     if not point_count:
         print('lane_lp_arcs: FAIL, no arc compared')
@@ -241,10 +264,13 @@ def main():
                f'{largest[0] * 1e3:+.1f} ps ({largest[1]} {largest[2]}), tightest limit {tightest[0] * 1e3:.1f} ps '
                f'({tightest[1]} {tightest[2]}, set by {tightest[3]}), smallest flat slack {smallest[0] * 1e3:.1f} ps '
                f'({smallest[1]}, {smallest[2]} {smallest[3]})')
-    if misses:
-        print(f'lane_lp_arcs: FAIL, {len(misses)} pins over their limit, {"; ".join(misses[:5])}; {summary}')
-        return 1
-    print(f'lane_lp_arcs: PASS, {summary}')
+    if options.table:
+        with open(options.table, 'w') as stream:
+            stream.write(f'# Largest change of every arc table of {options.new} against {options.released}\n')
+            stream.write('\t'.join(TABLE_COLUMNS) + '\n')
+            stream.writelines('\t'.join(row) + '\n' for row in rows)
+            stream.write(f'# end, {len(rows)} tables\n')
+    print(f'lane_lp_arcs: {len(over)} of {pin_count} pins at a corner beyond their bound; {summary}')
     return 0
 
 

@@ -1,5 +1,5 @@
 #!/usr/bin/python3
-"""Copies of a lane's Liberty views and slack tables with chosen arcs moved, lowered or left out"""
+"""Damaged copies of a lane's views and slack tables"""
 
 import argparse
 import os
@@ -42,6 +42,14 @@ def timing_group(text, pin, timing_type):
     return spans[0]
 
 
+def pin_group(text, pin):
+    """Span of the pin's group, from its first line to its closing brace"""
+    matches = list(re.finditer(r'^[ \t]*pin\("' + re.escape(pin) + r'"\)\s*\{', text, flags=re.M))
+    if len(matches) != 1:
+        sys.exit(f'damage_views: {len(matches)} groups of pin {pin}')
+    return matches[0].start(), group_end(text, matches[0].start())
+
+
 def shifted(group, delta):
     """Every delay or constraint value of one timing group moved by delta ns, slews left alone"""
     count = 0
@@ -62,13 +70,18 @@ def shifted(group, delta):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--views', required=True, help='folder of str_lane_CORNER.lib')
-    parser.add_argument('--slacks', required=True, help='folder of the slack tables')
+    parser.add_argument('--slacks', help='folder of the slack tables (none: no slacks/ folder)')
     parser.add_argument('--out', required=True, help='new folder, with views/ and slacks/ below it')
     parser.add_argument('--shift', nargs=4, action='append', default=[], metavar=('CORNER', 'PIN', 'TYPE', 'NS'))
     parser.add_argument('--drop', nargs=3, action='append', default=[], metavar=('CORNER', 'PIN', 'TYPE'))
     parser.add_argument('--slack', nargs=4, action='append', default=[], metavar=('CORNER', 'PIN', 'CHECK', 'NS'),
                         help="set the pin's slack in u_lane0's wide table")
+    parser.add_argument('--drop-pin', nargs=2, action='append', default=[], metavar=('CORNER', 'PIN'))
+    parser.add_argument('--cut', nargs=3, action='append', default=[], metavar=('CORNER', 'PIN', 'WORD'),
+                        help="cut the pin's first line holding WORD in the middle of what follows WORD")
     options = parser.parse_args()
+    if options.slack and not options.slacks:
+        parser.error('--slack needs --slacks')
 
     views = os.path.join(options.out, 'views')
     os.makedirs(views)
@@ -83,9 +96,27 @@ def main():
             if where == corner:
                 start, end = timing_group(text, pin, timing_type)
                 text = text[:start] + text[end:]
+        for where, pin in options.drop_pin:
+            if where == corner:
+                start, end = pin_group(text, pin)
+                text = text[:start] + text[end:].lstrip(' \t').removeprefix('\n')
+        for where, pin, word in options.cut:
+            if where == corner:
+                start, end = pin_group(text, pin)
+                line = re.search(re.escape(word) + r'(.*)$', text[start:end], flags=re.M)
+                if not line:
+                    sys.exit(f'damage_views: no line of pin {pin} holds {word}')
+                rest = line.group(1)
+                text = text[:start + line.start(1)] + rest[:len(rest) // 2] + text[start + line.end(1):]
         with open(os.path.join(views, f'str_lane_{corner}.lib'), 'w') as stream:
             stream.write(text)
+    lef = os.path.join(options.views, 'str_lane.lef')
+    if os.path.isfile(lef):
+        shutil.copy(lef, views)
 
+    if not options.slacks:
+        print(f'damage_views: {len(options.drop_pin)} pins left out and {len(options.cut)} lines cut, in {views}')
+        return
     slacks = os.path.join(options.out, 'slacks')
     os.makedirs(slacks)
     for mode in MODES:
@@ -107,8 +138,8 @@ def main():
                 lines[rows[0]] = '\t'.join(fields)
             with open(os.path.join(slacks, name), 'w') as stream:
                 stream.write('\n'.join(lines))
-    print(f'damage_views: {len(options.shift)} arcs moved, {len(options.drop)} left out and '
-          f'{len(options.slack)} slacks lowered, in {options.out}')
+    print(f'damage_views: {len(options.shift)} arcs moved, {len(options.drop)} left out, {len(options.slack)} '
+          f'slacks lowered, {len(options.drop_pin)} pins left out and {len(options.cut)} lines cut, in {options.out}')
 
 
 if __name__ == '__main__':
