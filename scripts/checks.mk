@@ -42,6 +42,93 @@ flat-timing:
 	done; done; \
 	exit $$status
 
+# Worst flat setup and hold through each group of lane pins. A log without its four group
+# lines and a verdict fails the target, so a session that stops early cannot pass.
+.PHONY: pin-groups pin-groups-bad pin-groups-table lp-pin-groups eco-pin-groups
+pin-groups:
+	mkdir -p $(CHECKS)/pin_groups
+	status=0; \
+	for corner in slow typ fast; do for mode in wide narrow shift; do \
+	    log=$(CHECKS)/pin_groups/$${mode}_$$corner.log; \
+	    $(call check_levels,top,$$mode,$$corner) $(CHECK_STA) scripts/pin_groups.tcl > $$log 2>&1 || status=1; \
+	    grep -E '^(pin_group|no parasitics|Error)' $$log || true; \
+	    lines=$$(grep -c "^pin_group $$mode $$corner " $$log || true); \
+	    if [ "$$lines" != 4 ] || ! grep -q "^pin_groups $$mode $$corner: " $$log; then \
+	        echo "pin-groups: $$log is incomplete ($$lines of 4 group lines)"; status=1; \
+	    fi; \
+	done; done; \
+	exit $$status
+
+# The top's netlist with every lane's sample and configuration inputs left open, in wide mode at
+# the slow corner. The top's SPEF no longer fits that netlist, so the top is read without it. The
+# run must fail on the inputs group.
+PIN_GROUPS_BAD = $(CHECKS)/pin_groups_bad
+pin-groups-bad:
+	rm -rf $(PIN_GROUPS_BAD)
+	mkdir -p $(PIN_GROUPS_BAD)
+	perl -0p -e '$$cut += s/\.(smp_iq|smp_valid|cfg_data|cfg_slot|cfg_valid)\((\{[^}]*\}|[^()]*)\)/.$$1()/g;' \
+	    -e 'END { exit($$cut != 20) }' $(TOP_NETLIST) > $(PIN_GROUPS_BAD)/open_inputs.v
+	status=0; \
+	LEVEL=top MODE=wide CORNER=slow TOP_NETLIST=$(PIN_GROUPS_BAD)/open_inputs.v TOP_SPEF=none \
+	    LANE_NETLIST=$(LANE_NETLIST) LANE_SPEF=$(LANE_SPEF) \
+	    $(CHECK_STA) scripts/pin_groups.tcl > $(PIN_GROUPS_BAD)/wide_slow.log 2>&1 || status=$$?; \
+	grep -E '^(pin_group|Error)' $(PIN_GROUPS_BAD)/wide_slow.log || true; \
+	[ $$status != 0 ] || { echo "pin-groups-bad: the run passed with the lanes' inputs open"; exit 1; }
+	grep -q '^pin_groups wide slow: MISS, inputs has no setup path; inputs has no hold path' $(PIN_GROUPS_BAD)/wide_slow.log \
+	    || { echo "pin-groups-bad: the run failed, but not on the inputs group"; exit 1; }
+	echo "pin-groups-bad: failed on the open inputs, as it must"
+
+# Release 1.1 (the ECO's top with release 1.0's lane) and release 1.2 (the same top with the
+# new lane), in the folders that eco.mk and top_lp.mk set. A CHECKS given on the command line
+# does not reach these targets, so another folder is chosen with ECO_CHECKS or LP_CHECKS.
+lp-pin-groups:
+	$(MAKE) --no-print-directory pin-groups $(LP_LEVELS)
+
+eco-pin-groups:
+	$(MAKE) --no-print-directory pin-groups CHECKS=$(ECO_CHECKS) TOP_SIGNOFF=$(ECO_SIGNOFF)
+
+PIN_GROUPS_TABLE ?= $(LP_CHECKS)/pin_groups_table.rst
+pin-groups-table:
+	$(PYTHON) scripts/pin_groups_table.py $(ECO_CHECKS)/pin_groups $(LP_CHECKS)/pin_groups -o $(PIN_GROUPS_TABLE)
+
+# scan_en from the top's port to every scan flop and clock gate of both levels, in test mode
+# at slow, typical and fast. Flat timing holds scan_en by case analysis, so it has no path there.
+.PHONY: scan-en-settling scan-en-settling-bad lp-scan-en-settling eco-scan-en-settling
+scan-en-settling:
+	mkdir -p $(CHECKS)/scan_en_settling
+	status=0; \
+	for corner in slow typ fast; do \
+	    log=$(CHECKS)/scan_en_settling/$$corner.log; \
+	    $(call check_levels,top,shift,$$corner) $(CHECK_STA) scripts/scan_en_settling.tcl > $$log 2>&1 || status=1; \
+	    grep -E '^(scan_en|no parasitics|Error)' $$log || true; \
+	    grep -q '^scan_en settles within ' $$log || { echo "scan-en-settling: $$log has no result"; status=1; }; \
+	done; \
+	exit $$status
+
+# u_lane0's scan_en left open in the top's netlist, read without the top's SPEF as above. The
+# run must fail on the scan flops that scan_en no longer reaches.
+SCAN_EN_BAD = $(CHECKS)/scan_en_settling_bad
+scan-en-settling-bad:
+	rm -rf $(SCAN_EN_BAD)
+	mkdir -p $(SCAN_EN_BAD)
+	perl -0p -e '$$cut += s/(str_lane u_lane0 \([^;]*?\.scan_en\()[^()]*\)/$$1)/;' \
+	    -e 'END { exit($$cut != 1) }' $(TOP_NETLIST) > $(SCAN_EN_BAD)/open_scan_en.v
+	status=0; \
+	LEVEL=top MODE=shift CORNER=slow TOP_NETLIST=$(SCAN_EN_BAD)/open_scan_en.v TOP_SPEF=none \
+	    LANE_NETLIST=$(LANE_NETLIST) LANE_SPEF=$(LANE_SPEF) \
+	    $(CHECK_STA) scripts/scan_en_settling.tcl > $(SCAN_EN_BAD)/slow.log 2>&1 || status=$$?; \
+	grep -E '^(scan_en|Error)' $(SCAN_EN_BAD)/slow.log || true; \
+	[ $$status != 0 ] || { echo "scan-en-settling-bad: the run passed with u_lane0's scan_en open"; exit 1; }
+	grep -q '^Error: .*scan_en reaches .* of .* scan flop enables' $(SCAN_EN_BAD)/slow.log \
+	    || { echo "scan-en-settling-bad: the run failed, but not on the open scan_en"; exit 1; }
+	echo "scan-en-settling-bad: failed on u_lane0's scan flops, as it must"
+
+lp-scan-en-settling:
+	$(MAKE) --no-print-directory scan-en-settling $(LP_LEVELS)
+
+eco-scan-en-settling:
+	$(MAKE) --no-print-directory scan-en-settling CHECKS=$(ECO_CHECKS) TOP_SIGNOFF=$(ECO_SIGNOFF)
+
 # The sample bus's arcs in the top's Liberty views against flat timing, wide and narrow at
 # slow and fast. SMP_VIEWS holds str_top_MODE_CORNER.lib (make handoff's folder by default).
 # The flat tables are kept in SMP_CHECK until a netlist or script changes, so give another
