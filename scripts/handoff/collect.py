@@ -6,7 +6,6 @@ have been written into the folder.
 """
 
 import argparse
-import datetime
 import hashlib
 import json
 import re
@@ -305,7 +304,6 @@ def main():
         source_line = f"commit ``{commit.stdout.strip()}`` with uncommitted changes to {names}"
     else:
         source_line = f"commit ``{commit.stdout.strip()}``"
-    stamp = lambda path: datetime.datetime.fromtimestamp(path.stat().st_mtime, datetime.UTC).strftime("%Y-%m-%d %H:%M UTC")
 
     view_rows = [[f"``{name}``", what, f"``{source}``"] for name, source, what in views
                  if not name.startswith("switchover/")]
@@ -317,7 +315,9 @@ def main():
     view_rows.append(["``switchover/``", "switchover test",
                       f"``scripts/switchover`` ({len(switchover)} files), ``designs/str_top.json``, {rtl_source}"])
 
-    verdict_rows = [[level, f"``{folder}``", reports[level]["verdict"], stamp(folder / "report.json")]
+    # A report's checksum, not its date, names the run, so that two hand-offs of one build match byte for byte
+    verdict_rows = [[level, f"``{folder}``", f"``{reports[level]['name']}``", reports[level]["verdict"],
+                     f"``{hashlib.sha1((folder / 'report.json').read_bytes()).hexdigest()[:8]}``"]
                     for level, folder in (("str_lane", lane_signoff), ("str_top", top_signoff))]
 
     # Opening paragraphs, filled since they carry paths and file names
@@ -350,7 +350,7 @@ Ventotene-STR hand-off
 
 {intro}
 
-{table(["Level", "Sign-off run", "Verdict", "Report written"], verdict_rows)}
+{table(["Level", "Sign-off run", "Configuration", "Verdict", "``report.json`` SHA-1"], verdict_rows)}
 
 Only ``PASS`` is signed off. The open items stand in the project's
 ``signoff/pending``.
