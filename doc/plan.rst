@@ -851,6 +851,12 @@ arrival shows one for one in the lane's timing views:
 4. Each port register takes its clock from the net of the free branch within
    120 um that puts it nearest its own released arrival.
 
+Steps 2 to 4 leave behind the buffers that served only a moved gate, SRAM or
+register, 45 cells in run ``lane_lp_02`` (0.75 mW), so the script takes out
+every tree buffer and delay cell that drives nothing, with any chain above
+it, after step 3 and again after step 4. The lane's clock-tree check fails on
+any tree cell that reaches no sink (``make lane-lp-clock-tree``).
+
 Routing
 -------
 
@@ -861,11 +867,44 @@ router's own repair after detailed routing stops with a segmentation fault
 on this lane, so ``flow/str_lane_lp/antenna_eco.tcl`` puts a diode beside
 each violated pin, routes those nets again, and repeats up to three times.
 
-Checks
-------
+The router's checker does not see all the metal on two kinds of net. An SRAM
+input carries the macro's own metal, which its LEF gives as the pin's
+``ANTENNAMAXAREACAR`` (61.6 on ``A_ADDR[4]``) and which the checker ignores.
+A lane input carries the top's metal, which the lane never sees. The step
+therefore adds the macro's ratio to the checker's cumulative ratio on every
+macro input net, and the top's metal on each lane input while no diode or
+driver of the top is joined through the layers so far. The top's share is
+read from release 1.1's top by ``flow/str_lane_lp/top_port_metal.tcl``, with
+each lane input given a gate of 1 um2, and stands in
+``flow/str_lane_lp/top_port_metal.txt`` (``make lane-lp-top-metal`` writes
+it again and compares). The step divides the top's metal by the lane's own
+gate area on the net, which overstates the ratio, because the top's net also
+joins the other lanes' gates. A macro pin over 200 gets a diode beside it. A lane input over
+200 stops the flow, because its net is frozen.
 
-The lane's own clock-tree check then holds every sink in the window that
-release 1.1's flat clock report leaves the lane (``scripts/boundary.mk``),
-and the per-pin arc check holds each pin's arcs to release 1.0's within the
-smaller of 30 ps and the top's flat slack through that pin
-(``scripts/arcs.mk``).
+Acceptance
+----------
+
+Release 1.0's views first had to hold within 0.6 fF per pin capacitance and
+within the smaller of 30 ps and the top's flat slack per pin arc. Trial
+``lane_lp_03`` showed that no lane routed anew can keep them (Frozen
+boundary above, design review P4), so both rules were withdrawn as gates.
+What they protected is checked directly on the final databases:
+
+- ``str_top_lp`` reaches ``SIGNOFF PASS`` with the new lane's LEF, Liberty
+  and report, in every mode at slow and fast. This includes slew,
+  capacitance and fanout of the top's cells that drive lane pins.
+- Flat timing across both levels meets in every mode at slow, typical and
+  fast, with setup and hold of at least 0 ns. ``make lp-pin-groups``
+  reports the worst flat setup and hold through each group of lane pins
+  (sample and configuration inputs, report outputs and handshake,
+  ``rst_n`` as recovery and removal, scan pins) against release 1.1's.
+- The clock-tree script meets across both levels, and the lane's own check
+  holds every sink in the window that release 1.1's flat clock report leaves
+  the lane (``scripts/boundary.mk``), with no tree cell lacking a sink.
+- The LEF equals release 1.0's, and every boundary cell is as released.
+- The strict antenna deck finds nothing in the whole block's GDS.
+
+``make lane-lp-views`` and ``make lane-lp-arcs`` still compare every pin
+capacitance and arc with release 1.0's, as reports. Their tables are in the
+integration notes, since the SoC receives the lane's views.
