@@ -17,18 +17,18 @@ str_lane,wire_length_um,1.92066e+06
 str_lane_lp,bench_cycles,550583
 str_lane_lp,bench_loop_cycles,19006
 str_lane_lp,bench_symbols_per_mcycle,604.8
-str_lane_lp,cell_area_um2,578166
+str_lane_lp,cell_area_um2,576408
 str_lane_lp,core_area_um2,2.3625e+06
 str_lane_lp,die_area_um2,2.43555e+06
 str_lane_lp,excepted_endpoints,0
 str_lane_lp,exceptions,1
-str_lane_lp,hold_slack_ns,0.096381
+str_lane_lp,hold_slack_ns,0.069629
 str_lane_lp,period_ns,8.68056
-str_lane_lp,power_mw,20.3045
-str_lane_lp,setup_slack_ns,0.935718
+str_lane_lp,power_mw,19.5016
+str_lane_lp,setup_slack_ns,0.390616
 str_lane_lp,synth_cells,35363
 str_lane_lp,timed_endpoints,25197
-str_lane_lp,wire_length_um,1.77654e+06
+str_lane_lp,wire_length_um,1.77443e+06
 str_top,bench_cycles,550583
 str_top,bench_loop_cycles,19006
 str_top,bench_symbols_per_mcycle,604.8
