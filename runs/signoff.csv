@@ -72,7 +72,7 @@ str_top_lp,exceptions,24
 str_top_lp,hold_slack_ns,0.092817
 str_top_lp,max_delays_ns,8
 str_top_lp,period_ns,8.68056
-str_top_lp,power_mw,91.7398
+str_top_lp,power_mw,88.5288
 str_top_lp,setup_slack_ns,0.726918
 str_top_lp,synth_cells,5881
 str_top_lp,timed_endpoints,14876
