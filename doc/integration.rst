@@ -408,24 +408,54 @@ Release 1.2
 ===========
 
 Release 1.2 cuts the lane's power with clock gates from synthesis and a
-lighter clock tree, and is not yet declared. For the SoC it changes the
-lane's inside only. The top's routed database stays release 1.1's, and so do
-the ports, pin order, SDCs, modes and function. The lane's LEF is kept
-identical to release 1.0's, and every cell on a lane port's path keeps its
-released master and place, so the top needs no new buffer or diode. What
-changes is the lane's netlist, GDS and Liberty views, the top's GDS (written
-again with the new lane's) and the block's power.
+lighter clock tree. For the SoC it changes the lane's inside only. The top's
+routed database stays release 1.1's, and so do the ports, pin order, SDCs,
+modes and function. The lane's LEF is identical to release 1.0's, and every
+cell on a lane port's path keeps its released master and place, so the top
+needs no new buffer or diode. What changes is the lane's netlist, GDS and
+Liberty views, the top's GDS (written again with the new lane's) and the
+block's power. The block takes 88.53 mW on the workload with the new lane (run
+``top_lp_03``), against 143.77 mW in release 1.1, and each lane 19.50 mW
+against 33.31 mW (run ``lane_lp_04``).
 
-The new lane's views still differ from release 1.0's, which the top was
-closed against (runs ``lane_lp_02`` and ``lane_lp_03``). Most input setup and
-hold arcs move by under 30 ps, but the ``rpt_data`` outputs' clock-to-output
-moves by up to 248 ps at the slow corner, ``rst_n``'s recovery and removal
-arcs by up to 709 ps and ``scan_en``'s by up to 318 ps. Input pin
-capacitances move by up to 4 fF, ``rst_n``'s by 42 fF. The top's sign-off
+The new lane's views differ from release 1.0's, which the top was closed
+against, because the wires between the boundary cells are routed anew and a
+net's extracted capacitance follows the wires around it. The top's sign-off
 with the new views passes, and flat timing across both levels, which reads
-the new lane's netlist and parasitics, meets in every mode and corner (hold
-+0.092 ns at fast, run ``top_lp_02``). The block takes 91.74 mW on the
-workload with the new lane, against 143.77 mW.
+the new lane's netlist and parasitics, meets in every mode and corner. The
+tables below give the worst flat slack through each group of lane pins in
+both releases (``make lp-pin-groups``, ``make eco-pin-groups``) and then
+every pin capacitance and arc of the new lane's views against release 1.0's
+(``make lane-lp-difference-tables``).
+
+Flat timing by pin group
+------------------------
+
+.. include:: generated/pin_groups.rst
+
+.. include:: generated/lane_lp_differences.rst
+
+Scan enable
+-----------
+
+Flat timing holds ``scan_en`` by case analysis, so it has no path through
+it. We measured its settling from the top's ``scan_en`` port to every scan
+flop's and clock gate's ``SCE`` pin of both levels with extracted parasitics
+(``make lp-scan-en-settling``, run ``checks_08``):
+
+====== ================ ================= =================== =================
+Corner Every scan flop  Lane scan flops   Every clock gate    Earliest flop
+====== ================ ================= =================== =================
+slow   7.683 ns         5.884 ns          7.652 ns            0.575 ns
+typ    4.527 ns         3.574 ns          4.499 ns            0.366 ns
+fast   2.681 ns         2.236 ns          2.657 ns            0.251 ns
+====== ================ ================= =================== =================
+
+The longest path ends in the report merge (``u_report_merge``) at the top,
+so release 1.1 gives the same 7.683 ns. The SoC must let ``scan_en`` settle for
+7.7 ns at the slow corner before the first clock edge after a change. The
+earliest arrival (0.251 ns at the fast corner) is what its hold against the
+last edge before a change can count on.
 
 Not checked
 ===========
