@@ -54,7 +54,11 @@ lane input, the top's metal that no diode or driver of the top protects,
 read by layer from release 1.1's top by ``flow/str_lane_lp/top_port_metal.tcl``.
 Only ``scan_en`` carries any (5.71 um2 on Metal3 at ``u_lane0``, over a gate
 of 1 um2 given to each lane input); every other lane input meets a diode or
-driver of the top at its own pin layer.
+driver of the top at its own pin layer. The table stands in
+``flow/str_lane_lp/top_port_metal.txt``, and ``make lane-lp-top-metal``
+writes it again from the top and compares. That target failed once, as it
+must, while the committed table still lacked ``clk_dsp``, which the first
+version of the script skipped as a clock pin (``> clk_dsp Metal3 0.00``).
 
 Tried first on a copy of ``lane_lp_02``'s routed database, the step named
 exactly the net that the deck failed::
