@@ -908,3 +908,16 @@ What they protected is checked directly on the final databases:
 ``make lane-lp-views`` and ``make lane-lp-arcs`` still compare every pin
 capacitance and arc with release 1.0's, as reports. Their tables are in the
 integration notes, since the SoC receives the lane's views.
+
+The withdrawn rules were tried first. Run ``lane_lp_02`` differed from
+release 1.0's views in 152 of 378 capacitance figures by more than 0.6 fF
+and in 113 pin and corner arcs by more than their bound, and with release
+1.0's wires laid on every boundary net but ``clk_dsp`` (trial
+``lane_lp_03``) 115 and 101 still did. The lane of release 1.2 (run
+``lane_lp_04``) differs in 147 capacitance figures and 158 arcs, with
+``rpt_data`` outputs by up to 75 fF and ``rst_n``'s arcs by up to 1.23 ns,
+and meets every check above: ``str_top_lp`` passes its sign-off and
+``--release`` (runs ``top_lp_03`` and ``release_1_2_signoff``), flat timing
+has +0.727 ns of setup and +0.070 ns of hold, every pin group keeps positive
+slack, the clock-tree script meets with 0.620 ns of block skew, and the
+strict deck on the block's GDS has no failing item (run ``checks_08``).
