@@ -524,6 +524,31 @@ Target                    What it checks                                     Rec
 ``make channel-widths``   plain channels between lanes and to the die edge   ``checks_01``
 ========================= ================================================== ==========================
 
+Release 1.2 adds checks on the re-implemented lane and across its boundary:
+
+================================ ============================================= ================
+Target                           What it checks                                Record
+================================ ============================================= ================
+``make lane-lp-boundary-check``  every cell on a port's path, the port         ``lane_lp_02``,
+                                 registers and the port nets as released       ``lane_lp_04``
+``make lane-lp-clock-tree``      the lane's sinks within the window of         ``lane_lp_04``
+                                 release 1.1's flat clock, and no tree cell
+                                 that reaches no sink
+``make lane-lp-top-metal``       the top's metal on each lane input, read      ``lane_lp_04``
+                                 again from release 1.1's top, against the
+                                 table that the antenna step reads
+``make lp-pin-groups``           worst flat setup and hold through each group  ``checks_08``
+                                 of lane pins, against release 1.1's
+                                 (``eco-pin-groups``)
+``make lp-scan-en-settling``     ``scan_en`` from the port to every scan       ``checks_08``
+                                 enable of both levels, and that it reaches
+                                 all of them
+``make lp-antenna-strict``       the strict antenna deck on the block's GDS    ``checks_08``
+``make lane-lp-views``,          pin capacitances and arcs against release     ``lane_lp_04``
+``make lane-lp-arcs``            1.0's, as reports that fail only when a view
+                                 cannot be read or matched
+================================ ============================================= ================
+
 Each was seen to fail on a bad input, as its record says. A target that a
 script misses stands in ``signoff/pending`` with its figure.
 
