@@ -416,7 +416,10 @@ needs no new buffer or diode. What changes is the lane's netlist, GDS and
 Liberty views, the top's GDS (written again with the new lane's) and the
 block's power. The block takes 88.53 mW on the workload with the new lane (run
 ``top_lp_03``), against 143.77 mW in release 1.1, and each lane 19.50 mW
-against 33.31 mW (run ``lane_lp_04``).
+against 33.31 mW (run ``lane_lp_04``). Release 1.2 is signed off: both
+configurations passed ``signoff --release`` on the databases of runs
+``lane_lp_04`` and ``top_lp_03``, and a clean rebuild reproduced them
+(README, Release).
 
 The new lane's views differ from release 1.0's, which the top was closed
 against, because the wires between the boundary cells are routed anew and a

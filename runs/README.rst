@@ -45,6 +45,8 @@ Run                              RTL         Stage reached WNS (ns)         TNS 
 `lane_lp_02_make_built`_         gates (1.2) GDS, sign-off +0.936 (signoff) 0   +0.096 (fast) 0                          router 0, deck clean   make-built, SIGNOFF PASS, 20.30 mW
 `top_lp_02_make_built_lane`_     top, 1.2    GDS, sign-off +0.727 (signoff) 0   +0.093 (fast) 0                          router 0, deck clean   SIGNOFF PASS, block 91.74 mW
 `lane_lp_03_boundary_routes`_    gates (1.2) views         not run          -   not run       0                          router 0, not run      lp_02 with release 1.0's boundary wires (trial)
+`lane_lp_04_dead_cells`_         gates (1.2) GDS, sign-off +0.391 (signoff) 0   +0.070 (fast) 0                          router 0, deck clean   release 1.2's lane, SIGNOFF PASS, 19.50 mW
+`top_lp_03_lane_lp_04`_          top, 1.2    GDS, sign-off +0.727 (signoff) 0   +0.093 (fast) 0                          router 0, deck clean   release 1.2, SIGNOFF PASS, block 88.53 mW
 ================================ =========== ============= ================ === ============= ========================== ====================== ==============================================
 
 The lane in force is that of lane run 14, built from a clean checkout by
@@ -63,7 +65,11 @@ row gives sign-off's figures and its power. `lane_lp_02_make_built`_ is the
 same lane built by ``make``, signed off, and `lane_lp_02_before_after`_ sets
 it against lane run 14 table by table. `lane_lp_03_boundary_routes`_ lays
 release 1.0's wires on the boundary nets of that lane, a trial that stayed
-out of the flow. Release 1.2 is not declared.
+out of the flow. `lane_lp_04_dead_cells`_ is the released lane: the tree hook
+leaves no cell without a sink, and the antenna step counts the SRAM pins' own
+metal and the top's metal on the lane inputs. `lane_lp_04_before_after`_ sets
+it against lane run 14, and `top_lp_03_lane_lp_04`_ signs off release 1.1's
+top with it.
 
 From top run 3 on, the top uses the lane's own views. Its rows give the flow's
 figures after the tree (run 3), the slow corner at global routing in wide mode
@@ -103,13 +109,17 @@ than build them: `checks_01_flat_timing_and_clock_tree`_,
 `switchover_03_sdf`_, `antenna_01_strict_deck`_, `checks_03_clean_signoff`_ and, for release 1.1,
 `checks_04_release_1_1`_ (on ECO run 1), `checks_05_release_1_1`_ (on ECO run 2)
 and `checks_06_release_1_1`_ (on ECO run 3), and for release 1.2
-`checks_07_release_1_2`_ (release 1.1's top with lane run ``lane_lp_02``).
+`checks_07_release_1_2`_ (release 1.1's top with lane run ``lane_lp_02``) and
+`checks_08_release_1_2`_ (with lane run ``lane_lp_04``), with
+`release_1_2_signoff`_ for its ``--release`` runs.
 `clean_01_both_releases`_ and `clean_02_both_releases`_ run ``make signoff`` of both
-releases from an empty build folder, and `clean_03_three_releases`_ of all three.
+releases from an empty build folder, and `clean_03_three_releases`_ and
+`clean_04_three_releases`_ of all three.
 `views_01_sample_bus_arcs`_ adds the sample bus's arcs to the top's Liberty
 views and compares them with flat timing, `handoff_02_release_1_1`_
 writes the hand-off views of both releases, and `handoff_03_release_1_1`_
 and `handoff_04_release_1_1`_ write release 1.1's again from ECO runs 2 and 3.
+`handoff_05_repeatable`_ writes one build's hand-off twice.
 
 .. _checks_01_flat_timing_and_clock_tree: checks_01_flat_timing_and_clock_tree.rst
 .. _scan_shift_01_every_chain: scan_shift_01_every_chain.rst
@@ -136,3 +146,10 @@ and `handoff_04_release_1_1`_ write release 1.1's again from ECO runs 2 and 3.
 .. _top_lp_02_make_built_lane: top_lp_02_make_built_lane.rst
 .. _lane_lp_02_before_after: lane_lp_02_before_after.rst
 .. _lane_lp_03_boundary_routes: lane_lp_03_boundary_routes.rst
+.. _lane_lp_04_dead_cells: lane_lp_04_dead_cells.rst
+.. _lane_lp_04_before_after: lane_lp_04_before_after.rst
+.. _top_lp_03_lane_lp_04: top_lp_03_lane_lp_04.rst
+.. _checks_08_release_1_2: checks_08_release_1_2.rst
+.. _release_1_2_signoff: release_1_2_signoff.rst
+.. _clean_04_three_releases: clean_04_three_releases.rst
+.. _handoff_05_repeatable: handoff_05_repeatable.rst
