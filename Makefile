@@ -317,14 +317,38 @@ ci-top-early:
 	@echo "ci: top synthesis ended $$(date +%T)"
 
 # The reference model's unit tests under pytest, on the released model and on release 1.1's
-# patched model (build/eco/src). scripts/model_tests/listed_misses.py runs each listed miss as
-# a strict expected failure: it is reported with its reason, and a pass fails the target.
+# patched model (build/eco/src), each with the project's FFT accuracy test on the same model.
+# scripts/model_tests/listed_misses.py runs each listed miss as a strict expected failure: it
+# is reported with its reason, and a pass fails the target.
 MODEL_TESTS = PYTHONDONTWRITEBYTECODE=1 PYTHONPATH=$(CURDIR)/scripts/model_tests \
-    $(PYTHON) -m pytest -p listed_misses -p no:cacheprovider -q -rxX
-.PHONY: model-tests
+    $(PYTHON) -m pytest -p listed_misses -p no:cacheprovider -q -rfExX
+FFT_ACCURACY = scripts/model_tests/test_fft_accuracy.py
+.PHONY: model-tests model-tests-bad
 model-tests: eco-sources
-	$(MODEL_TESTS) model/test_model.py
-	$(MODEL_TESTS) $(ECO_SRC)/model/test_model.py
+	$(MODEL_TESTS) model/test_model.py $(FFT_ACCURACY) --model-dir=model
+	$(MODEL_TESTS) $(ECO_SRC)/model/test_model.py $(FFT_ACCURACY) --model-dir=$(ECO_SRC)/model
+
+# A copy of the released model whose butterflies drop one more bit from the sum path, beside
+# the package that sets its FFT width. The FFT accuracy test must report its SF7 to SF9
+# maximum and its RMS cases as failed, not as listed misses.
+MODEL_TESTS_BAD = $(BUILD)/model_tests_bad
+model-tests-bad:
+	rm -rf $(MODEL_TESTS_BAD)
+	mkdir -p $(MODEL_TESTS_BAD)/rtl/lane
+	cp -r model $(MODEL_TESTS_BAD)/
+	cp rtl/lane/str_lane_pkg.sv $(MODEL_TESTS_BAD)/rtl/lane/
+	perl -0p -e '$$cut += s/saturate\(u_(re|im) >> 1, width\)/saturate(u_$$1 >> 2 << 1, width)/g;' \
+	    -e 'END { exit($$cut != 2) }' model/str_model.py > $(MODEL_TESTS_BAD)/model/str_model.py
+	status=0; \
+	$(MODEL_TESTS) $(MODEL_TESTS_BAD)/model/test_model.py $(FFT_ACCURACY) --model-dir=$(MODEL_TESTS_BAD)/model \
+	    > $(MODEL_TESTS_BAD)/pytest.log 2>&1 || status=$$?; \
+	grep -E '^(XFAIL|XPASS|ERROR)|^E +AssertionError: SF[0-9]+ trial 0|^[0-9]+ failed' $(MODEL_TESTS_BAD)/pytest.log \
+	    | cut -c1-100; \
+	[ $$status = 1 ] || { echo "model-tests-bad: status $$status from pytest, not 1"; exit 1; }
+	maximum=$$(grep -Ec '^FAILED .*::test_fft_max_error\[sf[789]-' $(MODEL_TESTS_BAD)/pytest.log); \
+	rms=$$(grep -c '^FAILED .*::test_fft_rms_error\[' $(MODEL_TESTS_BAD)/pytest.log); \
+	[ $$((maximum + rms)) -gt 0 ] || { echo "model-tests-bad: no SF7 to SF9 maximum or RMS case failed"; exit 1; }; \
+	echo "model-tests-bad: $$maximum SF7 to SF9 maximum cases and $$rms RMS cases failed, as they must"
 
 # Hand-off views of the block, into build/handoff, from the final databases of both levels
 # and their whole sign-off runs. It builds nothing, so it runs after make signoff, and it

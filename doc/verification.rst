@@ -556,31 +556,81 @@ Tests of the reference model
 ============================
 
 ``model/test_model.py`` holds unit tests of the model, written for pytest.
-``make model-tests``, part of ``make ci``, runs them under pytest on the
-released model and on release 1.1's patched model (``build/eco/src``): 17
-of the 18 pass on the released model and 21 of the 22 on the patched one.
-The one that fails stays in as a listed miss. ``test_fft_follows_numpy``
-requires every bin of the FFT of random full-scale input to lie within
-4 LSB, plus 0.2% of the largest bin, of NumPy's result, and the first SF10
-trial gives 4.43 LSB against a bound of 4.30 (the third 4.32 against 4.28).
-The error behaves as rounding noise: its RMS is 1.31 to 1.36 LSB at every
-SF from 7 to 10, and its largest value grows with the number of bins, from
-about 3 LSB at SF7. The bound, not the model, is too tight for 1,024 bins.
-The test belongs to the released model, so it is left as it is. The RTL's
-reports match the model's in every testbench run, so the miss concerns the
-model's accuracy against floating point, not the RTL.
+It belongs to the released model and is not edited. ``make model-tests``,
+part of ``make ci``, runs it under pytest on the released model and on
+release 1.1's patched model (``build/eco/src``), each time together with
+the project's FFT accuracy test ``scripts/model_tests/test_fft_accuracy.py``
+on the same model. Every test passes except three listed misses, all of them
+the FFT's maximum error at SF10: 47 tests pass on the released model and 51
+on the patched one.
+
+FFT accuracy
+------------
+
+``test_fft_follows_numpy`` feeds the FFT random full-scale input, four
+trials at each SF from 7 to 10 drawn from one generator (seed 1). It
+requires every bin to lie within 4 LSB, plus 0.2% of the largest bin, of
+NumPy's result, and the RMS error of each trial to stay under 2.0 LSB.
+Because all 32 checks sit in one function, the first miss would hide the
+rest. ``test_fft_accuracy.py`` therefore draws exactly the same inputs in
+the same order and asserts each bound of each trial as a case of its own
+(``test_fft_max_error[sf9-trial0]``, ``test_fft_rms_error[sf10-trial3]``).
+It loads ``str_model.py`` from the folder given by ``--model-dir`` and
+stops when the locked tests of the same run have imported a model from
+another folder.
+
+Both models give the same figures (largest error against its bound, in LSB):
+
+=== ============= ============= ============= ============= ============
+SF  Trial 0       Trial 1       Trial 2       Trial 3       RMS error
+=== ============= ============= ============= ============= ============
+7   2.99 / 4.60   2.92 / 4.61   2.94 / 4.70   3.47 / 4.65   1.31 to 1.36
+8   3.33 / 4.51   3.94 / 4.57   3.44 / 4.50   2.91 / 4.49   1.33 to 1.35
+9   4.11 / 4.34   3.57 / 4.34   3.81 / 4.34   3.47 / 4.49   1.31 to 1.34
+10  4.43 / 4.30   3.73 / 4.25   4.32 / 4.28   3.92 / 4.25   1.33 to 1.35
+=== ============= ============= ============= ============= ============
+
+SF10 trials 0 and 2 miss the maximum bound (4.430 LSB against 4.299 and
+4.321 LSB against 4.277). The error behaves as rounding noise. Its RMS is
+about 1.34 LSB at every SF, and its largest value grows with the number of bins,
+so the bound, not the model, is too tight for 1,024 bins. The RTL's reports
+match the model's in every testbench run, so the miss concerns the model's
+accuracy against floating point, not the RTL.
+
+Listed misses
+-------------
 
 The pytest plugin ``scripts/model_tests/listed_misses.py`` names the listed
-misses and runs each as a strict expected failure: pytest reports it as
+misses and runs each as a strict expected failure. Pytest reports it as
 ``XFAIL`` with its reason, and a pass (``XPASS``) fails ``make
 model-tests`` and with it CI, so that the listing is revisited. A listed
-name that matches no collected test stops the run with an error. Both were
-seen on bad inputs, a copy of the model with the bound raised to 5 LSB::
+name that matches no collected test stops the run with an error. The
+listed misses are:
 
-    [XPASS(strict)] listed miss: the bound of 4 LSB plus 0.2% of the largest bin ...
-    1 failed, 17 passed in 2.03s                               (exit 1)
+- ``test_fft_max_error[sf10-trial0]`` and ``test_fft_max_error[sf10-trial2]``
+- ``test_fft_follows_numpy`` as a whole, because it fails at SF10. Its
+  reason says that its SF7 to SF9 maximum bounds and its RMS bounds are
+  asserted by ``test_fft_accuracy.py``.
 
-and the same copy with the test renamed::
+``make model-tests-bad`` runs the target's command on a copy of the
+released model whose butterflies drop one more bit from the sum path
+(``u_re >> 2 << 1`` for ``u_re >> 1``). It passes only when pytest fails
+with at least one SF7 to SF9 maximum case or RMS case among the failures.
+Some lines of its output::
+
+    E       AssertionError: SF7 trial 0: 5.028 LSB against 4.595
+    E       AssertionError: SF9 trial 0: 7.088 LSB against 4.341
+    E       AssertionError: SF10 trial 0: 2.209 LSB RMS against 2.0
+    30 failed, 17 passed, 3 xfailed in 1.92s
+    model-tests-bad: 12 SF7 to SF9 maximum cases and 16 RMS cases failed, as they must
+
+The plugin's two stops were seen on copies of the model. With the locked
+test's bound raised to 5 LSB, its strict expected failure passed::
+
+    [XPASS(strict)] listed miss: only its SF10 maximum bound fails (trial 0 4.430 LSB ...
+    1 failed, 47 passed, 2 xfailed in 1.83s                        (exit 1)
+
+and with the test renamed::
 
     ERROR: listed misses not among the collected tests: test_fft_follows_numpy   (exit 4)
 
