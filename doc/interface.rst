@@ -118,6 +118,8 @@ Opcode  Name     Beats Beat    Payload fields
 3       gains    1     0       ``[7:4]`` kp, ``[3:0]`` ki, for every slot; slot ignored
 ======= ======== ===== ======= ==========================================================
 
+Payload bits that the table does not list are ignored.
+
 A beat with index 0 begins a new packet and discards any unfinished one. A
 beat with index ``i > 0`` is taken only if it directly follows beat ``i-1``
 of the same packet among the configuration beats. Otherwise it and the
@@ -134,8 +136,16 @@ reaches the new packet, and one that follows a stop does not.
 A start for a slot whose busy bit is set, or any start while a mode change
 is requested, is refused and gives an event report. While a change is
 requested the reason is 2, even for a busy slot. A stop for an idle slot
-does nothing. A stop removes the slot from steering at once, so a sample
-beat in the cycle after the stop's beat is no longer given to the slot.
+does nothing, nor does a further stop for a slot whose first stop has not
+yet taken effect or whose last symbol has not yet been served. A stop removes
+the slot from steering at once, so a sample beat in the cycle after the
+stop's beat is no longer given to the slot.
+
+A stop that takes effect at once and discards the current symbol
+(specification, Slot life cycle), such as a stop that directly follows a
+start, leaves the slot busy for 10 ``clk_dsp`` cycles after the stop acts.
+A start for the slot that acts in those cycles is refused with reason 1, and
+one that acts 11 or more cycles after the stop is taken.
 
 
 Reports
@@ -144,7 +154,9 @@ Reports
 Each report is 64 bits. ``rpt_data[31:0]`` is word 0 and ``rpt_data[63:32]``
 is word 1. A report is transferred in each ``clk_sys`` cycle where
 ``rpt_valid`` and ``rpt_ready`` are both high. ``rpt_data`` is stable while
-``rpt_valid`` is high and ``rpt_ready`` low.
+``rpt_valid`` is high and ``rpt_ready`` low. With reports waiting in the
+FIFO and ``rpt_ready`` held high, one report is transferred every five
+``clk_sys`` cycles.
 
 Symbol report (kind 0)
 ----------------------
@@ -258,7 +270,14 @@ throughout a change. Reports keep flowing on ``clk_sys``.
 
 How long a change takes depends on the slots. Counted from the later of the
 change of ``sys_narrow`` and the moment every slot is idle,
-``sys_narrow_ack`` follows within the bounds below. A request that comes
+``sys_narrow_ack`` follows within the bounds below. The ports do not show
+that moment, but it can be bounded for each slot. A slot is idle at the
+latest when its packet's last report first shows on ``rpt_data`` with
+``rpt_valid`` high. After a stop that takes effect at once and discards the
+current symbol, the slot is idle at the end of the busy time given in
+Configuration packets, if that comes later. If the last report was
+dropped, the next report of its lane, which counts the drop, takes its
+place. A request that comes
 less than 3 ``clk_sys`` cycles and 3 cycles of the source in use after the
 previous acknowledge (or withdrawal) first waits for that handshake to
 clear, so it gets the longer bound.

@@ -76,7 +76,7 @@ Field      Bits    Meaning
 ``start``  12      ring index of the integer sample at the window start
 ``frac``   20      fractional window position, units of 2^-20 sample
 ``rate``   22      input samples per output point, unsigned Q2.20
-``ahead``  14      signed: samples written at or beyond ``start``
+``ahead``  14      signed: samples given to the writer at or beyond ``start``
 ``sf``     2       spreading factor code, SF = 7 + code
 ``number`` 10      symbol number in the packet, modulo 1,024
 ========== ======= ===============================================================
@@ -86,7 +86,9 @@ slot's first sample), ``frac`` to the given 16 bits followed by four
 zeros, ``rate`` as given, ``ahead`` to minus the offset and ``number`` to
 0. Offsets below 4 are taken as 4, so that the early pass of the first
 symbol never reads a ring word that the packet has not written. Every
-written sample adds one to ``ahead``.
+sample adds one to ``ahead`` in the cycle it reaches the writer, before the
+word that holds it is complete, and so does every zero sample that a stop
+appends.
 
 With ``N = 2^SF``, symbol ``number`` needs ring samples up to relative index
 
@@ -95,7 +97,10 @@ With ``N = 2^SF``, symbol ``number`` needs ring samples up to relative index
    last = floor((frac + 2^19 + (N - 1) * rate) / 2^20) + 2
 
 which is the last tap of the late pass. The symbol is complete, and the slot
-asks for the engine, once ``ahead > last``.
+asks for the engine, once ``ahead``, less the samples still held for an
+unfinished word (0 to 4), exceeds ``last``. The held samples are left out
+because the ring takes whole words only. Stop rule 1 (Slot life cycle) and
+the overrun test (Report formatter) compare ``ahead`` itself.
 
 Slot scheduler
 --------------
@@ -252,9 +257,9 @@ A slot is idle after reset. A start makes it active, and ``stat_active``
 rises in the cycle after the start reaches the lane's port register. A stop
 takes effect as follows:
 
-1. If the centre tap ``r`` of the on-time pass's last point has arrived,
-   that is ``ahead > floor((frac + (N - 1) * rate) / 2^20)``, the writer
-   appends zero samples until the symbol is complete (a partial word is
+1. If the centre tap ``r`` of the on-time pass's last point has reached the
+   writer, that is ``ahead > floor((frac + (N - 1) * rate) / 2^20)``, the
+   writer appends zero samples until the symbol is complete (a partial word is
    written out as well), and the symbol is served normally. Its report is
    the packet's last.
 2. Otherwise the current symbol is discarded.
