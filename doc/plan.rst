@@ -227,7 +227,7 @@ gains register (after reset 1 and 13, a damped setting for SF7 to SF10):
    frac' = t mod 2^20
    step  = t >> 20
    start' = (start + step) mod 2560
-   ahead' = ahead - step           (plus the samples written meanwhile)
+   ahead' = ahead - step           (plus the samples given to the writer meanwhile)
    number' = number + 1
 
 The advance uses the rate that the symbol was resampled with. New gains
