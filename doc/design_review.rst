@@ -237,7 +237,12 @@ Re-implementing the lane for power under release 1.1's frozen top
      - Port registers, and registers whose enable comes straight from a port, are not gated. Each port register is brought back to its own released arrival. The arcs are reported against release 1.0's and the top's paths through the lane pins are judged by flat timing across both levels in every mode and corner, with setup and hold at least 0 ns (P4).
      - ``make lane-lp-arcs`` (every arc of every pin at slow, typical and fast, as a report), ``make lp-flat-timing`` and ``make lp-pin-groups`` (worst flat setup and hold through each lane pin group, release 1.1 against release 1.2)
      - the tree hook brings every port register within 0.070 ns of its released arrival with placement wires (run ``lane_lp_04``), and 158 of 351 pin and corner arcs move by more than the old bound (report). Flat timing across both levels meets in every mode and corner with the new lane (setup +0.727 ns, hold +0.070 ns at fast), and the worst flat slack through every pin group stays positive. ``rst_n`` recovery loses most, 1.262 ns at slow (+2.732 to +1.470 ns), the inputs at most 0.020 ns of hold (``checks_08``)
-
+   * - P3
+     - The block's 0.8 ns skew and 5.1 ns insertion count every sink, and the top's sinks cannot move. The lane's 0.6 ns spread alone lets gated registers arrive a gate stage later than release 1.0's, so block skew exceeds 0.8 ns whenever the top's earliest sink leads the lane's earliest by more than 0.2 ns, and a lane sink moved by the full spread meets the 5.1 ns insertion exactly.
+     - medium
+     - The lane gets a window at each corner for its earliest and latest sink from its ``clk_dsp`` pin, taken from release 1.1's flat clock report, so that block skew stays within 0.8 ns and insertion within 5.1 ns less the top's trunk to the lane pin.
+     - ``make lane-lp-clock-tree`` (the lane's clock-tree check against the window from ``make lane-lp-window``), and the clock-tree script across both levels
+     - met in runs ``lane_lp_01``, ``lane_lp_02`` and ``lane_lp_04`` at slow, typical and fast (0.29 ns to spare late at slow, lane skew 0.372 ns in ``lane_lp_04``), and the clock-tree script across both levels meets with the new lane (insertion 4.445 ns, block skew 0.620 ns slow and 0.266 ns fast, wide against narrow 0.020 ns, run ``checks_08``). Since ``lane_lp_04`` the lane's check also fails on any tree cell that reaches no sink (45 in ``lane_lp_02``, none now)
    * - P4
      - A lane routed anew cannot keep release 1.0's extracted pin capacitances, because a net's capacitance follows the wires around it. With release 1.0's wires laid shape for shape on all 265 boundary nets but ``clk_dsp`` (trial ``lane_lp_03``), 115 of 378 capacitance figures still differed by more than 0.6 fF (``rpt_data[27]``'s 500 um wire extracts at 49.5 fF against 93.5 fF) and 101 arcs by more than 30 ps. The 0.6 fF and 30 ps rules of P1 and P2 therefore cannot be met, however closely the boundary is held.
      - high
@@ -250,126 +255,6 @@ Re-implementing the lane for power under release 1.1's frozen top
      - The step adds each macro pin's ``ANTENNAMAXAREACAR`` from its LEF to the checker's cumulative ratio, on every macro input net found in the database, and the top's unprotected metal on each lane input, read by layer from release 1.1's top (``flow/str_lane_lp/top_port_metal.txt``, ``make lane-lp-top-metal``), at every layer where no diode or driver is joined, and puts a diode beside each macro pin over 200. A boundary net over 200 stops the flow, since it can take no diode.
      - ``make lane-lp`` (``5_2_antenna_eco.log``), ``make lp-antenna-strict`` on the block's GDS
      - fixed in run ``lane_lp_04``: the step found the same net at 221.8 (61.6 of it the macro's) and put a diode beside the pin, and the strict deck on the block's GDS passed with the largest ratio 200.9 (``checks_08``). On a copy of ``lane_lp_02``'s routed database the step named exactly the net that the deck had failed, at 221.4. Only ``scan_en`` carries any unprotected top metal (5.71 um2 on Metal3 at ``u_lane0``)
-
-Lesser points taken into the plan: a skid buffer for the registered valid
-and ready across the lane boundary, with the grant held for both words of a
-pair; 32-bit lane report words to stay inside the spine's usable tracks;
-reports dropped and counted rather than stalling the engine; both sources
-running during a mode change; the lane clock pin at the middle of its inner
-edge; ``FFT_WIDTH`` set from the placed cell count; two energy units on the
-last FFT stage; reset release timed for recovery and removal, with only the
-raw port path bounded.
-
-
-Release 1.1 change
-==================
-
-The change that names the refused start in event reports (specification,
-Event queue and Release 1.1) was reviewed in the same way before its RTL was
-written, first as a plan (E1 to E4) and then as the specification and the
-planned RTL, worked cycle by cycle in small simulations of the queue and of
-the top (E5 to E9).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 5 30 8 30 17 10
-
-   * - Item
-     - Failing case
-     - Severity
-     - Fix
-     - Test or run
-     - State
-   * - E1
-     - ``rpt_ready`` is held low until the FIFO is full and eleven starts go to busy slots. Eight are queued and three dropped, and traffic then resumes with no further refusal. A count carried by the next push is never reported, and a later ``rst_dsp_n`` clears it silently.
-     - high
-     - A drop adds 1 to the count of the newest queued entry, up to 15. That entry is never the head of a full queue, so its report always leaves with the count.
-     - ``stop_start/queue_full`` (three drops, no later refusal), ``mode_change/refusing`` (20 drops, count 15)
-     - passes on the patched RTL, fails on the released RTL
-   * - E2
-     - Entries of 12 bits cannot hold slot, reason, channel, SF code and count, and a count read at pop time would include drops that came after the entry. The flop budget was 32 short, and a flop without a reset also takes a tie cell.
-     - medium
-     - 16-bit entries, the count written with the entry. About 103 new flops: 88 in the queue, 7 in the slot table's event output, 8 in the index copies.
-     - the ECO's ``cells_added`` goal, set from the budget and a trial before the first sign-off run
-     - 103 new flops in the patched synthesis, 890 cells added in all (``eco_03``)
-   * - E3
-     - Every worst top setup endpoint (+0.240 ns, wide, slow) runs from ``read_index`` through the round robin and grant to ``word_data``. A copied synthesis cone of the new ``word_data[24:14]`` bits brings that logic in unrepaired, and the same logic once missed by 2.97 ns.
-     - high
-     - The released arbitration gates are kept. Each new bit adds one gate after its released last gate. The new queue logic reads copies of the indices, and the pop comes from one released net through one inverter.
-     - goal on wide setup at the slow corner (no worse than +0.240 ns), flat timing and the clock-tree script on the ECO database
-     - met in run ``eco_03`` at +0.727 ns (``word_data[29]``, 0.49 ns better than release 1.0), with the new logic at +1.097 ns or more, and flat timing and the clock-tree script pass (``checks_06``). Run ``eco_01`` had missed it at +0.055 ns, on new ``drop_count`` cones laid along whole rows of the fence; ``eco_02`` met it at +0.578 ns
-   * - E4
-     - A ``[frozen]`` table that keeps only ports, pin order and outline and lists every changed cell under ``except`` fails, since names that match no change fail the check. A ``nets_rerouted`` goal counting only the changed nets is missed, because the router also moves neighbours and the ``clk_dsp`` trunk passes the queue.
-     - medium
-     - Keep ports, pins, pin order, outline and placement. List under ``except`` only the released cells that the patch removes, as a trial prints them. Bound cells added, removed, resized and moved (none), and nets rerouted from a trial route.
-     - the ECO's sign-off run, ``frozen`` and ``goals``
-     - ``frozen`` passes with 890 cells added, none removed or moved, 2 resized (run ``eco_03``). The first nets goal, 200, came from a trial that had left the new nets unrouted, and was missed at 1,208 (``eco_01``) and 1,250 (``eco_02``), since every new net counts. Corrected before ``eco_03``'s whole run, as the fix intends, from a trial route of the patch with every net routed (run ``clean_01``, 1,248): the patched netlist's 890 new nets exactly, plus its 358 changed released nets with a fifth of room, 1,320. ``eco_03`` meets it at 1,251
-   * - E5
-     - The newest entry's index written as ``write_copy[2:0] - 1`` is 32 bits wide. When ``write_copy[2:0]`` is 0 it is out of range, so Yosys and Icarus drop the count's write while Verilator wraps to entry 7. The RTL bench passes and the netlist loses the count (eight pushes, then three drops, at that ring position).
-     - high
-     - A 3-bit index, ``write_copy[2:0] - 3'd1``, stated in the specification.
-     - ``stop_start/ring_1`` to ``ring_8`` put the newest entry at every ring position, on RTL and in gatesim
-     - pass on the patched RTL and in gatesim (run ``eco_03``); ``ring_4`` fails on a queue that drops the out-of-range write
-   * - E6
-     - The ECO runs none of the flow's scan steps, so the 103 new flops would be plain flops on no chain, against the rule that every flop but the switch enables is on a chain.
-     - medium
-     - The ECO makes them scan flops and stitches them as one segment into the ``clk_dsp`` chain after ``u_slot_table.event_slot[0]``, through a link buffer, and writes the chain list for the scan shift test.
-     - scan shift through every chain on the ECO netlist (chain 16 of 1,923 flops)
-     - 18 of 18 chains pass, chain 16 of 1,923 flops (``checks_06``)
-   * - E7
-     - The example of eleven refusals giving eight reports holds only with the queue empty and ``rpt_ready`` held low throughout. If ``rpt_ready`` rises once the FIFO is full, eleven refusals give eleven reports of count 0.
-     - low
-     - The example states its conditions.
-     - ``stop_start/queue_full``
-     - fixed in the interface
-   * - E8
-     - Mode select says every start is refused with a report of reason 2, but with eight reports queued a refusal gives none (297 refusals gave 137 reports and 160 counts).
-     - low
-     - Step 1 names the count in the newest queued report.
-     - ``mode_change/refusing``
-     - fixed in the interface
-   * - E9
-     - The plan said no two pushes fall within three cycles. Back-to-back start packets give pushes exactly three cycles apart.
-     - low
-     - Two pushes are at least three cycles apart.
-     - ``reset_sys`` refusals after the reset, which are back to back
-     - fixed in the specification
-
-
-Release 1.2 change
-==================
-
-Re-implementing the lane for power under release 1.1's frozen top
-(specification, Release 1.2) was reviewed before the first trial, as a plan.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 5 30 8 30 17 10
-
-   * - Item
-     - Failing case
-     - Severity
-     - Fix
-     - Test or run
-     - State
-   * - P1
-     - New gates add an ``SCE`` load each on ``scan_en``, and a rebuilt tree resizes the cell after ``clk_dsp``. The cells on the port nets then differ from release 1.0's, so the pin antenna areas and the ``clk_dsp`` pin capacitance in the lane's views change, and the frozen top, which can take no diode or buffer and whose trunk drives four lane clock pins, rests on stale figures. The plan also kept obstructions and macro places without a ``[frozen]`` entry for them.
-     - high
-     - Every cell on a port's path keeps its released master and place, fixed before placement: port buffers and their hold delays, port registers, the cells on ``clk_dsp``, the first buffers of ``scan_en`` and ``rst_n``. New loads connect behind them. The LEF must equal release 1.0's and the Liberty pin capacitances must agree.
-     - ``make lane-lp-boundary-check`` (every boundary cell against release 1.0's), ``make lane-lp-views`` (LEF and pin capacitances), before the top's sign-off run with the new lane
-     - the boundary cells and the LEF hold in runs ``lane_lp_01`` and ``lane_lp_02`` (305 cells as released, LEF identical). Open in ``signoff/pending``: 152 pin capacitance figures differ by more than 0.6 fF. With release 1.0's wires laid on the boundary nets (trial ``lane_lp_03``), 115 still do, inputs by up to 4.1 fF and outputs by up to 45.5 fF, since a net's extracted capacitance follows the wires around it, which a lane routed anew does not keep. The top's sign-off run with the new views passes (run ``top_lp_02``)
-   * - P2
-     - The 32 ``rpt_data`` registers share one enable, so a gate would replace their released leaf buffer and move their clock. Any change of a port register's insertion appears one for one in its pin's arcs, so a 0.10 ns insertion allowance contradicts a 30 ps arc rule. At the fast corner a capture 25 ps later at an input port register passes both rules, yet a top hold path that release 1.1 closed with 15 ps then fails flat timing by 10 ps, and the frozen top cannot take a hold buffer.
-     - high
-     - Port registers, and registers whose enable comes straight from a port, are not gated. Each port register is brought back to its own released arrival. Each pin's minimum and maximum arcs at each corner may change by no more than the smaller of 30 ps and the slack of the top's worst path through that pin in release 1.1's flat timing.
-     - ``make lane-lp-arcs`` (every arc of every pin at slow, typical and fast against release 1.1's flat slacks from ``make lane-lp-pin-slacks``), flat timing across both levels in every mode and corner
-     - open: 113 pin and corner arcs over 30 ps in runs ``lane_lp_01`` and ``lane_lp_02`` (outputs' clock-to-output with other output net capacitances and new ``Q`` loads, the rebuilt ``rst_n`` and ``scan_en`` trees, port register clocks up to 47 ps off), 101 with release 1.0's boundary wires (trial ``lane_lp_03``), in ``signoff/pending``. Flat timing across both levels meets in every mode and corner with the new lane (hold +0.092 ns at fast, run ``top_lp_02``)
-   * - P3
-     - The block's 0.8 ns skew and 5.1 ns insertion count every sink, and the top's sinks cannot move. The lane's 0.6 ns spread alone lets gated registers arrive a gate stage later than release 1.0's, so block skew exceeds 0.8 ns whenever the top's earliest sink leads the lane's earliest by more than 0.2 ns, and a lane sink moved by the full spread meets the 5.1 ns insertion exactly.
-     - medium
-     - The lane gets a window at each corner for its earliest and latest sink from its ``clk_dsp`` pin, taken from release 1.1's flat clock report, so that block skew stays within 0.8 ns and insertion within 5.1 ns less the top's trunk to the lane pin.
-     - ``make lane-lp-clock-tree`` (the lane's clock-tree check against the window from ``make lane-lp-window``), and the clock-tree script across both levels
-     - met in runs ``lane_lp_01``, ``lane_lp_02`` and ``lane_lp_04`` at slow, typical and fast (0.29 ns to spare late at slow, lane skew 0.372 ns in ``lane_lp_04``), and the clock-tree script across both levels meets with the new lane (insertion 4.445 ns, block skew 0.620 ns slow and 0.266 ns fast, wide against narrow 0.020 ns, run ``checks_08``). Since ``lane_lp_04`` the lane's check also fails on any tree cell that reaches no sink (45 in ``lane_lp_02``, none now)
 
 Lesser points taken into the plan: a group too large for one gate's drive
 gets its own tree after the gate, within the slew limit; the SRAM clock pins
