@@ -560,8 +560,24 @@ The lane's abstract blocks every routing layer over the lane, so the top's
 wires have only the spine, the strip and the channels. About 600 nets cross
 the tap level, which a 150 um spine (about 420 usable vertical tracks) could
 not carry, and a 180 um strip left 35 um above the FIFO for the report
-output. Both were widened for that reason (run ``top_04``). Channels between lanes, and
-between a lane and the die edge, hold no logic and are at most 50 um wide.
+output. Both were widened for that reason (run ``top_04``).
+
+Any part of the block outside the lanes that holds no logic is a plain
+channel, and no plain channel may be wider than 50 um. This covers the
+channels between the lanes of a column and between a lane and the die edge,
+and also every empty stretch of the spine and the strip.
+``make channel-widths`` measures them on the routed top. The die is divided
+into 1 um squares from its lower left corner, and a square is marked when a
+lane, a macro or a logic cell overlaps it. Every cell is logic except fill
+and decap cells (LEF class CORE SPACER), antenna diodes (CORE ANTENNACELL)
+and tap cells (CORE WELLTAP). The width of the widest plain channel is the
+side of the largest square of unmarked squares, given with its lower left
+corner. Outlines are rounded outwards to the grid and the die inwards, so a
+gap can read up to 2 um short (the 39.90 um between the lane rows reads 39
+um). The check also gives the largest such square in each region: the west
+and east edges, the south edge and the channel between the lanes of each
+column, the spine below, at and above the report merge (the rows that the
+merge's own cells span), and the strip.
 
 The report merge, with its skid buffers about 5,800 cells, is centred on
 the tap level and fills the spine between the lane rows' report pins, so

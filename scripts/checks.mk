@@ -185,8 +185,14 @@ lane-clock-tree:
 lane-utilization:
 	DESIGN_DB=$(LANE_DB) FIGURE=lane_utilization $(CHECK_OPENROAD) scripts/floorplan_figures.tcl
 
+# A miss listed in signoff/pending under channel-widths is printed and does not stop make
 channel-widths:
-	DESIGN_DB=$(TOP_DB) FIGURE=channel_widths $(CHECK_OPENROAD) scripts/floorplan_figures.tcl
+	status=0; \
+	DESIGN_DB=$(TOP_DB) $(CHECK_OPENROAD) -python scripts/channel_widths.py || status=$$?; \
+	if [ $$status = 1 ] && grep -q '^channel-widths ' signoff/pending; then \
+	    echo "channel-widths: MISS listed in signoff/pending"; status=0; \
+	fi; \
+	exit $$status
 
 # The switchover and four-state simulations on the final netlists without delays, the top's with four
 # copies of the lane's

@@ -1,7 +1,6 @@
-# Lane utilization or the top's plain channels on a database (DESIGN_DB, FIGURE)
+# Lane utilization on a database (DESIGN_DB, FIGURE)
 
 set utilization_limit 0.52
-set channel_limit 50.0
 
 read_db $::env(DESIGN_DB)
 set block [ord::get_db_block]
@@ -50,66 +49,8 @@ switch $::env(FIGURE) {
         puts "FIGURE lane_utilization_pct [format %.2f [expr {100 * $utilization}]]"
         set missed [expr {$utilization > $utilization_limit}]
     }
-    channel_widths {
-        # Lane instances, by column and row
-        set lanes {}
-        foreach inst [$block getInsts] {
-            if {[[$inst getMaster] getName] eq "str_lane"} {
-                lappend lanes $inst
-            }
-        }
-        if {[llength $lanes] != 4} {
-            error "[llength $lanes] str_lane instances, expected u_lane0 to u_lane3"
-        }
-        set die [$block getDieArea]
-        set middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
-
-        # Plain channels: between the two lanes of a column, and from each lane to the west or
-        # east die edge and, for the lower lane, to the south edge. The strip above the upper
-        # lanes holds logic and is no channel.
-        set channels {}
-        foreach side {west east} {
-            set column {}
-            foreach inst $lanes {
-                set box [$inst getBBox]
-                if {(([$box xMin] + [$box xMax]) / 2 < $middle_x) == ($side eq "west")} {
-                    lappend column [list [$box yMin] $inst]
-                }
-            }
-            if {[llength $column] != 2} {
-                error "the $side column holds [llength $column] lanes"
-            }
-            lassign [lsort -integer -index 0 $column] lower upper
-            set lower [lindex $lower 1]
-            set upper [lindex $upper 1]
-            set lower_box [$lower getBBox]
-            set upper_box [$upper getBBox]
-            lappend channels "[$lower getName] to [$upper getName]" [um [expr {[$upper_box yMin] - [$lower_box yMax]}]]
-            lappend channels "[$lower getName] to the south edge" [um [expr {[$lower_box yMin] - [$die yMin]}]]
-            foreach inst [list $lower $upper] {
-                set box [$inst getBBox]
-                if {$side eq "west"} {
-                    lappend channels "[$inst getName] to the west edge" [um [expr {[$box xMin] - [$die xMin]}]]
-                } else {
-                    lappend channels "[$inst getName] to the east edge" [um [expr {[$die xMax] - [$box xMax]}]]
-                }
-            }
-        }
-        set missed 0
-        set widest 0.0
-        foreach {name width} $channels {
-            if {$width < 0} {
-                error "$name overlaps by [expr {-$width}] um"
-            }
-            set verdict [expr {$width > $channel_limit ? "over" : "within"}]
-            puts [format "channel %-28s %7.2f um, %s %.0f um" $name $width $verdict $channel_limit]
-            set widest [expr {max($widest, $width)}]
-            incr missed [expr {$width > $channel_limit}]
-        }
-        puts "FIGURE channel_width_max_um [format %.2f $widest]"
-    }
     default {
-        error "FIGURE must be lane_utilization or channel_widths, not '$::env(FIGURE)'"
+        error "FIGURE must be lane_utilization, not '$::env(FIGURE)'"
     }
 }
 
