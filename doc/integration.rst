@@ -239,10 +239,13 @@ The controller changes mode in three steps:
    the new mode. The input opens within one ``clk_sys`` and four
    ``clk_dsp`` cycles.
 
-If ``sys_narrow`` returns to ``sys_narrow_ack`` before step 2 ends, nothing
-changes. Reports keep flowing on ``clk_sys`` throughout. Reports of
-different slots may arrive in any order, so the controller sorts them by
-the slot field.
+If ``sys_narrow`` returns to ``sys_narrow_ack`` before ``sys_narrow_ack``
+has moved, nothing changes. The acknowledge keeps its value, ``clk_dsp``
+ends on the source in force, and starts are taken again within the bound
+given in Ventotene-STR interfaces (Mode select).
+
+Reports keep flowing on ``clk_sys`` throughout. Reports of different slots
+may arrive in any order, so the controller sorts them by the slot field.
 
 
 Scan

@@ -167,7 +167,9 @@ Word   Bits     Field
 0      [31:30]  kind, 0
 0      [29:27]  slot number
 0      [26:25]  SF code
-0      [24]     overrun: the ring may have lost a sample of this symbol
+0      [24]     overrun: a sample of this symbol may have been overwritten
+                before it was read (specification, Report formatter), so
+                the peak bin and word 1 are not valid
 0      [23:20]  reports of this lane dropped since its previous queued report,
                 saturating at 15
 0      [19:10]  symbol number in the packet, modulo 1,024
@@ -264,9 +266,19 @@ with ``sys_narrow_ack`` low.
    ``sys_smp_narrow`` equal to ``sys_narrow_ack``. The input opens within
    one ``clk_sys`` cycle and four ``clk_dsp`` cycles after that.
 
-If ``sys_narrow`` returns to ``sys_narrow_ack`` before step 2, nothing
-changes and starts are taken again. Both ``clk_w`` and ``clk_n`` must run
-throughout a change. Reports keep flowing on ``clk_sys``.
+If ``sys_narrow`` returns to ``sys_narrow_ack`` before ``sys_narrow_ack``
+has moved, nothing changes. ``sys_narrow_ack`` keeps its value, ``clk_dsp``
+ends on the source in force, and starts are taken again within 7
+``clk_sys`` cycles, 9 cycles of the source in force and 6 cycles of the
+other source after the return. At nominal periods that is 426.5 ns in wide
+mode and 504.6 ns in narrow mode. Until then starts are refused as in step
+1, or ignored while the input is closed. The value of ``sys_narrow`` on the
+``clk_sys`` edge at which ``sys_narrow_ack`` would move decides, so a
+return launched on that edge is too late and asks for a change back. If
+``sys_narrow`` changes again before that edge, the request stands.
+
+Both ``clk_w`` and ``clk_n`` must run throughout a change. Reports keep
+flowing on ``clk_sys``.
 
 How long a change takes depends on the slots. Counted from the later of the
 change of ``sys_narrow`` and the moment every slot is idle,
@@ -279,7 +291,8 @@ Configuration packets, if that comes later. If the last report was
 dropped, the next report of its lane, which counts the drop, takes its
 place. A request that comes
 less than 3 ``clk_sys`` cycles and 3 cycles of the source in use after the
-previous acknowledge (or withdrawal) first waits for that handshake to
+previous acknowledge, or less than 3 ``clk_sys`` cycles after starts are
+taken again following a withdrawal, first waits for that handshake to
 clear, so it gets the longer bound.
 
 ================== ================================ ==================
@@ -303,6 +316,21 @@ two stages and moves ``sys_narrow_ack`` (3 ``clk_sys``). Right after a
 change, the request also waits while the sample side's refusal, its close
 and mode control's copy of it fall, which adds 3 ``clk_sys`` cycles and 3
 cycles of the source in use.
+
+The time until starts are taken again after a withdrawal follows the same
+handshake. A return that mode control sees before it flips its selection
+only drops the request (1 ``clk_sys``), after which the sample side's
+refusal and close fall (3 of the source in force). The longest case is a
+return launched on the edge at which the selection flips. The switch then
+completes as above (3 of the source in force, 3 of the other source and 3
+``clk_sys``), the selection flips back and the switch returns (3 of the
+other source, 3 of the source in force and 3 ``clk_sys``), mode control
+drops the request on the next edge (1 ``clk_sys``), and the refusal and
+close fall (3 of the source in force). A request made again while the
+switch returns finds the input still closed, so mode control only waits
+for the switch and then switches forward again. That takes at most 6
+``clk_sys`` cycles and 6 cycles of each source (380.4 ns), inside the
+at-once bounds.
 
 
 Resets

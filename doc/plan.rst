@@ -245,10 +245,22 @@ dropped. The formatter counts drops (saturating at 15) and puts the count
 into the next report that it queues, then clears it. A drop never stalls
 the engine. The report format is in ``interface.rst``.
 
-At the start of each service the formatter also notes whether the oldest
-sample the service will read, ``start - 2``, may already be overwritten,
-that is whether ``ahead > 2556``. The report carries this as the overrun
-flag.
+Samples keep arriving while a slot is served, so the ring can lose words
+that the service has not read yet. The lane sets the report's overrun flag
+if ``ahead > 2556`` in any cycle from the grant up to the cycle in which
+the late pass is launched. Since ``ahead`` only rises until the loop
+update, this is its value at that launch. The late pass reads its oldest
+word four cycles after the launch. That word holds ``start - 1`` or
+``start`` and is overwritten at the earliest when ``ahead`` reaches 2560,
+which the three samples that can arrive meanwhile cannot do from 2556. The
+on-time and early passes read all their words before the launch. The flag
+is therefore never clear when the service may have read an overwritten
+word, and it is set at most eight samples before that can happen. The peak
+bin, ``e`` and ``E_peak`` of a flagged report, and the slot's timing state
+after that loop update, may come from overwritten samples. For example, an
+SF10 symbol at rate ratio 0x279000 (2.47) is granted with ``ahead`` near
+2,534, and at the real sample rate its report is flagged because about 55
+more samples arrive during its on-time pass.
 
 Slot life cycle
 ---------------
@@ -374,13 +386,34 @@ Mode control runs on ``clk_sys`` and changes the clock in two phases.
    samples and stops still pass.
 2. Once the refusal is in force and every busy bit and every
    ``stat_active`` is low, the sample side closes its input and says it is
-   ready. Mode control then flips the selection, waits until the switch
-   shows the new source alone enabled, raises or lowers ``sys_narrow_ack``
-   to match, and drops the request.
+   ready. Mode control then flips the selection and waits until the switch
+   shows the new source alone enabled. If ``sys_narrow`` still asks for the
+   new mode on the edge where it sees this, mode control raises or lowers
+   ``sys_narrow_ack`` to match and drops the request one cycle later.
 
-If ``sys_narrow`` returns to the current selection before phase 2, the
-request is withdrawn. A request made while packets run therefore waits for
-them to end and never hangs the block.
+If ``sys_narrow`` returns to ``sys_narrow_ack`` before ``sys_narrow_ack``
+has moved, nothing changes. In phase 1 mode control just drops the
+request. In phase 2 it keeps the new selection until the switch shows the
+new source alone enabled, flips the selection back, waits until the old
+source alone is enabled again, and then drops the request with
+``sys_narrow_ack`` unchanged. The other source's enable is then high for
+up to 3 ``clk_sys`` cycles and 3 cycles of that source (164.2 ns of
+``clk_n`` from wide mode, 86.0 ns of ``clk_w`` from narrow mode), and
+``clk_dsp`` runs on it meanwhile, with the input closed and every slot
+idle.
+
+We cannot keep ``clk_dsp`` on the source in force once the selection has
+flipped. The new source raises its enable on its own clock, from a
+selection and an old enable that it sampled two cycles before. If the
+selection went back at once, the old source could raise its enable again
+before the new one has risen, and both gates would then be open. The
+selection therefore changes only while the switch is settled, with one
+source alone enabled and seen so by mode control. If ``sys_narrow`` asks
+for the new mode again while the switch is going back, mode control flips
+the selection forward once the switch has settled and finishes the change.
+
+A request made while packets run waits for them to end, and can be
+withdrawn at any time before the acknowledge, so it never hangs the block.
 
 The sample input stays closed after the change until ``sys_smp_narrow``,
 the controller's statement of which clock it launches ``smp_*`` on, equals

@@ -31,7 +31,10 @@ Reports leave in a free order between slots (``interface.rst``, Order), so
 the testbench sorts expected and received reports into one queue per slot
 and one for event reports, and compares each queue in order. The
 drop-count field is compared only in runs without back-pressure, where it
-must be 0, and the overrun flag must be 0 in every run. The model's
+must be 0. The overrun flag is compared in every report. In release 1.3 the
+model sets it where it is certain (case ``overrun_service``), and a report
+that the model flags is compared in word 0 ``[31:10]`` only, since its peak
+bin and word 1 come from overwritten samples. The model's
 samples are LoRa up-chirps with random symbol values, sampled at twice the
 chip rate with a timing offset and a rate error, plus noise, quantized to
 six bits.
@@ -39,7 +42,9 @@ six bits.
 Beats are sent faster than the real sample rate (one sample per slot every
 20 to 40 cycles) so that the runs stay short. The lane's schedule depends
 only on the samples and not on their spacing, as long as the ring does not
-overrun.
+overrun. ``overrun_service`` alone sends one slot's samples at the real
+rate (one every 115.2 cycles) and another's in every cycle, to overrun the
+ring while the symbol is served.
 
 
 Runs

@@ -4,10 +4,14 @@
 Both netlists are simulated on the same random register values and inputs. A net of the
 patched netlist whose values equal a released net's is taken from the released netlist, so
 only logic that the release lacks is copied. A changed register must differ from its
-released function by an OR term, which is added after the released last gate.
+released function by an OR term, which is added after the released last gate, unless
+--rebuild names it: its next state is then built whole from the patched netlist, and the
+released gates that are left without a load are removed.
 """
 
 import argparse
+import fnmatch
+import itertools
 import os
 import random
 import re
@@ -185,24 +189,36 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--released", required=True, help="the released top's final netlist")
     parser.add_argument("--patched", required=True, help="the patched RTL's synthesized netlist")
-    parser.add_argument("--unit", required=True, help="the patched unit synthesized alone")
-    parser.add_argument("--unit-prefix", required=True, help="the unit's instance path with a trailing dot")
+    parser.add_argument("--unit", help="the patched unit synthesized alone")
+    parser.add_argument("--unit-prefix", help="the unit's instance path with a trailing dot")
     parser.add_argument("--unit-port", action="append", default=[],
                         help="PORT=NET, a released net or a new register's Q, feeding a unit input")
     parser.add_argument("--liberty", required=True, nargs="+", help="cell Liberty first, then the blocks'")
     parser.add_argument("--alias", action="append", default=[], help="PATCHED=RELEASED register renamed by synthesis")
-    parser.add_argument("--term", required=True, help="released register whose D toggles with the OR term's enable")
+    parser.add_argument("--term", help="released register whose D toggles with the OR term's enable")
+    parser.add_argument("--rebuild", action="append", default=[],
+                        help="PATTERN of changed registers whose next state is built whole from the patched netlist")
+    parser.add_argument("--match-renamed", action="store_true",
+                        help="pair released and patched registers left unmatched by name where their next states agree")
+    parser.add_argument("--prefix", default="eco", help="first word of the new cells' and nets' names")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
+    if not arguments.rebuild and not (arguments.unit and arguments.unit_prefix and arguments.term):
+        parser.error("--unit, --unit-prefix and --term are needed unless --rebuild is given")
+    if bool(arguments.unit) != bool(arguments.unit_prefix):
+        parser.error("--unit and --unit-prefix go together")
 
     cells, sequential = read_liberty(arguments.liberty[0])
     block_inputs(arguments.liberty[1:])
     released = Netlist(arguments.released, cells, sequential)
     patched = Netlist(arguments.patched, cells, sequential)
-    unit = Netlist(arguments.unit, cells, sequential)
+    unit = Netlist(arguments.unit, cells, sequential) if arguments.unit else None
     prefix = arguments.unit_prefix
     alias = dict(a.split("=", 1) for a in arguments.alias)
+
+    def rebuilt(name):
+        return any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.rebuild)
 
     rng = random.Random(arguments.seed)
     drawn = {}
@@ -225,6 +241,23 @@ def main():
             sys.exit(f"alias {name}={alias[name]} names a missing register")
     added = sorted(n for n in patched_registers if n not in released_registers and n not in alias)
     gone = sorted(n for n in released_registers if n not in patched_registers and n not in alias.values())
+
+    # A rebuilt register whose cell suffix changed with its next state ($_DFFE_ for $_DFF_) keeps
+    # the released register
+    for name in [n for n in gone if rebuilt(n)]:
+        base = re.sub(r"\$_.*$", "", name)
+        same = [n for n in added if re.sub(r"\$_.*$", "", n) == base]
+        if len(same) == 1:
+            alias[same[0]] = name
+            added.remove(same[0])
+            gone.remove(name)
+            print(f"renamed: {same[0]} is the released {name}")
+    if arguments.match_renamed and gone:
+        for name, released_name in match_renamed(released, patched, cells, sequential, alias, gone, added, arguments.seed):
+            alias[name] = released_name
+            added.remove(name)
+            gone.remove(released_name)
+            print(f"renamed: {name} is the released {released_name}")
     if gone:
         sys.exit(f"released registers missing from the patched netlist: {gone}")
 
@@ -240,13 +273,14 @@ def main():
     print(f"registers: {len(added)} added, {len(changed)} changed, {len(alias)} renamed")
 
     # The OR term's enable, found on a released register that toggles with it
-    term_q = released.instances[arguments.term][1]["Q"]
-    enable = old.value(d_pin(released, arguments.term)) ^ old.value(term_q)
-    candidates = [net for net in released.driver if not net.startswith("1'") and old.value(net) == MASK ^ enable]
-    if not candidates:
-        sys.exit(f"no released net carries the inverse of {arguments.term}'s enable")
-    enable_source = min(candidates, key=lambda net: len(released.loads.get(net, [])))
-    print(f"enable: the inverse of released net {enable_source}")
+    if arguments.term:
+        term_q = released.instances[arguments.term][1]["Q"]
+        enable = old.value(d_pin(released, arguments.term)) ^ old.value(term_q)
+        candidates = [net for net in released.driver if not net.startswith("1'") and old.value(net) == MASK ^ enable]
+        if not candidates:
+            sys.exit(f"no released net carries the inverse of {arguments.term}'s enable")
+        enable_source = min(candidates, key=lambda net: len(released.loads.get(net, [])))
+        print(f"enable: the inverse of released net {enable_source}")
 
     # Unit inputs
     ports = {}
@@ -270,17 +304,18 @@ def main():
                                                              prefix + key[1])))
         return sources(key)
 
-    inside = Simulation(unit, unit_source)
+    inside = Simulation(unit, unit_source) if unit else None
 
     commands = []
     counter = [0]
 
     def fresh(prefix_name):
         counter[0] += 1
-        return f"eco_{prefix_name}_{counter[0]}"
+        return f"{arguments.prefix}_{prefix_name}_{counter[0]}"
 
-    enable_net = fresh("net")
-    commands.append(("cell", fresh("inv"), "sg13g2_inv_1", {"A": ("released", enable_source), "Y": enable_net}))
+    if arguments.term:
+        enable_net = fresh("net")
+        commands.append(("cell", fresh("inv"), "sg13g2_inv_1", {"A": ("released", enable_source), "Y": enable_net}))
 
     # Cones of the unit's new registers and outputs, copied gate by gate
     mapped = {}
@@ -331,11 +366,83 @@ def main():
         if not net.startswith("1'"):
             by_value.setdefault(old.value(net), net)
 
+    # Nets of the rebuilt cones. A patched net takes a released net of equal value, the
+    # nearest to the rebuilt registers in their released cones first, or else is copied gate
+    # by gate. Nets that are almost constant over the patterns are never taken by value,
+    # since two different wide gates would look equal there.
+    reused = []
+    reusable = {}
+    mapped_patched = {}
+    if arguments.rebuild:
+        depth = {}
+        front = sorted(d_pin(released, alias.get(n, n)) for n in changed if rebuilt(n))
+        level = 0
+        while front:
+            following = []
+            for net in front:
+                if net in depth:
+                    continue
+                depth[net] = level
+                driver = released.driver.get(net)
+                if driver is None or driver[0] == "=":
+                    continue
+                cell, pins = released.instances[driver[0]]
+                if cell in sequential or cell not in cells:
+                    continue
+                following.extend(pins[i] for i in cells[cell][0] if pins.get(i))
+            front = sorted(set(following))
+            level += 1
+        floor = PATTERNS // 256
+        nets = [net for net, driver in released.driver.items() if driver[0] != "=" and not net.startswith("1'")]
+        ranked = sorted(nets + [net for net in released.inputs if net not in released.driver],
+                        key=lambda net: (depth.get(net, level), len(released.loads.get(net, [])), net))
+        for net in ranked:
+            value = old.value(net)
+            if floor <= bin(value).count("1") <= PATTERNS - floor:
+                reusable.setdefault(value, net)
+
+    def bring_patched(net):
+        if net in mapped_patched:
+            return mapped_patched[net]
+        value = new.value(net)
+        if value in reusable:
+            mapped_patched[net] = ("released", reusable[value])
+            reused.append((net, reusable[value]))
+            return mapped_patched[net]
+        driver = patched.driver.get(net)
+        if driver is None:
+            sys.exit(f"patched input {net} has no released net of equal value")
+        name, pin = driver
+        if name == "=":
+            mapped_patched[net] = bring_patched(pin)
+            return mapped_patched[net]
+        cell, pins = patched.instances[name]
+        if cell in sequential:
+            if name not in added or not rebuilt(name):
+                sys.exit(f"patched register {name} has no released register of equal value")
+            mapped_patched[net] = ("register", name)
+            return mapped_patched[net]
+        if cell not in cells or cells[cell][1].get(pin) is None:
+            sys.exit(f"patched block output {name}/{pin} has no released net of equal value")
+        if cell.startswith("sg13g2_buf_"):
+            mapped_patched[net] = bring_patched(pins["A"])
+            return mapped_patched[net]
+        instance = fresh("cell")
+        output = fresh("net")
+        mapped_patched[net] = output
+        connections = {i: bring_patched(pins[i]) for i in cells[cell][0]}
+        connections[pin] = output
+        commands.append(("cell", instance, cell, connections))
+        return output
+
     registers = []
-    unit_registers = {prefix + re.sub(r"\$_.*$", "", n): n for n in unit.registers()}
+    unit_registers = {prefix + re.sub(r"\$_.*$", "", n): n for n in unit.registers()} if unit else {}
     for name in added:
         base = re.sub(r"\$_.*$", "", name)
-        if base in unit_registers:
+        if rebuilt(name):
+            d = bring_patched(patched.instances[name][1]["D"])
+            reset_value = new.value(patched.instances[name][1]["RESET_B"])
+        elif base in unit_registers:
             unit_name = unit_registers[base]
             cell, pins = unit.instances[unit_name]
             if inside.value(pins["D"]) != new.value(d_pin(patched, name)):
@@ -362,15 +469,23 @@ def main():
         registers.append((name, d, reset))
 
     # Changed registers: the released D or the enable and a unit output bit
-    outputs = {bit: inside.value(bit) for bit in unit.outputs}
+    outputs = {bit: inside.value(bit) for bit in unit.outputs} if unit else {}
     changes = []
+    rebuilds = []
     for name in changed:
+        if rebuilt(name):
+            rebuilds.append((alias.get(name, name), bring_patched(d_pin(patched, name))))
+            continue
         before = old.value(d_pin(released, name))
         after = new.value(d_pin(patched, name))
         field = [bit for bit, value in outputs.items() if before | (enable & value) == after]
         if not field:
             sys.exit(f"{name}: no unit output gives the term")
         changes.append((name, released.instances[name][1]["D"].lstrip("\\"), bring_unit(field[0]), field[0]))
+
+    removed = sweep(released, cells, sequential, rebuilds, commands, registers) if arguments.rebuild else []
+    if arguments.rebuild:
+        check_reused(arguments, cells, sequential, alias, reused)
 
     with open(arguments.tcl, "w") as out:
         out.write("# Written by flow/eco/cones.py from the released netlist and the patched one\n")
@@ -380,9 +495,100 @@ def main():
             out.write(f"eco_register {{{name}}} {{{tcl_net(d)}}} {{{reset}}}\n")
         for name, d, field, _ in changes:
             out.write(f"eco_term {{{name}}} {{{d}}} {{{tcl_net(enable_net)}}} {{{tcl_net(field)}}}\n")
+        for name, d in rebuilds:
+            out.write(f"eco_rebuild {{{name}}} {{{tcl_net(d)}}}\n")
+        for name in removed:
+            out.write(f"eco_remove {{{name}}}\n")
     print(f"cells: {len(commands)} copied or inverters, {len(registers)} registers, {len(changes)} changed D pins")
     for name, _, _, bit in changes:
         print(f"changed: {name} takes the enable and {bit}")
+    if arguments.rebuild:
+        print(f"rebuilt: {len(rebuilds)} registers, {len(reused)} released nets reused, {len(removed)} released cells removed")
+        for name, d in rebuilds:
+            print(f"rebuilt: {name} from {tcl_net(d)}")
+
+
+def match_renamed(released, patched, cells, sequential, alias, gone, added, seed):
+    """Registers that synthesis merged and named otherwise. Every pairing of the unmatched
+    registers is tried, since merged counter bits read each other."""
+    candidates = [n for n in added if patched.instances[n][0] in sequential]
+    if len(gone) > 6 or len(candidates) < len(gone):
+        return []
+    for chosen in itertools.permutations(candidates, len(gone)):
+        trial = dict(alias)
+        trial.update(zip(chosen, gone))
+        rng = random.Random(seed + 2)
+        drawn = {}
+
+        def sources(key):
+            if key[0] == "register":
+                key = ("register", trial.get(key[1], key[1]))
+            if key not in drawn:
+                drawn[key] = rng.getrandbits(PATTERNS)
+            return drawn[key]
+
+        old = Simulation(released, sources)
+        new = Simulation(patched, sources)
+        if all(old.value(released.instances[g][1]["D"]) == new.value(patched.instances[a][1]["D"])
+               for a, g in zip(chosen, gone)):
+            return sorted(zip(chosen, gone))
+    return []
+
+
+def is_diode(cell):
+    return "antenna" in cell
+
+
+def sweep(released, cells, sequential, rebuilds, commands, registers):
+    """Released gates left without a load once the rebuilt registers' D pins move, with
+    the antenna diodes on their nets."""
+    kept = set()
+    for _, _, _, connections in commands:
+        kept.update(n[1] for n in connections.values() if isinstance(n, tuple) and n[0] == "released")
+    kept.update(d[1] for _, d in rebuilds if isinstance(d, tuple) and d[0] == "released")
+    kept.update(d[1] for _, d, _ in registers if isinstance(d, tuple) and d[0] == "released")
+    dropped = {(name, "D") for name, _ in rebuilds}
+    removed = set()
+    work = sorted({released.instances[name][1]["D"] for name, _ in rebuilds})
+    while work:
+        net = work.pop(0)
+        if net in kept or net in released.outputs or net in released.inputs:
+            continue
+        loads = [(i, p) for i, p in released.loads.get(net, []) if i not in removed and (i, p) not in dropped]
+        if any(not is_diode(released.instances[i][0]) for i, _ in loads):
+            continue
+        driver = released.driver.get(net)
+        if driver is None or driver[0] == "=" or driver[0] in removed:
+            continue
+        cell, pins = released.instances[driver[0]]
+        if cell in sequential or cell not in cells:
+            continue
+        others = [pins[o] for o in cells[cell][1] if o != driver[1] and pins.get(o)]
+        if any(released.loads.get(n) for n in others):
+            continue
+        removed.add(driver[0])
+        removed.update(i for i, _ in loads)
+        work.extend(sorted({pins[i] for i in cells[cell][0] if pins.get(i)}))
+    return sorted(removed)
+
+
+def check_reused(arguments, cells, sequential, alias, reused):
+    """The released nets taken by value again, on patterns of another seed."""
+    rng = random.Random(arguments.seed + 1)
+    drawn = {}
+
+    def sources(key):
+        if key[0] == "register":
+            key = ("register", alias.get(key[1], key[1]))
+        if key not in drawn:
+            drawn[key] = rng.getrandbits(PATTERNS)
+        return drawn[key]
+
+    old = Simulation(Netlist(arguments.released, cells, sequential), sources)
+    new = Simulation(Netlist(arguments.patched, cells, sequential), sources)
+    for patched_net, released_net in reused:
+        if old.value(released_net) != new.value(patched_net):
+            sys.exit(f"released net {released_net} differs from patched net {patched_net} on a second seed")
 
 
 def tcl_net(net):

@@ -2,6 +2,7 @@
 yosys -import
 
 set root $::env(ROOT)
+set sources $::env(SOURCES)
 set work $::env(WORK)
 set unit $::env(UNIT)
 set here $root/scripts/mutants
@@ -13,7 +14,7 @@ set files {
 }
 
 # each side read and flattened, its macros cut out
-foreach {side source} [list gold $root gate $work/gate] {
+foreach {side source} [list gold $sources gate $work/gate] {
     design -reset
     read_verilog -lib $here/cells.sv
     set paths {}

@@ -5,6 +5,8 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/scripts/mutants
 work_root=${MUTANTS_WORK:-$root/build/mutants}
+# the RTL under test: the released tree, or a patched copy that holds rtl/
+sources=${MUTANTS_SOURCES:-$root}
 bounded=40
 induction=10
 
@@ -33,7 +35,7 @@ for name in $names; do
     work=$work_root/$name
     rm -rf "$work"
     mkdir -p "$work/gate"
-    cp -r "$root/rtl" "$work/gate/rtl"
+    cp -r "$sources/rtl" "$work/gate/rtl"
 
     if ! patch -s -d "$work/gate" -p1 < "$here/$name.patch"; then
         echo "$name: FAIL, the patch does not apply"
@@ -41,7 +43,7 @@ for name in $names; do
         continue
     fi
 
-    if ! ROOT=$root WORK=$work UNIT=${unit[$name]:-engine_unit} KEPT="${kept[$name]:-}" \
+    if ! ROOT=$root SOURCES=$sources WORK=$work UNIT=${unit[$name]:-engine_unit} KEPT="${kept[$name]:-}" \
         yosys -q -l "$work/miter.log" -c "$here/miter.tcl" > /dev/null 2>&1; then
         echo "$name: FAIL, no miter (see $work/miter.log)"
         failed=1

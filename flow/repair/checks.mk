@@ -1,0 +1,91 @@
+# Release 1.3's checks: the repaired lane against release 1.0's boundary, and the project's
+# checks on the repaired top over it. Every result goes under build/repair.
+
+REPAIR_CHECKS = $(REPAIR)/checks
+REPAIR_TOP_SIGNOFF ?= $(BUILD)/signoff/str_top_repair
+REPAIR_LEVELS = CHECKS=$(REPAIR_CHECKS) TOP_SIGNOFF=$(REPAIR_TOP_SIGNOFF) LANE_SIGNOFF=$(REPAIR_LANE_SIGNOFF)
+REPAIR_LANE_CHECKS = $(REPAIR_LANE_VARS) CHECKS_LP=$(REPAIR_CHECKS)/lane
+REPAIR_NETLIST_PAIR = $(REPAIR_TOP_RESULTS)/6_final.v $(REPAIR_LANE_RESULTS)/6_final.v
+REPAIR_LANE_CHAINS = $(subst /results/,/reports/,$(REPAIR_LANE_RESULTS))/scan_chains.txt
+REPAIR_SWITCHOVER = taskset -c $(CHECK_CPUS) scripts/switchover/run.sh --release $(LP_SWITCHOVER_RELEASE) --jobs 3
+REPAIR_SWITCHOVER_SDF = $(REPAIR_SWITCHOVER) --sdf --top-signoff $(REPAIR_TOP_SIGNOFF) --lane-signoff $(REPAIR_LANE_SIGNOFF)
+
+# Those that read a sign-off folder come first, since a new sign-off run empties it
+REPAIR_LANE_CHECK_STEPS := lane-repair-boundary-check lane-repair-utilization lane-repair-clock-tree \
+    lane-repair-views lane-repair-arcs
+REPAIR_CHECK_STEPS := repair-flat-timing repair-pin-groups repair-scan-en-settling repair-clock-tree \
+    repair-switchover-sdf repair-switchover-sdf-late repair-channel-widths repair-scan-shift \
+    repair-four-state repair-four-state-netlist repair-switchover repair-switchover-netlist repair-antenna-strict
+
+.PHONY: repair-checks $(REPAIR_LANE_CHECK_STEPS) $(REPAIR_CHECK_STEPS)
+repair-checks:
+	status=0; \
+	for step in $(REPAIR_LANE_CHECK_STEPS) $(REPAIR_CHECK_STEPS); do \
+	    $(MAKE) --no-print-directory $$step || { echo "make repair-checks: $$step failed" >&2; status=1; }; \
+	done; \
+	exit $$status
+
+# Lane
+lane-repair-boundary-check:
+	$(MAKE) --no-print-directory lane-lp-boundary-check $(REPAIR_LANE_CHECKS)
+
+lane-repair-utilization:
+	$(MAKE) --no-print-directory lane-utilization LANE_DB=$(REPAIR_LANE_RESULTS)/6_final.odb
+
+lane-repair-clock-tree:
+	$(MAKE) --no-print-directory lane-lp-clock-tree $(REPAIR_LANE_CHECKS)
+
+lane-repair-views:
+	$(MAKE) --no-print-directory lane-lp-views $(REPAIR_LANE_CHECKS)
+
+lane-repair-arcs:
+	$(MAKE) --no-print-directory lane-lp-arcs $(REPAIR_LANE_CHECKS)
+
+# Top
+repair-flat-timing:
+	$(MAKE) --no-print-directory flat-timing $(REPAIR_LEVELS)
+
+repair-pin-groups:
+	$(MAKE) --no-print-directory pin-groups $(REPAIR_LEVELS)
+
+repair-scan-en-settling:
+	$(MAKE) --no-print-directory scan-en-settling $(REPAIR_LEVELS)
+
+repair-clock-tree:
+	$(MAKE) --no-print-directory clock-tree $(REPAIR_LEVELS)
+
+repair-switchover-sdf:
+	$(REPAIR_SWITCHOVER_SDF) --out $(REPAIR)/switchover_sdf
+
+# With the wide enable 200 ns late the run must fail on short phases in phase 6
+repair-switchover-sdf-late:
+	if $(REPAIR_SWITCHOVER_SDF) --late-enable 200 --corners slow --phase-list 6 --out $(REPAIR)/switchover_sdf_late; then \
+	    echo "$@: the run with a late enable passed"; exit 1; \
+	fi
+	grep -E '^(FAIL|ERROR at)' $(REPAIR)/switchover_sdf_late/slow/phase_6.log
+	grep -q '^FAIL min_phase: ' $(REPAIR)/switchover_sdf_late/slow/phase_6.log
+	echo "$@: failed on short phases, as it must"
+
+repair-channel-widths:
+	mkdir -p $(REPAIR_CHECKS)
+	$(MAKE) --no-print-directory channel-widths TOP_DB=$(REPAIR_TOP_RESULTS)/6_final.odb | tee $(REPAIR_CHECKS)/channel_widths.log
+
+# 18 chains: four in each lane and two in the top
+repair-scan-shift:
+	taskset -c $(CHECK_CPUS) scripts/scan_shift/run.sh --top str_top --out $(REPAIR)/scan_shift \
+	    --lane-chains $(REPAIR_LANE_CHAINS) --top-chains $(REPAIR_TOP_CHAINS) $(REPAIR_NETLIST_PAIR)
+
+repair-four-state:
+	DESIGN_JSON=designs/str_top_repair.json taskset -c $(CHECK_CPUS) scripts/four_state/run.sh --out $(REPAIR)/four_state
+
+repair-four-state-netlist:
+	taskset -c $(CHECK_CPUS) scripts/four_state/run.sh --out $(REPAIR)/four_state_netlist $(REPAIR_NETLIST_PAIR)
+
+repair-switchover:
+	DESIGN_JSON=designs/str_top_repair.json $(REPAIR_SWITCHOVER) --out $(REPAIR)/switchover
+
+repair-switchover-netlist:
+	$(REPAIR_SWITCHOVER) --out $(REPAIR)/switchover_netlist $(REPAIR_NETLIST_PAIR)
+
+repair-antenna-strict:
+	$(ANTENNA_STRICT) --out $(REPAIR)/antenna_strict $(REPAIR_TOP_RESULTS)/6_final.gds str_top
