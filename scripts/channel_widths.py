@@ -153,8 +153,10 @@ regions += [("spine below the merge", west_right, die_bottom, east_left, merge_b
             ("spine above the merge", west_right, merge_top, east_left, strip_bottom),
             ("north strip", die_left, strip_bottom, die_right, die_top)]
 
-# Widest square in each region, then over the whole die
+# Widest square in each region, then over the whole die. SQUARES, if set, names a file that
+# takes each region's square over the limit as outlines for picture.py.
 free = ~marked
+squares = []
 print(f"{'region':28s} {'x from':>8s} {'to':>8s} {'y from':>8s} {'to':>8s} {'widest':>8s}  lower left")
 for name, left, bottom, right, top in regions:
     if right < left or top < bottom:
@@ -165,6 +167,10 @@ for name, left, bottom, right, top in regions:
     last_row = min(rows, -int((die_bottom - top) // pitch))
     side, row, column = widest_square(free[first_row:last_row, first_column:last_column])
     verdict = "over" if side * pitch > channel_limit else "within"
+    if side * pitch > channel_limit:
+        square_x = die_left + (first_column + column) * pitch
+        square_y = die_bottom + (first_row + row) * pitch
+        squares.append(f"square {square_x:.2f} {square_y:.2f} {square_x + side * pitch:.2f} {square_y + side * pitch:.2f}")
     print(f"{name:28s} {left:8.2f} {right:8.2f} {bottom:8.2f} {top:8.2f} {side * pitch:5.0f} um"
           f"  ({die_left + (first_column + column) * pitch:.0f}, {die_bottom + (first_row + row) * pitch:.0f}),"
           f" {verdict} {channel_limit:.0f} um")
@@ -177,6 +183,9 @@ centre_x, centre_y = x + widest / 2, y + widest / 2
 centre_region = next((name for name, left, bottom, right, top in regions
                       if left <= centre_x <= right and bottom <= centre_y <= top), "outside the named regions")
 print(f"widest plain square {widest:.0f} um, lower left at ({x:.0f}, {y:.0f}) um ({centre_region})")
+if os.environ.get("SQUARES"):
+    with open(os.environ["SQUARES"], "w") as output:
+        output.writelines(line + "\n" for line in squares)
 print(f"FIGURE channel_width_max_um {widest:.2f}")
 if widest > channel_limit:
     print("channel_widths: MISS")

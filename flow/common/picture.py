@@ -9,6 +9,7 @@ styles = {
     "macro": (4, 0x4f6d8f, 0x9fb3c8),
     "pin": (5, 0x000000, 0x000000),
     "new": (6, 0x7b2fbe, 0x7b2fbe),
+    "square": (7, 0x0050ff, None),
 }
 
 layout = pya.Layout()
@@ -21,9 +22,9 @@ with open(boxes) as lines:
         x1, y1, x2, y2 = (round(float(value) / layout.dbu) for value in corners)
         if kind == "pin":
             x1, y1, x2, y2 = x1 - 600, y1 - 60, x2, y2 + 60
-        if kind == "die":
-            top.shapes(layers[kind]).insert(pya.Path([pya.Point(x1, y1), pya.Point(x2, y1), pya.Point(x2, y2),
-                                                      pya.Point(x1, y2), pya.Point(x1, y1)], 200))
+        if kind in ("die", "square"):
+            outline = [pya.Point(x1, y1), pya.Point(x2, y1), pya.Point(x2, y2), pya.Point(x1, y2), pya.Point(x1, y1)]
+            top.shapes(layers[kind]).insert(pya.Path(outline, 200 if kind == "die" else 1200))
         else:
             top.shapes(layers[kind]).insert(pya.Box(x1, y1, x2, y2))
 

@@ -70,6 +70,18 @@ repair-channel-widths:
 	mkdir -p $(REPAIR_CHECKS)
 	$(MAKE) --no-print-directory channel-widths TOP_DB=$(REPAIR_TOP_RESULTS)/6_final.odb | tee $(REPAIR_CHECKS)/channel_widths.log
 
+# The routed top with its plain squares over 50 um outlined, for the run records
+.PHONY: repair-channel-picture
+repair-channel-picture:
+	mkdir -p $(REPAIR_CHECKS)
+	DESIGN_DB=$(REPAIR_TOP_RESULTS)/6_final.odb BOXES=$(REPAIR_CHECKS)/top.boxes $(CHECK_OPENROAD) flow/common/picture.tcl > /dev/null
+	DESIGN_DB=$(REPAIR_TOP_RESULTS)/6_final.odb SQUARES=$(REPAIR_CHECKS)/squares.boxes \
+	    $(CHECK_OPENROAD) -python scripts/channel_widths.py > /dev/null || true
+	test -f $(REPAIR_CHECKS)/squares.boxes
+	cat $(REPAIR_CHECKS)/squares.boxes >> $(REPAIR_CHECKS)/top.boxes
+	klayout -zz -rd boxes=$(REPAIR_CHECKS)/top.boxes -rd image=$(REPAIR_CHECKS)/channels.png -rd width=800 \
+	    -r flow/common/picture.py
+
 # 18 chains: four in each lane and two in the top
 repair-scan-shift:
 	taskset -c $(CHECK_CPUS) scripts/scan_shift/run.sh --top str_top --out $(REPAIR)/scan_shift \

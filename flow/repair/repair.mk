@@ -29,8 +29,7 @@ REPAIR_LANE_RESULTS := $(REPAIR_LANE)/results/ihp-sg13g2/str_lane/base
 REPAIR_LANE_SIGNOFF := $(BUILD)/signoff/str_lane_repair
 REPAIR_LANE_VARS = LANE_LP=$(REPAIR_LANE) LANE_LP_JSON=designs/str_lane_repair.json \
     LANE_LP_RESULTS=$(REPAIR_LANE_RESULTS) LANE_LP_SIGNOFF=$(REPAIR_LANE_SIGNOFF) \
-    LANE_LP_ORFS_EXTRA=PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/repair/lane_global_route.tcl \
-    LANE_LP_GRT_EXTRA_IN=flow/repair/lane_global_route.tcl
+    LANE_LP_ORFS_EXTRA=LANE_BOUNDARY_DIODES=1
 
 .PHONY: lane-repair-place lane-repair lane-repair-check lane-repair-early lane-repair-signoff
 lane-repair-place: repair-sources

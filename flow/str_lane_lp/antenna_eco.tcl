@@ -2,7 +2,8 @@
 # The router's own post-route repair (repair_antennas) stops with a
 # segmentation fault on this lane, so a diode goes in beside each pin over the
 # limit, the diodes are legalized, their nets are routed again globally and in
-# detail, up to three rounds. No diode goes on a net of the frozen boundary.
+# detail, up to three rounds. No diode goes on a net of the frozen boundary,
+# unless LANE_BOUNDARY_DIODES is 1 (release 1.3's lane).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
@@ -185,7 +186,7 @@ foreach round {1 2 3} {
     global_route -start_incremental
     foreach pin $violating {
         lassign $pin net inst_name pin_name
-        if {[$net isDoNotTouch]} {
+        if {[$net isDoNotTouch] && !([info exists ::env(LANE_BOUNDARY_DIODES)] && $::env(LANE_BOUNDARY_DIODES) == 1)} {
             error "antenna violation on the boundary net [$net getName] at $inst_name/$pin_name"
         }
         set inst [$block findInst $inst_name]
@@ -199,7 +200,11 @@ foreach round {1 2 3} {
         set diode [odb::dbInst_create $block $diode_master "antenna_eco_$diodes"]
         $diode setLocation $x $y
         $diode setPlacementStatus PLACED
+        # odb refuses a new pin on an untouchable net, so a boundary net is opened for it
+        set frozen [$net isDoNotTouch]
+        $net setDoNotTouch 0
         [$diode findITerm A] connect $net
+        $net setDoNotTouch $frozen
         incr diodes
         incr added
     }

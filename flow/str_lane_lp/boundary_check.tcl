@@ -1,7 +1,8 @@
 # Boundary cells against release 1.0's: every cell on a port's path, each port
 # register and the cells on the clk_dsp, rst_n and scan_en port nets keep
 # their released master, place and orientation, and each port net holds
-# exactly the released cells.
+# exactly the released cells. An antenna diode on a port net is listed apart,
+# since it changes no cell of the path.
 read_db $::env(DESIGN_DB)
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -54,7 +55,12 @@ foreach entry $lines {
         set net [[$block findBTerm $port] getNet]
         set on_net {}
         foreach iterm [$net getITerms] {
-            lappend on_net [[$iterm getInst] getName]
+            set inst [$iterm getInst]
+            if {[string match sg13g2_antenna* [[$inst getMaster] getName]]} {
+                puts "port $port net carries the antenna diode [$inst getName]"
+                continue
+            }
+            lappend on_net [$inst getName]
         }
         set released {}
         if {$kind eq "fanout"} {

@@ -15,9 +15,8 @@ LANE_LP_ORFS := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL taskset -c $(FLOW_CPUS) 
     DESIGN_JSON=$(CURDIR)/$(LANE_LP_JSON) LANE_BOUNDARY=$(CURDIR)/$(LANE_LP_BOUNDARY) \
     LANE_TOP_METAL=$(CURDIR)/$(LANE_LP_TOP_METAL) $(LANE_LP_ORFS_EXTRA)
 
-# Another lane built by this flow (release 1.3) adds its own settings and stage inputs here
+# Another lane built by this flow (release 1.3) adds its own settings here
 LANE_LP_ORFS_EXTRA ?=
-LANE_LP_GRT_EXTRA_IN ?=
 LANE_LP_CONFIG := flow/str_lane_lp/config.mk flow/str_lane_lp/synth.tcl $(LANE_CONFIG)
 LANE_LP_SYNTH_IN = $(LANE_LP_CONFIG) $(LANE_SDC) $(LANE_LP_JSON) $(call design_files,$(LANE_LP_JSON))
 LANE_LP_FLOORPLAN_IN = $(LANE_LP)/synth.stamp $(LANE_LP_BOUNDARY) flow/str_lane_lp/boundary.tcl \
@@ -26,7 +25,7 @@ LANE_LP_PLACE_IN = $(LANE_LP)/floorplan.stamp flow/common/scan.tcl flow/str_lane
     flow/str_lane_lp/scan.tcl flow/str_lane/place.tcl
 LANE_LP_CTS_IN = $(LANE_LP)/place.stamp flow/common/post_cts.tcl flow/str_lane_lp/cts.tcl
 LANE_LP_GRT_IN = $(LANE_LP)/cts.stamp flow/common/global_route.tcl flow/common/hold_fast.tcl \
-    flow/str_lane_lp/global_route.tcl flow/str_lane_lp/antennas.tcl $(LANE_LP_GRT_EXTRA_IN)
+    flow/str_lane_lp/global_route.tcl flow/str_lane_lp/antennas.tcl
 LANE_LP_ROUTE_IN = $(LANE_LP)/grt.stamp flow/str_lane_lp/antenna_eco.tcl $(LANE_LP_TOP_METAL)
 LANE_LP_FINAL_IN = $(LANE_LP)/route.stamp
 
