@@ -264,3 +264,52 @@ bank-to-bank stages sit under one gate or none; the power check must see
 the gated clock nets' activity from the testbench, with release 1.0's figure
 measured the same way; the top's configuration drops release 1.1's
 ``except`` list and goals.
+
+
+Release 1.3 change
+==================
+
+The repairs of release 1.3 (specification, Release 1.3) come from cases
+worked against the released design. Each was run on the released RTL or
+database first, and the mend was checked on the same case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - F1
+     - An SF10 symbol at rate ratio 0x279000 with one sample every 115.2 cycles is granted with ``ahead`` near 2,533. About 55 samples arrive during the on-time pass and overwrite the word holding ``start - 2`` and ``start - 1`` before the early pass reads it. The report carries ``e`` of -19 or -21 where the samples give 1 to 3, with the overrun flag clear, because the flag was judged only at the grant.
+     - high
+     - The flag is set if ``ahead > 2556`` in any cycle from the grant to the launch of the late pass, whose oldest word cannot be overwritten before ``ahead`` reaches 2560. The model sets the flag where it is certain.
+     - case ``overrun_service`` (``config`` run), ``make repair-bench-released``
+     - passes on the repaired RTL, fails on release 1.1's (flag 0, ``e`` 40 and -14)
+   * - F2
+     - With every slot idle, ``sys_narrow`` rises and falls again five ``clk_sys`` edges later. Mode control has already flipped its selection, so ``sys_narrow_ack`` rises, ``clk_dsp`` moves to ``clk_n``, a second change brings both back, and a start sent after the return is ignored with the input closed.
+     - high
+     - In SWITCH the acknowledge moves only if ``sys_narrow`` still asks for the new mode. Otherwise the selection goes back once the switch has settled, and the request drops. Starts are taken again within 7 ``clk_sys``, 9 cycles of the source in force and 6 of the other, stated in the interface.
+     - withdrawal sweep in the ``mode_change`` run, ``make repair-bench-released``
+     - passes on the repaired RTL, fails on release 1.1's from a return after 5 edges towards narrow and 9 towards wide
+   * - F3
+     - Flipping the selection back at once on a withdrawal lets the old source raise its enable again before the new one has seen it fall. Both switch gates are then open, and with ``clk_n`` at 34.0 ns a ``clk_dsp`` phase of 3.63 ns came out in simulation.
+     - high
+     - The selection changes only while the switch is settled, with one source alone enabled. ``clk_dsp`` then runs on the other source for up to 164.2 ns (from wide) or 86.0 ns (from narrow) on a late withdrawal, with the input closed and every slot idle.
+     - a sweep of withdrawals over 64 phase pairs of the sources, outside the repository; the switchover simulation on the repaired RTL
+     - open: no kept test measures the ``clk_dsp`` phases during a withdrawal
+   * - F4
+     - The channel check measured only the gaps between the lanes of a column and to the west, east and south edges. The spine below the report merge holds no logic over 300 um of width, and the north strip over 230 um of height, so 39.90 um was not the widest plain channel.
+     - medium
+     - ``make channel-widths`` measures every region outside the lanes that holds no logic, as the largest empty square on a 1 um grid.
+     - ``make channel-widths`` on every release's top
+     - open: 299 um against 50 um in every release, in ``signoff/pending``. A new floorplan of the top is needed.
+   * - F5
+     - The repaired RTL moves the lane's routing, and the router takes ``rst_n``'s port net to ``reset_gate_buf_3`` on Metal3 at a ratio of 216.6, where global routing had estimated it under the limit. The antenna step may not put a diode on a net of the frozen boundary, so the flow stops (run ``lane_repair_01``). A ratio margin of 30% at global routing changed nothing.
+     - medium
+     - Release 1.3's lane may take a diode on a boundary net. No cell of the port's path changes and the LEF carries no antenna values, so the top sees only the diode's capacitance, judged by the top's sign-off and flat timing with the new views. The boundary check lists such a diode apart.
+     - ``make lane-repair`` (``5_2_antenna_eco.log``), ``make lane-repair-boundary-check``, ``make repair-antenna-strict``
+     - met in run ``lane_repair_02``: one diode on ``rst_n``, 56 in all, highest ratio 195.7, 305 boundary cells and every port net as released

@@ -975,3 +975,76 @@ and meets every check above: ``str_top_lp`` passes its sign-off and
 has +0.727 ns of setup and +0.070 ns of hold, every pin group keeps positive
 slack, the clock-tree script meets with 0.620 ns of block skew, and the
 strict deck on the block's GDS has no failing item (run ``checks_08``).
+
+
+Release 1.3
+===========
+
+Release 1.3 mends two faults of the released function and leaves the rest
+as release 1.2 has it.
+
+- The overrun flag was judged once, at the grant, so samples that arrived
+  during the service and overwrote ring words that the early pass still had
+  to read left it clear. It is now judged up to the launch of the late pass
+  (Report formatter).
+- A mode request withdrawn after mode control had flipped its selection
+  still moved ``sys_narrow_ack``, and a second change then brought it back
+  with the sample input closed throughout. The selection now goes back once
+  the switch has settled, the acknowledge never moves, and starts are taken
+  again within a stated time (Mode control, and ``interface.rst``, Mode
+  select).
+
+The released RTL, testbench, model and cases are not edited. The repairs
+are patches in ``eco/repair``, which ``make repair-sources`` applies after
+release 1.1's patches to a copy in ``build/repair/src``, where the repaired
+model writes the cases. Both levels change, so each has a sign-off
+configuration of its own (``signoff/str_lane_repair.toml`` and
+``signoff/str_top_repair.toml``) with the locked limits, a ``[frozen]``
+table and goals set before the first trial.
+
+Lane
+----
+
+The scheduler's change adds a 14-bit multiplexer, a comparator and a few
+gates, which would have to be threaded into a lane whose clock gates and
+boundary were built by release 1.2's flow. The lane is therefore built
+again by that flow from the repaired RTL (``make lane-repair``), with the
+boundary frozen as before. The one difference is that its antenna step may
+put a diode on a net of the boundary (``LANE_BOUNDARY_DIODES``). In the
+first trial (run ``lane_repair_01``) the router took ``rst_n``'s port net to
+one reset gate buffer on Metal3, at a ratio of 216.6, where global routing
+had estimated it under 200, and the step may not touch the boundary
+otherwise. A diode changes no cell of the port's path and the LEF carries no
+antenna values, so the top sees only its capacitance on the pin, which the
+top's sign-off and flat timing judge with the new views. The boundary check
+lists such a diode apart. The lane's power may be at most 20.5 mW on the
+workload, 5% over release 1.2's 19.50 mW.
+
+Top
+---
+
+Mode control's change is an ECO on release 1.1's routed top, kept by
+release 1.2. ``flow/eco/cones.py --rebuild`` finds the five registers whose
+next state changed (``input_open``, ``select_narrow``, ``state[1]``,
+``state[4]`` and ``sys_narrow_ack``) and builds each next state whole from
+the repaired synthesis, with released nets of equal value as leaves. The
+seven released gates that are then left without a load are removed. No
+register is added, so the scan chains are release 1.1's.
+``flow/repair/top_eco.tcl`` places the 16 new cells beside mode control with
+every released cell locked, routes every net globally in one pass, routes
+the changed nets in detail, fills and writes the database, and the flow's
+final step writes the GDS with the repaired lane. The goals bound the
+cells added (100), removed (50), resized and moved (none), the nets routed
+again (400) and wide setup at the slow corner (+0.240 ns, as for release
+1.1).
+
+Channels
+--------
+
+The plain channel target is measured on every region outside the lanes
+(Floorplan). The floorplan of every release leaves the spine below the
+report merge, part of the spine above it and most of the north strip
+without logic, so the widest plain channel is 299 um against 50 um. The
+miss stands in ``signoff/pending``. Meeting the target needs a new
+floorplan of the top, narrower in the spine and the strip, which an ECO
+cannot give.

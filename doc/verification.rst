@@ -406,6 +406,107 @@ mutant drawn in the new logic (27, a constant bit of the drop count's
 increment) is caught by ``reset_dsp``.
 
 
+Release 1.3: overrun during a service and a withdrawn mode request
+==================================================================
+
+Release 1.3 repairs the overrun flag and the withdrawal of a mode request
+(specification, Release 1.3). As for release 1.1, the released testbench,
+model and cases are patched in a copy: ``make repair-sources`` applies
+release 1.1's patches and then those in ``eco/repair`` to
+``build/repair/src``, where the repaired generator writes the cases and
+from which the testbench reads them. ``signoff/str_lane_repair.toml`` and
+``signoff/str_top_repair.toml`` run it on the repaired RTL. Sign-off allows
+twelve runs, so the two new tests run at the end of existing runs:
+``overrun_service`` after ``config``, and the withdrawal sweep after
+``mode_change``.
+
+Overrun during a service
+------------------------
+
+The overrun flag is compared in every report. Case ``overrun_service``
+overruns the ring while a symbol of the slot is being served, with
+``rpt_ready`` high:
+
+=============== ==== =============================== ======== =====================
+Segment         Slot Samples                         Rate     Expected report
+=============== ==== =============================== ======== =====================
+``real_rate``   0    one every 115.2 cycles on       0x279000 SF10 symbol 0, flag 1
+                     average (2,736 beats)
+``every_cycle`` 3    one every cycle (3,626 beats)   0x200000 SF10 symbol 0, flag 1
+=============== ==== =============================== ======== =====================
+
+Each ends with a stop that certainly discards the next symbol. Both
+symbols are granted with ``ahead`` below 2557, and the samples that arrive
+during the on-time pass overwrite the words that the early pass still has
+to read, so the model sets the flag and writes the peak bin and word 1 as 0.
+The testbench compares such a report in word 0 ``[31:10]``.
+
+Withdrawn mode request
+----------------------
+
+After ``mode_change``'s own sequence, narrow mode is in force with every
+slot idle and ``rpt_ready`` high. The testbench requests wide mode and sets
+``sys_narrow`` back after N ``clk_sys`` edges, for N = 1, 2, 3 and so on
+until a request is acknowledged before its return. It checks
+``sys_narrow_ack`` on every ``clk_sys`` edge until the probe below has
+ended, and it must not move. Beat 0 of a probe start is captured on the
+first ``clk_dsp`` edge after the return plus the bound of
+``interface.rst`` (Mode select), 7 ``clk_sys`` cycles, 9 cycles of the
+source in force and 6 of the other. The probe is a start, a second start to
+the same slot and a stop. The second start must be refused with reason 1,
+which shows that the first was taken on the launch clock in force, and no
+refusal of reason 2 may come. The segment ``mode_change/narrow`` then
+plays and its reports are compared. The block then changes to wide mode and
+the same sweep runs towards narrow, followed by ``mode_change/wide_again``.
+On the repaired RTL, requests towards wide are withdrawn after 1 to 17
+edges and towards narrow after 1 to 12, and the next one is acknowledged
+before its return, as it must be.
+
+Failure on the released RTL
+---------------------------
+
+``make repair-bench-released`` builds the repaired testbench and cases
+with release 1.1's RTL (the repaired copy with ``eco/repair/rtl.patch``
+taken out), runs ``mode_change`` and ``config`` with
+``+error_limit=100000``, and passes only when both end with ``BENCH FAIL``
+and each new case has errors of its own. ``mode_change`` failed with 49
+errors, from a withdrawal after 9 edges towards wide and after 5 towards
+narrow on, and ``config`` with 2 (logs in
+``build/repair/released_bench``):
+
+.. code-block:: text
+
+   ERROR at 4006223.100 ns in overrun_service/real_rate: slot 0: got 0280365306000024 (slot 0
+     symbol 0 bin 36 overrun 0 drops 0 e 40), expected 0000000007000000 (... overrun 1 ...)
+   ERROR at 4191143.100 ns in overrun_service/every_cycle: slot 3: got ff2034801e0002a2 (slot 3
+     symbol 0 bin 674 overrun 0 drops 0 e -14), expected 000000001f000000 (... overrun 1 ...)
+   ERROR at 2813793.100 ns in mode_withdraw/to wide, 9 edges: sys_narrow_ack changed to 0 while
+     sys_narrow is 1
+
+The samples of those symbols give ``e`` close to 0, so the released
+reports are wrong and unflagged.
+
+Sign-off of the repaired testbench
+----------------------------------
+
+=========================== ============================ ===========================================
+Item                        Figure                       Run
+=========================== ============================ ===========================================
+bench, 12 runs              all pass                     ``build/signoff/str_top_repair.function``
+RTL simulation, all runs    34.7 s                       ``build/signoff/str_top_repair.function``
+lines, branches covered     top 94.8 %, 92.2 %;          ``str_top_repair.function``,
+                            lane 93.4 %, 90.7 %          ``str_lane_repair.function``
+mutants, all modules        top 29 of 30, lane 30 of 30  the same
+mutants, control logic      top 16 of 20, lane 17 of 20  the same
+=========================== ============================ ===========================================
+
+The survivors are those of release 1.1 (top 6, 93, 94, 97 and 103, lane
+92, 93 and 95). ``make repair-mutant-proofs`` runs the proofs below on the
+repaired RTL, whose scheduler is part of the engine unit, and they give the
+same verdicts: lane 92 and 95 and top 93 and 97 equivalent, lane 1, 27 and
+30 different.
+
+
 Surviving mutants
 =================
 

@@ -47,6 +47,9 @@ Run                              RTL         Stage reached WNS (ns)         TNS 
 `lane_lp_03_boundary_routes`_    gates (1.2) views         not run          -   not run       0                          router 0, not run      lp_02 with release 1.0's boundary wires (trial)
 `lane_lp_04_dead_cells`_         gates (1.2) GDS, sign-off +0.391 (signoff) 0   +0.070 (fast) 0                          router 0, deck clean   release 1.2's lane, SIGNOFF PASS, 19.50 mW
 `top_lp_03_lane_lp_04`_          top, 1.2    GDS, sign-off +0.727 (signoff) 0   +0.093 (fast) 0                          router 0, deck clean   release 1.2, SIGNOFF PASS, block 88.53 mW
+`lane_repair_01_antenna`_        repair, 1.3 route         not run          -   not run       0                          router 0, not run      stopped on rst_n at 216.6 (Metal3, boundary net)
+`lane_repair_02_routed`_         repair, 1.3 GDS, sign-off +0.907 (signoff) 0   +0.079 (fast) 0                          router 0, deck clean   release 1.3's lane, SIGNOFF PASS, 19.62 mW
+`top_repair_01_eco`_             top, 1.3    ECO, sign-off +0.727 (signoff) 0   +0.093 (fast) 0                          router 0, deck clean   16 cells added, 7 removed, block 89.01 mW
 ================================ =========== ============= ================ === ============= ========================== ====================== ==============================================
 
 The lane in force is that of lane run 14, built from a clean checkout by
@@ -70,6 +73,14 @@ leaves no cell without a sink, and the antenna step counts the SRAM pins' own
 metal and the top's metal on the lane inputs. `lane_lp_04_before_after`_ sets
 it against lane run 14, and `top_lp_03_lane_lp_04`_ signs off release 1.1's
 top with it.
+
+Release 1.3 repairs the overrun flag in the lane and a withdrawn mode
+request in the top (specification, Release 1.3). `lane_repair_01_antenna`_
+is the repaired RTL through release 1.2's flow, which stopped on an antenna
+violation of ``rst_n``'s port net, and `lane_repair_02_routed`_ is the
+released lane, with a diode allowed on the boundary. `top_repair_01_eco`_
+is the ECO on release 1.1's top, `checks_09_release_1_3`_ the project's
+checks on both, and `release_1_3_signoff`_ the ``--release`` runs.
 
 From top run 3 on, the top uses the lane's own views. Its rows give the flow's
 figures after the tree (run 3), the slow corner at global routing in wide mode
@@ -153,3 +164,8 @@ and `handoff_04_release_1_1`_ write release 1.1's again from ECO runs 2 and 3.
 .. _release_1_2_signoff: release_1_2_signoff.rst
 .. _clean_04_three_releases: clean_04_three_releases.rst
 .. _handoff_05_repeatable: handoff_05_repeatable.rst
+.. _lane_repair_01_antenna: lane_repair_01_antenna.rst
+.. _lane_repair_02_routed: lane_repair_02_routed.rst
+.. _top_repair_01_eco: top_repair_01_eco.rst
+.. _checks_09_release_1_3: checks_09_release_1_3.rst
+.. _release_1_3_signoff: release_1_3_signoff.rst

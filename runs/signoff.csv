@@ -29,6 +29,21 @@ str_lane_lp,setup_slack_ns,0.390616
 str_lane_lp,synth_cells,35363
 str_lane_lp,timed_endpoints,25197
 str_lane_lp,wire_length_um,1.77443e+06
+str_lane_repair,bench_cycles,550583
+str_lane_repair,bench_loop_cycles,19006
+str_lane_repair,bench_symbols_per_mcycle,604.8
+str_lane_repair,cell_area_um2,577698
+str_lane_repair,core_area_um2,2.3625e+06
+str_lane_repair,die_area_um2,2.43555e+06
+str_lane_repair,excepted_endpoints,0
+str_lane_repair,exceptions,1
+str_lane_repair,hold_slack_ns,0.078923
+str_lane_repair,period_ns,8.68056
+str_lane_repair,power_mw,19.6211
+str_lane_repair,setup_slack_ns,0.906809
+str_lane_repair,synth_cells,35428
+str_lane_repair,timed_endpoints,25197
+str_lane_repair,wire_length_um,1.78764e+06
 str_top,bench_cycles,550583
 str_top,bench_loop_cycles,19006
 str_top,bench_symbols_per_mcycle,604.8
@@ -77,3 +92,19 @@ str_top_lp,setup_slack_ns,0.726918
 str_top_lp,synth_cells,5881
 str_top_lp,timed_endpoints,14876
 str_top_lp,wire_length_um,1.0523e+06
+str_top_repair,bench_cycles,550583
+str_top_repair,bench_loop_cycles,19006
+str_top_repair,bench_symbols_per_mcycle,604.8
+str_top_repair,cell_area_um2,241125
+str_top_repair,core_area_um2,1.18397e+07
+str_top_repair,die_area_um2,1.19445e+07
+str_top_repair,excepted_endpoints,1094
+str_top_repair,exceptions,24
+str_top_repair,hold_slack_ns,0.09332
+str_top_repair,max_delays_ns,8
+str_top_repair,period_ns,8.68056
+str_top_repair,power_mw,89.0073
+str_top_repair,setup_slack_ns,0.727139
+str_top_repair,synth_cells,5945
+str_top_repair,timed_endpoints,14876
+str_top_repair,wire_length_um,1.05259e+06
