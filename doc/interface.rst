@@ -329,8 +329,9 @@ drops the request on the next edge (1 ``clk_sys``), and the refusal and
 close fall (3 of the source in force). A request made again while the
 switch returns finds the input still closed, so mode control only waits
 for the switch and then switches forward again. That takes at most 6
-``clk_sys`` cycles and 6 cycles of each source (380.4 ns), inside the
-at-once bounds.
+``clk_sys`` cycles and 6 cycles of each source. At nominal periods that is
+380.4 ns, inside the at-once bounds, but it counts 6 ``clk_n`` cycles where
+the bound to narrow mode counts 3.
 
 
 Resets
