@@ -324,6 +324,14 @@ In release 1.1 the top's layout, netlists, parasitics, models and pin order
 come from ``eco_03`` and ``handoff_04``, and the lane's views and the
 constraints are those in the table.
 
+``make repair-handoff`` writes release 1.3's views into
+``build/handoff_1_3``: the top of run ``top_repair_01`` with its sign-off
+run, the lane of run ``lane_repair_02`` with its own, and the switchover
+test with the repaired RTL and cases from ``build/repair/src``. Its event
+reports carry release 1.1's fields, so the test runs with ``--release
+1.1``. Run ``checks_09`` wrote 175 files, and the sample-bus arcs in the
+top's views agree with flat timing within 0.3 ps.
+
 Both netlists of each level hold the antenna diodes (536 in the top, 197 in
 a lane) and no fill cells, which have no devices. The kit needs no tap
 cells. The flow's own ``6_final.v`` lacks the antenna diodes and is not

@@ -36,6 +36,12 @@ lane dead tree cells           met     1 min    ``clk_dsp`` tree 1,301 cells, 3,
 ``repair-switchover-sdf-late`` fails   2 min    short phases in phase 6 with the wide enable
                                as it            200 ns late (2.0996 ns), as it must
                                must
+``repair-handoff``             pass    6 min    175 views and files in ``build/handoff_1_3``, the
+                                                lane's GDS, LEF, Liberty and netlist those of run
+                                                ``lane_repair_02``, the top's GDS that of run
+                                                ``top_repair_01``
+``repair-smp-arcs-check``      pass    3 min    4 x 132 sample-bus checks agree with flat
+                                                timing within 0.3 ps
 ``repair-channel-widths``      miss,   6 s      299 um in the spine below the merge, 94 um above
                                listed           it, 229 um in the north strip
 ``repair-scan-shift``          pass    3 min    18 chains flush, 4,038 shift cycles
@@ -69,6 +75,4 @@ Not run
 report) and ``lane-repair-arcs`` (the lane's arcs against release 1.0's,
 with release 1.1's flat slacks) read release 1.1's sign-off folders, which
 this build did not hold. The clock-tree script across both levels above
-judges the block's targets directly. The hand-off views of release 1.3 and
-the sample-bus arcs check were not collected, since no hand-off target is
-written for release 1.3 yet.
+judges the block's targets directly.

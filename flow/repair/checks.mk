@@ -14,7 +14,8 @@ REPAIR_SWITCHOVER_SDF = $(REPAIR_SWITCHOVER) --sdf --top-signoff $(REPAIR_TOP_SI
 REPAIR_LANE_CHECK_STEPS := lane-repair-boundary-check lane-repair-utilization lane-repair-clock-tree \
     lane-repair-views lane-repair-arcs
 REPAIR_CHECK_STEPS := repair-flat-timing repair-pin-groups repair-scan-en-settling repair-clock-tree \
-    repair-switchover-sdf repair-switchover-sdf-late repair-channel-widths repair-scan-shift \
+    repair-switchover-sdf repair-switchover-sdf-late repair-handoff repair-smp-arcs-check \
+    repair-channel-widths repair-scan-shift \
     repair-four-state repair-four-state-netlist repair-switchover repair-switchover-netlist repair-antenna-strict
 
 .PHONY: repair-checks $(REPAIR_LANE_CHECK_STEPS) $(REPAIR_CHECK_STEPS)
@@ -101,3 +102,29 @@ repair-switchover-netlist:
 
 repair-antenna-strict:
 	$(ANTENNA_STRICT) --out $(REPAIR)/antenna_strict $(REPAIR_TOP_RESULTS)/6_final.gds str_top
+
+# Hand-off ---------------------------------------------------------------------
+
+# Release 1.3's views, into build/handoff_1_3: the repaired top with its sign-off run, the
+# repaired lane, and the repaired RTL and cases for the switchover test, whose event reports
+# carry release 1.1's fields. The lane's files in the folder are held to the repaired lane's.
+REPAIR_HANDOFF = $(BUILD)/handoff_1_3
+
+.PHONY: repair-handoff repair-smp-arcs-check
+repair-handoff:
+	$(MAKE) --no-print-directory handoff HANDOFF=$(REPAIR_HANDOFF) HANDOFF_TOP=$(REPAIR_TOP_RESULTS) \
+	    HANDOFF_TOP_SIGNOFF=$(REPAIR_TOP_SIGNOFF) HANDOFF_SOURCES=$(REPAIR_SRC) HANDOFF_RELEASE=1.3 \
+	    HANDOFF_TARGET=repair-handoff HANDOFF_SWITCHOVER_RELEASE=$(LP_SWITCHOVER_RELEASE) HANDOFF_CPUS=$(CHECK_CPUS) \
+	    LANE_RESULTS=$(REPAIR_LANE_RESULTS) LANE_SIGNOFF=$(REPAIR_LANE_SIGNOFF)
+	cmp $(REPAIR_HANDOFF)/str_top.gds $(REPAIR_TOP_RESULTS)/6_final.gds
+	cmp $(REPAIR_HANDOFF)/str_lane/str_lane.gds $(REPAIR_LANE_RESULTS)/6_final.gds
+	cmp $(REPAIR_HANDOFF)/str_lane/str_lane.lef $(REPAIR_LANE_RESULTS)/str_lane.lef
+	for corner in slow typ fast; do \
+	    cmp $(REPAIR_HANDOFF)/str_lane/str_lane_$$corner.lib $(REPAIR_LANE_RESULTS)/str_lane_$$corner.lib; \
+	done
+	cmp $(REPAIR_HANDOFF)/str_lane/str_lane.v $(REPAIR_LANE_SIGNOFF)/layout/final.v
+	grep -- '^    scripts/switchover/run.sh --release $(LP_SWITCHOVER_RELEASE)$$' $(REPAIR_HANDOFF)/README.rst
+	echo "$@: the folder holds the top GDS and the lane of release 1.3"
+
+repair-smp-arcs-check:
+	$(MAKE) --no-print-directory smp-arcs-check SMP_VIEWS=$(REPAIR_HANDOFF) SMP_CHECK=$(REPAIR_CHECKS)/smp_arcs $(REPAIR_LEVELS)

@@ -340,7 +340,7 @@ def main():
     release_option = "" if switchover_release == "1.0" else f" --release {switchover_release}"
     release_note = ""
     if switchover_release != args.release:
-        release_note = fill(f"""Release {args.release} keeps the RTL and function of release {switchover_release},
+        release_note = fill(f"""Release {args.release}'s event reports carry the fields of release {switchover_release},
                                 so its test runs with ``--release {switchover_release}``.""") + "\n\n"
 
     readme = f"""\
