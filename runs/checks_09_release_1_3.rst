@@ -23,8 +23,13 @@ Target                         Result  Time     Figures
 ``repair-clock-tree``          met     3 min    insertion 4.445 ns (slow, wide), lane skew
                                                 0.339 ns, block skew 0.619 ns, wide against
                                                 narrow 0.020 ns; fast block 0.265 ns and 0.007 ns
-lane dead tree cells           met     1 min    ``clk_dsp`` tree 1,301 cells, 3,856 of 3,856
+``lane-repair-clock-tree``     met     15 min   the lane's sinks inside release 1.1's window at
+                                                every corner (0.285 ns to spare late at slow);
+                                                ``clk_dsp`` tree 1,301 cells, 3,856 of 3,856
                                                 sinks reached, no cell without a sink
+``lane-repair-arcs``           report  12 min   201 of 351 pin and corner arcs beyond the old
+                                                30 ps bound (158 in release 1.2), the largest
+                                                ``rst_n`` at slow, -755.8 ps
 ``lane-repair-boundary-check`` met     1 min    305 cells and every port net as released, one
                                                 antenna diode on ``rst_n``
 ``lane-repair-utilization``    met     1 min    49.87% against 52%
@@ -68,11 +73,9 @@ less on Metal3 and above. The lane's antenna step judges against 200 with
 no margin, and the deck's areas come out slightly larger than the router
 checker's.
 
-Not run
--------
-
-``lane-repair-clock-tree`` (the lane's window from release 1.1's flat clock
-report) and ``lane-repair-arcs`` (the lane's arcs against release 1.0's,
-with release 1.1's flat slacks) read release 1.1's sign-off folders, which
-this build did not hold. The clock-tree script across both levels above
-judges the block's targets directly.
+The lane's window and its arcs read release 1.1's sign-off runs of both
+levels and its clock-tree check, which were run again on this machine for
+them (``SIGNOFF PASS str_lane`` with 30 passed, the top's run of
+``signoff/str_top_eco.toml`` whose netlist and parasitics they read, and
+``make eco-clock-tree``, met). The arcs are a report since release 1.2 (specification, Release 1.2,
+Acceptance), and the top's sign-off and flat timing above judge them.
