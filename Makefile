@@ -250,6 +250,9 @@ include flow/str_top_lp/top_lp.mk
 # Release 1.3: repairs of the lane and the top
 include flow/repair/repair.mk
 
+# Release 1.4: the lane's sample count stops at its largest value
+include flow/count/count.mk
+
 .PHONY: signoff-function
 signoff-function:
 	signoff run signoff/str_lane.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/str_lane.function
@@ -267,7 +270,7 @@ repair-mutant-proofs: repair-sources
 .PHONY: ci
 # make ci runs its parts side by side, each pinned to cores of its own (15 in all), so that
 # it takes about as long as its longest part: the function checks of each configuration
-# (lock, design, bench, coverage, mutants), release 1.3's lane flow through global placement
+# (lock, design, bench, coverage, mutants), release 1.4's lane flow through global placement
 # with its early sign-off and floorplan check, the top's synthesis and early sign-off, and the
 # reference model's unit tests. -k lets every part finish, and any failed part fails make ci.
 # On a machine with fewer than 15 cores, every part shares all of them.
@@ -276,15 +279,15 @@ ifeq ($(shell [ $(CI_CORES) -ge 15 ] && echo 15),15)
 CI_LANE_CPUS ?= 0-1
 CI_TOP_CPUS ?= 2-4
 CI_ECO_CPUS ?= 5-6
-CI_REPAIR_LANE_CPUS ?= 7-8
-CI_REPAIR_TOP_CPUS ?= 9-11
+CI_COUNT_LANE_CPUS ?= 7-8
+CI_COUNT_TOP_CPUS ?= 9-11
 CI_FLOW_CPUS ?= 12-14
 else
 CI_LANE_CPUS ?= 0-$(shell expr $(CI_CORES) - 1)
 CI_TOP_CPUS ?= $(CI_LANE_CPUS)
 CI_ECO_CPUS ?= $(CI_LANE_CPUS)
-CI_REPAIR_LANE_CPUS ?= $(CI_LANE_CPUS)
-CI_REPAIR_TOP_CPUS ?= $(CI_LANE_CPUS)
+CI_COUNT_LANE_CPUS ?= $(CI_LANE_CPUS)
+CI_COUNT_TOP_CPUS ?= $(CI_LANE_CPUS)
 CI_FLOW_CPUS ?= $(CI_LANE_CPUS)
 endif
 CI_FUNCTION = lock,design,bench,coverage,mutants
@@ -292,9 +295,9 @@ cpu_count = $(shell taskset -c $(1) nproc)
 
 ci:
 	$(MAKE) --no-print-directory -k -j 8 --output-sync=recurse ci-lane-function ci-top-function ci-eco-function \
-	    ci-repair-lane-function ci-repair-top-function ci-lane-flow ci-top-early model-tests
+	    ci-count-lane-function ci-count-top-function ci-lane-flow ci-top-early model-tests
 
-.PHONY: ci-lane-function ci-top-function ci-eco-function ci-repair-lane-function ci-repair-top-function \
+.PHONY: ci-lane-function ci-top-function ci-eco-function ci-count-lane-function ci-count-top-function \
     ci-lane-flow ci-top-early
 ci-lane-function:
 	@echo "ci: lane function checks on cores $(CI_LANE_CPUS), started $$(date +%T)"
@@ -314,26 +317,27 @@ ci-eco-function: eco-sources
 	    -j $(call cpu_count,$(CI_ECO_CPUS)) --out $(BUILD)/signoff/str_top_eco.function
 	@echo "ci: release 1.1 function checks ended $$(date +%T)"
 
-# Release 1.3's sources are written once, before both of its parts start
-ci-repair-lane-function: repair-sources
-	@echo "ci: release 1.3 lane function checks on cores $(CI_REPAIR_LANE_CPUS), started $$(date +%T)"
-	taskset -c $(CI_REPAIR_LANE_CPUS) signoff run signoff/str_lane_repair.toml --only $(CI_FUNCTION) \
-	    -j $(call cpu_count,$(CI_REPAIR_LANE_CPUS)) --out $(BUILD)/signoff/str_lane_repair.function
-	@echo "ci: release 1.3 lane function checks ended $$(date +%T)"
+# Release 1.4's sources are written once, before both of its parts start. Release 1.4's
+# patches follow release 1.3's, so its bench runs release 1.3's new cases as well.
+ci-count-lane-function: count-sources
+	@echo "ci: release 1.4 lane function checks on cores $(CI_COUNT_LANE_CPUS), started $$(date +%T)"
+	taskset -c $(CI_COUNT_LANE_CPUS) signoff run signoff/str_lane_count.toml --only $(CI_FUNCTION) \
+	    -j $(call cpu_count,$(CI_COUNT_LANE_CPUS)) --out $(BUILD)/signoff/str_lane_count.function
+	@echo "ci: release 1.4 lane function checks ended $$(date +%T)"
 
-ci-repair-top-function: repair-sources
-	@echo "ci: release 1.3 top function checks on cores $(CI_REPAIR_TOP_CPUS), started $$(date +%T)"
-	taskset -c $(CI_REPAIR_TOP_CPUS) signoff run signoff/str_top_repair.toml --only $(CI_FUNCTION) \
-	    -j $(call cpu_count,$(CI_REPAIR_TOP_CPUS)) --out $(BUILD)/signoff/str_top_repair.function
-	@echo "ci: release 1.3 top function checks ended $$(date +%T)"
+ci-count-top-function: count-sources
+	@echo "ci: release 1.4 top function checks on cores $(CI_COUNT_TOP_CPUS), started $$(date +%T)"
+	taskset -c $(CI_COUNT_TOP_CPUS) signoff run signoff/str_top_count.toml --only $(CI_FUNCTION) \
+	    -j $(call cpu_count,$(CI_COUNT_TOP_CPUS)) --out $(BUILD)/signoff/str_top_count.function
+	@echo "ci: release 1.4 top function checks ended $$(date +%T)"
 
-# Release 1.3's lane flow and the top's synthesis share the flow's cores: the top's synthesis
+# Release 1.4's lane flow and the top's synthesis share the flow's cores: the top's synthesis
 # runs on one core while the lane places.
-ci-lane-flow: repair-sources
-	@echo "ci: release 1.3's lane flow on cores $(CI_FLOW_CPUS), started $$(date +%T)"
-	$(MAKE) --no-print-directory lane-lp-place $(REPAIR_LANE_VARS) FLOW_CPUS=$(CI_FLOW_CPUS)
-	taskset -c $(CI_FLOW_CPUS) $(MAKE) --no-print-directory lane-repair-early
-	$(MAKE) --no-print-directory lane-lp-check $(REPAIR_LANE_VARS) FLOW_CPUS=$(CI_FLOW_CPUS)
+ci-lane-flow: count-sources
+	@echo "ci: release 1.4's lane flow on cores $(CI_FLOW_CPUS), started $$(date +%T)"
+	$(MAKE) --no-print-directory lane-lp-place $(COUNT_LANE_VARS) FLOW_CPUS=$(CI_FLOW_CPUS)
+	taskset -c $(CI_FLOW_CPUS) $(MAKE) --no-print-directory lane-count-early
+	$(MAKE) --no-print-directory lane-lp-check $(COUNT_LANE_VARS) FLOW_CPUS=$(CI_FLOW_CPUS)
 	@echo "ci: lane flow ended $$(date +%T)"
 
 ci-top-early:
@@ -342,18 +346,19 @@ ci-top-early:
 	@echo "ci: top synthesis ended $$(date +%T)"
 
 # The reference model's unit tests under pytest, on the released model and on the patched
-# models of releases 1.1 (build/eco/src) and 1.3 (build/repair/src), each with the project's FFT
-# accuracy test on the same model.
+# models of releases 1.1 (build/eco/src), 1.3 (build/repair/src) and 1.4 (build/count/src),
+# each with the project's FFT accuracy test on the same model.
 # scripts/model_tests/listed_misses.py runs each listed miss as a strict expected failure: it
 # is reported with its reason, and a pass fails the target.
 MODEL_TESTS = PYTHONDONTWRITEBYTECODE=1 PYTHONPATH=$(CURDIR)/scripts/model_tests \
     $(PYTHON) -m pytest -p listed_misses -p no:cacheprovider -q -rfExX
 FFT_ACCURACY = scripts/model_tests/test_fft_accuracy.py
 .PHONY: model-tests model-tests-bad
-model-tests: eco-sources repair-sources
+model-tests: eco-sources repair-sources count-sources
 	$(MODEL_TESTS) model/test_model.py $(FFT_ACCURACY) --model-dir=model
 	$(MODEL_TESTS) $(ECO_SRC)/model/test_model.py $(FFT_ACCURACY) --model-dir=$(ECO_SRC)/model
 	$(MODEL_TESTS) $(REPAIR_SRC)/model/test_model.py $(FFT_ACCURACY) --model-dir=$(REPAIR_SRC)/model
+	$(MODEL_TESTS) $(COUNT_SRC)/model/test_model.py $(FFT_ACCURACY) --model-dir=$(COUNT_SRC)/model
 
 # A copy of the released model whose butterflies drop one more bit from the sum path, beside
 # the package that sets its FFT width. The FFT accuracy test must report its SF7 to SF9
@@ -440,12 +445,14 @@ lane-signoff: lane
 
 # Every level from a clean build to GDS, then sign-off and the project's own checks,
 # for release 1.0, then for release 1.1's ECO on its top, then for release 1.2's lane and
-# the top with it, and last for release 1.3's lane and the ECO on release 1.1's top over it.
+# the top with it, then for release 1.3's lane and the ECO on release 1.1's top over it, and
+# last for release 1.4's lane under release 1.3's top.
 # The lane's sign-off runs beside its views and the top's build, on the lane's cores,
 # and the top's sign-off, which reads the lane's verdict, follows both. Release 1.2's lane
 # needs only release 1.0's lane, so its flow, views and sign-off run beside release 1.0's
 # top and release 1.1, and the rest of release 1.2 follows release 1.1. Release 1.3's lane
-# follows release 1.2's in the same way, and its top follows release 1.2.
+# follows release 1.2's in the same way, and its top follows release 1.2. Release 1.4's lane
+# follows release 1.3's, and its top, which is release 1.3's, follows release 1.3.
 # Each step runs even when one before it fails, and the target fails if any did.
 SIGNOFF_CHECKS := lane-utilization channel-widths flat-timing lane-clock-tree clock-tree scan-shift \
     switchover four-state switchover-sdf four-state-netlist
@@ -457,7 +464,7 @@ signoff:
 	for step in lane lane-check; do \
 	    $(MAKE) --no-print-directory $$step || { echo "make signoff: $$step failed" >&2; status=1; }; \
 	done; \
-	{ for step in $(LP_LANE_SIGNOFF_STEPS) $(REPAIR_LANE_SIGNOFF_STEPS); do \
+	{ for step in $(LP_LANE_SIGNOFF_STEPS) $(REPAIR_LANE_SIGNOFF_STEPS) $(COUNT_LANE_SIGNOFF_STEPS); do \
 	    $(MAKE) --no-print-directory $$step || echo $$step >> $(BUILD)/signoff.failed; \
 	done; } > $(BUILD)/signoff_lane_lp.log 2>&1 & \
 	lane_lp=$$!; \
@@ -472,7 +479,7 @@ signoff:
 	done; \
 	wait $$lane_lp; \
 	cat $(BUILD)/signoff_lane_lp.log; \
-	for step in $(LP_SIGNOFF_STEPS) $(REPAIR_SIGNOFF_STEPS); do \
+	for step in $(LP_SIGNOFF_STEPS) $(REPAIR_SIGNOFF_STEPS) $(COUNT_SIGNOFF_STEPS); do \
 	    $(MAKE) --no-print-directory $$step || { echo "make signoff: $$step failed" >&2; status=1; }; \
 	done; \
 	if [ -f $(BUILD)/signoff.failed ]; then sed 's/^/make signoff: /; s/$$/ failed/' $(BUILD)/signoff.failed >&2; status=1; fi; \

@@ -313,3 +313,33 @@ database first, and the mend was checked on the same case.
      - Release 1.3's lane may take a diode on a boundary net. No cell of the port's path changes and the LEF carries no antenna values, so the top sees only the diode's capacitance, judged by the top's sign-off and flat timing with the new views. The boundary check lists such a diode apart.
      - ``make lane-repair`` (``5_2_antenna_eco.log``), ``make lane-repair-boundary-check``, ``make repair-antenna-strict``
      - met in run ``lane_repair_02``: one diode on ``rst_n``, 56 in all, highest ratio 195.7, 305 boundary cells and every port net as released
+
+Release 1.4 change
+==================
+
+The change of release 1.4 (specification, Release 1.4) comes from a case
+worked against release 1.3. It was run on release 1.3's RTL first, and the
+mend was checked on the same case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - F6
+     - An SF7 symbol of slot 4 waits behind slot 5's SF10 service while its channel sends 9,000 samples in consecutive cycles. ``ahead`` passes 8,191 and wraps to -8,192, so the symbol is granted with a negative count and reported with the overrun flag clear, although its window was overwritten three times. The wrapped count also feeds completion and stop rule 1, so a slot that loses its count during its own service discards the next symbol on a stop.
+     - high
+     - ``ahead`` stops at 8,191, and a sample that arrives there sets ``lost`` until the next start. The overrun flag is set while ``ahead > 2556`` or ``lost``, from the grant to the launch of the late pass, so every later report of the packet is flagged.
+     - segments ``count_loss``, ``count_in_service`` and ``count_restart`` of ``overrun_service`` (``config`` run), ``make count-bench-released``
+     - passes on release 1.4's RTL, fails on release 1.3's (flag 0 on slot 4's symbol 0, slot 7's symbol 1 missing)
+   * - F7
+     - Built from release 1.4's RTL, one gated branch of the lane (``_62598_``, ``u_scheduler.point_count``) was late by 0.32 ns, so the clock-tree step moved its gate's clock input up the tree, past the buffer that it had found as the branch's root. The branch was then early by 0.07 ns, each delay cell went ahead of that buffer, which now drove nothing, the branch's arrival never moved, and the step added cells without end.
+     - medium
+     - A gated branch whose root no longer clocks any of its registers takes its delay cells ahead of its own gate, and a delay cell that moves none of the branch's registers stops the flow with an error.
+     - ``make lane-count`` (``4_1_cts.log``)
+     - met: the branch got one ``sg13g2_buf_2`` ahead of its gate, 2.641 ns against the target of 2.600 ns

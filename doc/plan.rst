@@ -76,7 +76,9 @@ Field      Bits    Meaning
 ``start``  12      ring index of the integer sample at the window start
 ``frac``   20      fractional window position, units of 2^-20 sample
 ``rate``   22      input samples per output point, unsigned Q2.20
-``ahead``  14      signed: samples given to the writer at or beyond ``start``
+``ahead``  14      signed: samples given to the writer at or beyond ``start``,
+                   up to 8,191
+``lost``   1       ``ahead`` has stopped at 8,191 with samples still arriving
 ``sf``     2       spreading factor code, SF = 7 + code
 ``number`` 10      symbol number in the packet, modulo 1,024
 ========== ======= ===============================================================
@@ -89,6 +91,16 @@ symbol never reads a ring word that the packet has not written. Every
 sample adds one to ``ahead`` in the cycle it reaches the writer, before the
 word that holds it is complete, and so does every zero sample that a stop
 appends.
+
+``ahead`` stops at 8,191. A sample that reaches the writer while it is
+8,191, other than in the cycle of a loop update, leaves it there and sets
+``lost``, which only the next start clears. From then on ``ahead`` is lower
+than the number of samples written at or beyond ``start`` by an unknown
+amount. Completion and stop rule 1 act on that lower count, and every
+later report of the packet carries the overrun flag (Report formatter).
+This happens, for example, to an SF7 symbol that waits behind an SF10
+service of 15,360 cycles or more while its channel sends a sample in every
+cycle.
 
 With ``N = 2^SF``, symbol ``number`` needs ring samples up to relative index
 
@@ -247,8 +259,8 @@ the engine. The report format is in ``interface.rst``.
 
 Samples keep arriving while a slot is served, so the ring can lose words
 that the service has not read yet. The lane sets the report's overrun flag
-if ``ahead > 2556`` in any cycle from the grant up to the cycle in which
-the late pass is launched. Since ``ahead`` only rises until the loop
+if ``ahead > 2556``, or ``lost`` is set, in any cycle from the grant up to
+the cycle in which the late pass is launched. Since ``ahead`` only rises until the loop
 update, this is its value at that launch. The late pass reads its oldest
 word four cycles after the launch. That word holds ``start - 1`` or
 ``start`` and is overwritten at the earliest when ``ahead`` reaches 2560,
@@ -260,7 +272,8 @@ bin, ``e`` and ``E_peak`` of a flagged report, and the slot's timing state
 after that loop update, may come from overwritten samples. For example, an
 SF10 symbol at rate ratio 0x279000 (2.47) is granted with ``ahead`` near
 2,534, and at the real sample rate its report is flagged because about 55
-more samples arrive during its on-time pass.
+more samples arrive during its on-time pass. A slot whose count is lost may
+be any number of samples ahead, so each of its later reports is flagged.
 
 Slot life cycle
 ---------------
@@ -898,7 +911,10 @@ arrival shows one for one in the lane's timing views:
 2. A gated branch that is late takes its gate's clock from higher up the
    tree, so the gate sits one level ahead of its registers and its enable
    keeps most of the period. One that is early gets delay cells ahead of its
-   root. The RTL's four gates go first, then the gates behind them.
+   root. The RTL's four gates go first, then the gates behind them. A
+   late branch whose gate moves up past its root and is then early takes
+   its delay cells ahead of the gate, and a delay cell that moves none of
+   the branch's registers stops the flow.
 3. Each SRAM clock pin moves up its branch until it sees the clock 0.20 ns
    before the registers' target, the released lead on which the macros'
    input hold rests.
@@ -1048,3 +1064,36 @@ without logic, so the widest plain channel is 299 um against 50 um. The
 miss stands in ``signoff/pending``. Meeting the target needs a new
 floorplan of the top, narrower in the spine and the strip, which an ECO
 cannot give.
+
+
+Release 1.4
+===========
+
+Release 1.4 mends one fault of release 1.3's function and leaves the rest
+as release 1.3 has it. ``ahead`` wrapped from 8,191 to -8,192, so a symbol
+that waited while its channel kept sending could be granted with a
+negative count and reported without the overrun flag, although its window
+had been overwritten several times. The same wrapped count fed completion
+and stop rule 1. ``ahead`` now stops at 8,191 and the slot marks its count
+as lost (Slot timing state), and a lost count sets the overrun flag on
+every later report of the packet (Report formatter).
+
+The patches are in ``eco/count``, which ``make count-sources`` applies
+after those of releases 1.1 and 1.3 to a copy in ``build/count/src``, where
+the patched model writes the cases. ``signoff/str_lane_count.toml`` and
+``signoff/str_top_count.toml`` hold the locked limits, a ``[frozen]`` table
+and goals set before the first trial.
+
+Only the lane's RTL changes: each slot gains the ``lost`` register and a
+comparator on ``ahead``, and the scheduler an OR with ``lost`` on each side
+of its overrun test. The lane is built again from the patched RTL by release
+1.2's flow, as release 1.3's was (``make lane-count``), with the boundary
+frozen, the same antenna step, and the power bound of release 1.3
+(20.5 mW).
+
+The top's own RTL is release 1.3's, so release 1.3's routed top is kept
+whole. ``make count-top`` runs the flow's final report and GDS on release
+1.3's filled database with the new lane's views, and takes routed timing
+in every mode. The top's ``[frozen]`` table keeps its netlist, clock tree,
+placement and every wire, and its goals allow no cell added, removed,
+resized or moved and no net routed again.

@@ -507,6 +507,95 @@ same verdicts: lane 92 and 95 and top 93 and 97 equivalent, lane 1, 27 and
 30 different.
 
 
+Release 1.4: lost sample count
+==============================
+
+Release 1.4 stops each slot's ``ahead`` at 8,191 and marks the count lost
+(specification, Release 1.4). ``make count-sources`` applies release 1.1's,
+release 1.3's and then ``eco/count``'s patches to ``build/count/src``,
+where the patched generator writes the cases and from which the testbench
+reads them. ``signoff/str_lane_count.toml`` and
+``signoff/str_top_count.toml`` run it on the patched RTL. The new segments
+play at the end of ``overrun_service``, and so of the ``config`` run, each
+after the one before has drained, with ``rpt_ready`` high:
+
+==================== ===== ========================================= ===========================
+Segment              Slots Samples                                   Expected reports
+==================== ===== ========================================= ===========================
+``count_loss``       4, 5  slot 5 SF10, 2,060 in consecutive         slot 5 symbol 0 exact;
+                           cycles; then slot 4 SF7, 9,000 in         slot 4 symbols 0 and 1
+                           consecutive cycles while its symbol 0     flagged
+                           waits behind slot 5's service
+``count_in_service`` 7     SF10 in every cycle through the service   symbols 0 and 1 flagged
+                           of its own symbol 0, 10,764 in all
+``count_restart``    4, 7  new SF7 packets, one every 20 cycles      four each, exact
+==================== ===== ========================================= ===========================
+
+In ``count_loss`` slot 4's symbol starts at ring index 20, so sample 8,212
+finds the count at 8,191, thousands of cycles before the grant. Both slots
+are stopped before the update of slot 4's symbol 0. In
+``count_in_service`` the count is lost at sample 8,204 and the stop follows
+2,560 samples later, so that a count that wrapped instead would still be
+negative after the update. In both, the update leaves ``ahead`` at 8,191
+less the step, above every on-time index, so the stop pads the next symbol,
+which is served as the last one and flagged. Slots 4 and 7 are the first
+and second slot of their lanes, so each slot's copy of the new logic is
+exercised.
+
+The model predicts these outcomes with three rules, each taken only where
+it is certain and raising ``TimingError`` otherwise. Symbols that the
+model had served after a symbol whose overrun is certain are withdrawn,
+since the lane raises the next request only after the update. Samples that
+certainly reach the slot before that update only add to its count, and
+mark it lost past 8,191. A stop that certainly reaches the slot after the
+flagged symbol's request and before its update pads the next symbol when
+the count is lost. Every case of earlier releases comes out of the patched
+generator byte for byte the same.
+
+``make count-bench-released`` builds the patched testbench and cases with
+release 1.3's RTL (the copy with ``eco/count/rtl.patch`` taken out), runs
+``config``, and passes only when it ends with ``BENCH FAIL`` and each new
+case has errors of its own (logs in ``build/count/released_bench``):
+
+.. code-block:: text
+
+   ERROR at 4401463.100 ns in overrun_service/count_loss: slot 4: got 000034382000001d (slot 4
+     symbol 0 bin 29 overrun 0 drops 0 e 0), expected 0000000021000000 (... overrun 1 ...)
+   ERROR at 6330183.100 ns in overrun_service/count_in_service: count_in_service: 1 reports
+     still missing after 100000 clk_dsp cycles without one
+
+Release 1.3 grants slot 4's symbol with its wrapped count and reports it
+unflagged, and discards slot 7's next symbol on a negative count. Every
+other run of release 1.3's RTL gives the same log with the patched bench
+as with its own.
+
+Sign-off of the patched testbench
+---------------------------------
+
+=========================== ============================ ===========================================
+Item                        Figure                       Run
+=========================== ============================ ===========================================
+bench, 12 runs              all pass                     ``build/signoff/str_top_count.function``
+RTL simulation, all runs    32.1 s                       ``build/signoff/str_top_count.function``
+lines, branches covered     top 94.9 %, 92.2 %;          ``str_top_count.function``,
+                            lane 93.4 %, 90.7 %          ``str_lane_count.function``
+mutants, all modules        top 29 of 30, lane 29 of 30  the same
+mutants, control logic      top 16 of 20, lane 17 of 20  the same
+=========================== ============================ ===========================================
+
+The top's survivors are release 1.1's (6, 93, 94, 97 and 103), and the
+lane's control survivors are too (92, 93 and 95). The lane's control mutant
+96, ``update`` stuck at 1 in ``saturate`` of the second slot, survived
+until ``count_in_service`` moved from slot 6 to slot 7, so that the second
+slot of a lane loses its count as well. Lane mutant 14, which holds the
+front end's clock gate closed instead of open during reset, is a new
+survivor of the draw over all modules. Sign-off's own proof found it
+equivalent on release 1.3's RTL, and on this RTL it stays a survivor. We
+expect no port to show it, since the front end's registers either have a
+reset of their own or are loaded before the first pass reads them, but
+nothing here proves that, so it stays listed.
+
+
 Surviving mutants
 =================
 

@@ -1,5 +1,10 @@
 # Release 1.3's checks: the repaired lane against release 1.0's boundary, and the project's
-# checks on the repaired top over it. Every result goes under build/repair.
+# checks on the repaired top over it. Every result goes under build/repair. A later release
+# that keeps this top runs the same checks on its own folders by setting the variables below
+# on make's command line (flow/count/count.mk).
+REPAIR_TOP_JSON ?= designs/str_top_repair.json
+REPAIR_RELEASE_NAME ?= 1.3
+REPAIR_HANDOFF_TARGET ?= repair-handoff
 
 REPAIR_CHECKS = $(REPAIR)/checks
 REPAIR_TOP_SIGNOFF ?= $(BUILD)/signoff/str_top_repair
@@ -89,13 +94,13 @@ repair-scan-shift:
 	    --lane-chains $(REPAIR_LANE_CHAINS) --top-chains $(REPAIR_TOP_CHAINS) $(REPAIR_NETLIST_PAIR)
 
 repair-four-state:
-	DESIGN_JSON=designs/str_top_repair.json taskset -c $(CHECK_CPUS) scripts/four_state/run.sh --out $(REPAIR)/four_state
+	DESIGN_JSON=$(REPAIR_TOP_JSON) taskset -c $(CHECK_CPUS) scripts/four_state/run.sh --out $(REPAIR)/four_state
 
 repair-four-state-netlist:
 	taskset -c $(CHECK_CPUS) scripts/four_state/run.sh --out $(REPAIR)/four_state_netlist $(REPAIR_NETLIST_PAIR)
 
 repair-switchover:
-	DESIGN_JSON=designs/str_top_repair.json $(REPAIR_SWITCHOVER) --out $(REPAIR)/switchover
+	DESIGN_JSON=$(REPAIR_TOP_JSON) $(REPAIR_SWITCHOVER) --out $(REPAIR)/switchover
 
 repair-switchover-netlist:
 	$(REPAIR_SWITCHOVER) --out $(REPAIR)/switchover_netlist $(REPAIR_NETLIST_PAIR)
@@ -108,13 +113,13 @@ repair-antenna-strict:
 # Release 1.3's views, into build/handoff_1_3: the repaired top with its sign-off run, the
 # repaired lane, and the repaired RTL and cases for the switchover test, whose event reports
 # carry release 1.1's fields. The lane's files in the folder are held to the repaired lane's.
-REPAIR_HANDOFF = $(BUILD)/handoff_1_3
+REPAIR_HANDOFF ?= $(BUILD)/handoff_1_3
 
 .PHONY: repair-handoff repair-smp-arcs-check
 repair-handoff:
 	$(MAKE) --no-print-directory handoff HANDOFF=$(REPAIR_HANDOFF) HANDOFF_TOP=$(REPAIR_TOP_RESULTS) \
-	    HANDOFF_TOP_SIGNOFF=$(REPAIR_TOP_SIGNOFF) HANDOFF_SOURCES=$(REPAIR_SRC) HANDOFF_RELEASE=1.3 \
-	    HANDOFF_TARGET=repair-handoff HANDOFF_SWITCHOVER_RELEASE=$(LP_SWITCHOVER_RELEASE) HANDOFF_CPUS=$(CHECK_CPUS) \
+	    HANDOFF_TOP_SIGNOFF=$(REPAIR_TOP_SIGNOFF) HANDOFF_SOURCES=$(REPAIR_SRC) HANDOFF_RELEASE=$(REPAIR_RELEASE_NAME) \
+	    HANDOFF_TARGET=$(REPAIR_HANDOFF_TARGET) HANDOFF_SWITCHOVER_RELEASE=$(LP_SWITCHOVER_RELEASE) HANDOFF_CPUS=$(CHECK_CPUS) \
 	    LANE_RESULTS=$(REPAIR_LANE_RESULTS) LANE_SIGNOFF=$(REPAIR_LANE_SIGNOFF)
 	cmp $(REPAIR_HANDOFF)/str_top.gds $(REPAIR_TOP_RESULTS)/6_final.gds
 	cmp $(REPAIR_HANDOFF)/str_lane/str_lane.gds $(REPAIR_LANE_RESULTS)/6_final.gds
@@ -124,7 +129,7 @@ repair-handoff:
 	done
 	cmp $(REPAIR_HANDOFF)/str_lane/str_lane.v $(REPAIR_LANE_SIGNOFF)/layout/final.v
 	grep -- '^    scripts/switchover/run.sh --release $(LP_SWITCHOVER_RELEASE)$$' $(REPAIR_HANDOFF)/README.rst
-	echo "$@: the folder holds the top GDS and the lane of release 1.3"
+	echo "$@: the folder holds the top GDS and the lane of release $(REPAIR_RELEASE_NAME)"
 
 repair-smp-arcs-check:
 	$(MAKE) --no-print-directory smp-arcs-check SMP_VIEWS=$(REPAIR_HANDOFF) SMP_CHECK=$(REPAIR_CHECKS)/smp_arcs $(REPAIR_LEVELS)

@@ -27,7 +27,8 @@ repair-sources:
 REPAIR_LANE := $(BUILD)/str_lane_repair
 REPAIR_LANE_RESULTS := $(REPAIR_LANE)/results/ihp-sg13g2/str_lane/base
 REPAIR_LANE_SIGNOFF := $(BUILD)/signoff/str_lane_repair
-REPAIR_LANE_VARS = LANE_LP=$(REPAIR_LANE) LANE_LP_JSON=designs/str_lane_repair.json \
+REPAIR_LANE_JSON ?= designs/str_lane_repair.json
+REPAIR_LANE_VARS = LANE_LP=$(REPAIR_LANE) LANE_LP_JSON=$(REPAIR_LANE_JSON) \
     LANE_LP_RESULTS=$(REPAIR_LANE_RESULTS) LANE_LP_SIGNOFF=$(REPAIR_LANE_SIGNOFF) \
     LANE_LP_ORFS_EXTRA=LANE_BOUNDARY_DIODES=1
 

@@ -223,15 +223,50 @@ set ::delay_cells {sg13g2_dlygate4sd3_1 0.60 sg13g2_dlygate4sd1_1 0.28 sg13g2_bu
 proc delay_branch {branch pins roots} {
     set block [ord::get_db_block]
     set added {}
+    set branch_roots [dict keys [dict get $roots $branch]]
     foreach {master step} $::delay_cells {
         while {$::target - [mean_arrival $pins] > $step - 0.04} {
-            foreach root [dict keys [dict get $roots $branch]] {
+            if {![llength $added]} {
+                set branch_roots [live_roots $branch $pins $branch_roots]
+            }
+            set before [mean_arrival $pins]
+            foreach root $branch_roots {
                 add_delay [$block findInst $root] $master "${root}_delay_[llength $added]"
             }
             lappend added $master
+            if {[mean_arrival $pins] <= $before} {
+                error "Clock branch $branch: a delay cell at $branch_roots moves none of its registers"
+            }
         }
     }
     return $added
+}
+
+# The roots come from the tree as it was at the start of the pass. A late branch whose
+# gate has moved up past its root and is then early takes its delay ahead of the gate.
+proc live_roots {branch pins roots} {
+    if {$branch eq "free"} {
+        return $roots
+    }
+    foreach root $roots {
+        set live 0
+        foreach pin $pins {
+            set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+            while {!$live && [set driver [clock_driver $net]] ne ""} {
+                set live [expr {[$driver getName] eq $root}]
+                set input [clock_input $driver]
+                if {$input eq "NULL"} {
+                    break
+                }
+                set net [$input getNet]
+            }
+        }
+        if {!$live} {
+            puts "Clock branch $branch: root $root no longer clocks it, delay goes ahead of the gate"
+            return [list $branch]
+        }
+    }
+    return $roots
 }
 
 # The gate's clock input moves up the tree, one buffer at a time, until it is
