@@ -332,6 +332,15 @@ reports carry release 1.1's fields, so the test runs with ``--release
 1.1``. Run ``checks_09`` wrote 175 files, and the sample-bus arcs in the
 top's views agree with flat timing within 0.3 ps.
 
+``make count-handoff`` writes release 1.4's views into
+``build/handoff_1_4`` in the same way: the top of run ``top_count_01``,
+which is release 1.3's top with the new lane's GDS, with its sign-off run,
+the lane of run ``lane_count_01`` with its own, and the switchover test
+with the patched RTL and cases from ``build/count/src``. The top's netlist,
+SPEF and pin order are release 1.3's, and its timing models follow the new
+lane's views. Run ``checks_10`` wrote 179 views, and the sample-bus arcs in
+the top's views agree with flat timing within 0.3 ps.
+
 Both netlists of each level hold the antenna diodes (536 in the top, 197 in
 a lane) and no fill cells, which have no devices. The kit needs no tap
 cells. The flow's own ``6_final.v`` lacks the antenna diodes and is not

@@ -50,6 +50,8 @@ Run                              RTL         Stage reached WNS (ns)         TNS 
 `lane_repair_01_antenna`_        repair, 1.3 route         not run          -   not run       0                          router 0, not run      stopped on rst_n at 216.6 (Metal3, boundary net)
 `lane_repair_02_routed`_         repair, 1.3 GDS, sign-off +0.907 (signoff) 0   +0.079 (fast) 0                          router 0, deck clean   release 1.3's lane, SIGNOFF PASS, 19.62 mW
 `top_repair_01_eco`_             top, 1.3    ECO, sign-off +0.727 (signoff) 0   +0.093 (fast) 0                          router 0, deck clean   16 cells added, 7 removed, block 89.01 mW
+`lane_count_01_routed`_          count, 1.4  GDS, sign-off +0.673 (signoff) 0   +0.116 (fast) 0                          router 0, deck clean   release 1.4's lane, SIGNOFF PASS, 19.54 mW
+`top_count_01_kept`_             top, 1.4    GDS, sign-off +0.727 (signoff) 0   +0.094 (fast) 0                          router 0, deck clean   release 1.3's top kept, block 88.67 mW
 ================================ =========== ============= ================ === ============= ========================== ====================== ==============================================
 
 The lane in force is that of lane run 14, built from a clean checkout by
@@ -81,6 +83,12 @@ violation of ``rst_n``'s port net, and `lane_repair_02_routed`_ is the
 released lane, with a diode allowed on the boundary. `top_repair_01_eco`_
 is the ECO on release 1.1's top, `checks_09_release_1_3`_ the project's
 checks on both, and `release_1_3_signoff`_ the ``--release`` runs.
+
+Release 1.4 stops each slot's sample count at 8,191 (specification,
+Release 1.4). `lane_count_01_routed`_ is the patched RTL through release
+1.2's flow, after a fix to its clock-tree step, `top_count_01_kept`_ is
+release 1.3's top kept whole over that lane, `checks_10_release_1_4`_ the
+project's checks on both, and `release_1_4_signoff`_ the ``--release`` runs.
 
 From top run 3 on, the top uses the lane's own views. Its rows give the flow's
 figures after the tree (run 3), the slow corner at global routing in wide mode
@@ -169,3 +177,7 @@ and `handoff_04_release_1_1`_ write release 1.1's again from ECO runs 2 and 3.
 .. _top_repair_01_eco: top_repair_01_eco.rst
 .. _checks_09_release_1_3: checks_09_release_1_3.rst
 .. _release_1_3_signoff: release_1_3_signoff.rst
+.. _lane_count_01_routed: lane_count_01_routed.rst
+.. _top_count_01_kept: top_count_01_kept.rst
+.. _checks_10_release_1_4: checks_10_release_1_4.rst
+.. _release_1_4_signoff: release_1_4_signoff.rst

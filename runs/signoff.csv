@@ -14,6 +14,21 @@ str_lane,setup_slack_ns,1.13439
 str_lane,synth_cells,39220
 str_lane,timed_endpoints,25059
 str_lane,wire_length_um,1.92066e+06
+str_lane_count,bench_cycles,550583
+str_lane_count,bench_loop_cycles,19006
+str_lane_count,bench_symbols_per_mcycle,604.8
+str_lane_count,cell_area_um2,578717
+str_lane_count,core_area_um2,2.3625e+06
+str_lane_count,die_area_um2,2.43555e+06
+str_lane_count,excepted_endpoints,0
+str_lane_count,exceptions,1
+str_lane_count,hold_slack_ns,0.116147
+str_lane_count,period_ns,8.68056
+str_lane_count,power_mw,19.5365
+str_lane_count,setup_slack_ns,0.672792
+str_lane_count,synth_cells,35294
+str_lane_count,timed_endpoints,25215
+str_lane_count,wire_length_um,1.78958e+06
 str_lane_lp,bench_cycles,550583
 str_lane_lp,bench_loop_cycles,19006
 str_lane_lp,bench_symbols_per_mcycle,604.8
@@ -60,6 +75,22 @@ str_top,setup_slack_ns,0.240357
 str_top,synth_cells,5354
 str_top,timed_endpoints,14234
 str_top,wire_length_um,956149
+str_top_count,bench_cycles,550583
+str_top_count,bench_loop_cycles,19006
+str_top_count,bench_symbols_per_mcycle,604.8
+str_top_count,cell_area_um2,241125
+str_top_count,core_area_um2,1.18397e+07
+str_top_count,die_area_um2,1.19445e+07
+str_top_count,excepted_endpoints,1094
+str_top_count,exceptions,24
+str_top_count,hold_slack_ns,0.09369
+str_top_count,max_delays_ns,8
+str_top_count,period_ns,8.68056
+str_top_count,power_mw,88.6657
+str_top_count,setup_slack_ns,0.727139
+str_top_count,synth_cells,5945
+str_top_count,timed_endpoints,14876
+str_top_count,wire_length_um,1.05259e+06
 str_top_eco,bench_cycles,550583
 str_top_eco,bench_loop_cycles,19006
 str_top_eco,bench_symbols_per_mcycle,604.8

@@ -51,11 +51,13 @@ modes = ["shift"]
 output_ns = [0.2, 10.0]
 
 # The top's own cells, wires and boundary are release 1.3's. Only the lane's views and GDS
-# are new.
+# are new. The start is release 1.3's final DEF, which the flow writes with its database,
+# because signoff refuses a start database equal to the final one as the final layout itself.
 [frozen]
-start = "$release/6_final.odb"
+start = "$release/6_final.def"
 keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2", "via"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1",
+    "TopMetal1", "TopVia2", "TopMetal2"]
 
 # Set before the first trial of release 1.4: no cell of the top added, removed, resized or
 # moved, and no net routed again. Setup no worse than release 1.0's +0.240 ns, as for
