@@ -1069,14 +1069,10 @@ cannot give.
 Release 1.4
 ===========
 
-Release 1.4 mends one fault of release 1.3's function and leaves the rest
-as release 1.3 has it. ``ahead`` wrapped from 8,191 to -8,192, so a symbol
-that waited while its channel kept sending could be granted with a
-negative count and reported without the overrun flag, although its window
-had been overwritten several times. The same wrapped count fed completion
-and stop rule 1. ``ahead`` now stops at 8,191 and the slot marks its count
-as lost (Slot timing state), and a lost count sets the overrun flag on
-every later report of the packet (Report formatter).
+Release 1.4 stops each slot's ``ahead`` at 8,191 and marks the count as
+lost beyond it (Slot timing state), so that every report whose window may
+have been overwritten carries the overrun flag, whatever the number of
+samples sent (Report formatter). The rest is as release 1.3 has it.
 
 The patches are in ``eco/count``, which ``make count-sources`` applies
 after those of releases 1.1 and 1.3 to a copy in ``build/count/src``, where
@@ -1095,5 +1091,6 @@ The top's own RTL is release 1.3's, so release 1.3's routed top is kept
 whole. ``make count-top`` runs the flow's final report and GDS on release
 1.3's filled database with the new lane's views, and takes routed timing
 in every mode. The top's ``[frozen]`` table keeps its netlist, clock tree,
-placement and every wire, and its goals allow no cell added, removed,
-resized or moved and no net routed again.
+placement and every wire against release 1.3's final DEF, since sign-off
+refuses a start database equal to the final one, and its goals allow no
+cell added, removed, resized or moved and no net routed again.
